@@ -1,0 +1,791 @@
+=====================
+Mangart-DSC interface
+=====================
+
+Mangart-DSC has two clock domains. The core (``clk``) takes the acoustic
+stream and exchanges persisted pixels with the DMA over two persistence
+streams. The fabric side (``hclk``) is an AHB-Lite slave that holds the
+configuration, the status and the interrupt. Each domain has its own reset.
+The arithmetic that produces each pixel is given in the specification
+(Mangart-DSC specification), section Arithmetic, and the reference model
+implements it bit for bit.
+
+
+Ports
+=====
+
+The top module is ``mangart_dsc`` with one parameter, ``WINDOW_DEPTH`` (8, 12
+or 16, default 12). The parameter changes the window size and the ID register,
+and nothing else seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 0.889 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ac_valid``
+     - in
+     - 1
+     - ``clk``
+     - acoustic word valid
+   * - ``ac_sot``
+     - in
+     - 1
+     - ``clk``
+     - the word is a tile descriptor
+   * - ``ac_data``
+     - in
+     - 128
+     - ``clk``
+     - descriptor or eight samples
+   * - ``ac_ready``
+     - out
+     - 1
+     - ``clk``
+     - acoustic word accepted
+   * - ``pi_valid``
+     - in
+     - 1
+     - ``clk``
+     - persistence-in word valid
+   * - ``pi_data``
+     - in
+     - 64
+     - ``clk``
+     - four old pixels
+   * - ``pi_ready``
+     - out
+     - 1
+     - ``clk``
+     - persistence-in word accepted
+   * - ``po_valid``
+     - out
+     - 1
+     - ``clk``
+     - persistence-out word valid
+   * - ``po_data``
+     - out
+     - 64
+     - ``clk``
+     - four new pixels
+   * - ``po_ready``
+     - in
+     - 1
+     - ``clk``
+     - persistence-out word accepted
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.0 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``hsel``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite slave select
+   * - ``haddr``
+     - in
+     - 12
+     - ``hclk``
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - write
+   * - ``hsize``
+     - in
+     - 3
+     - ``hclk``
+     - transfer size, only 3'b010 is accepted
+   * - ``hburst``
+     - in
+     - 3
+     - ``hclk``
+     - not used
+   * - ``hprot``
+     - in
+     - 4
+     - ``hclk``
+     - not used
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data
+   * - ``hready``
+     - in
+     - 1
+     - ``hclk``
+     - previous transfer complete on the bus
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - transfer complete
+   * - ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - level interrupt, active high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, unread in the RTL
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, 0 in the RTL
+
+Scan chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. The chains
+are connected after placement, so a simulation of the RTL sees ``scan_out`` at
+0 and ignores ``scan_in``. Functional simulation holds ``scan_en`` and
+``test_mode`` at 0.
+
+
+Streams
+=======
+
+Handshake
+---------
+
+All three streams are valid/ready streams on ``clk``. A word is transferred at
+a rising edge at which valid and ready are both 1. A source that asserts valid
+holds valid and the data unchanged until the transfer. Ready may be 0 in any
+cycle, and a source must not depend on a pattern of ready.
+
+The block drives ``ac_ready``, ``pi_ready``, ``po_valid`` and ``po_data`` from
+registers, so none of them depends combinationally on a stream input.
+``ac_ready``, ``pi_ready`` and ``po_valid`` are also gated by the core's
+synchronized reset, so they are 0 whenever the core is in reset. Once
+``po_valid`` is 1 it stays 1 with ``po_data`` unchanged until the transfer,
+unless a core reset withdraws the word.
+
+Acoustic stream
+---------------
+
+The acoustic stream carries tiles. Each tile is one descriptor word, marked by
+``ac_sot`` = 1, followed by its footprint of beam_count x words_per_beam
+sample words. After a core reset the first word expected is a descriptor.
+
+.. list-table:: Descriptor word (``ac_sot`` = 1)
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - bits
+     - field
+     - rule
+   * - [9:0]
+     - origin_x
+     - display column of the tile's left edge, bits [4:0] must be 0
+   * - [15:10]
+     - reserved
+     - 0
+   * - [25:16]
+     - origin_y
+     - display row of the tile's top edge, bits [20:16] must be 0
+   * - [31:26]
+     - reserved
+     - 0
+   * - [39:32]
+     - first_beam
+     - absolute beam of footprint beam 0
+   * - [47:40]
+     - first_sample
+     - absolute sample of footprint word 0, sample 0, bits [42:40] must be 0
+   * - [52:48]
+     - beam_count
+     - 1 to 16, and first_beam + beam_count <= 256
+   * - [55:53]
+     - reserved
+     - 0
+   * - [61:56]
+     - words_per_beam
+     - 1 to 32, and first_sample / 8 + words_per_beam <= 32
+   * - [63:62]
+     - reserved
+     - 0
+   * - [64]
+     - first_tile
+     - first tile of a frame
+   * - [65]
+     - last_tile
+     - last tile of a frame
+   * - [127:66]
+     - reserved
+     - 0
+
+The footprint follows the descriptor beam by beam. Footprint word (j, k), with
+beam j from 0 to beam_count − 1 as the outer count and word k from 0 to
+words_per_beam − 1 as the inner count, carries eight samples of absolute beam
+first_beam + j.
+
+.. list-table:: Footprint word (j, k)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - content
+   * - [16i+15:16i], i = 0 to 7
+     - sample first_sample + 8k + i of beam first_beam + j, unsigned 16 bits
+
+``ac_sot`` is not examined during a footprint. A word with ``ac_sot`` = 1 in a
+footprint is taken as samples and sets STATUS.SOT_IN_FOOTPRINT. The
+footprint's length is always the one that its descriptor gives.
+
+A tile is the 32 x 32 pixels at (origin_x, origin_y). The acoustic input
+holds up to two words. A descriptor that passes its checks is accepted only
+when the acoustic buffer that it will fill is FREE. Until then it waits in the
+input, which can take one more word before ``ac_ready`` falls, and
+``ac_ready`` rises again once the descriptor has been accepted. Footprint words
+and dropped words pass at up to one word a cycle.
+
+Descriptor checks
+-----------------
+
+A descriptor is checked as follows, and a failure of any check rejects it.
+
+#. A reserved bit is set, origin_x, origin_y or first_sample is not aligned,
+   beam_count or words_per_beam is out of range, or the footprint extends past
+   beam 255 or sample 255.
+#. first_tile and last_tile are both set.
+#. No frame is open and first_tile is clear.
+#. A frame is open and first_tile is set.
+#. last_tile is set on the second tile of the open frame.
+
+A frame opens when a descriptor with first_tile is accepted and closes when a
+descriptor with last_tile is accepted. Checks 2 and 5 reject frames of one and
+of two tiles, because a frame needs at least three.
+
+.. list-table:: Stream errors
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - effect on the stream
+     - status
+   * - descriptor rejected
+     - the descriptor and the words after it are dropped until the next word
+       with ``ac_sot`` = 1, and the frame state and the tile count are
+       unchanged
+     - DESC_ERROR, DESC_ERRORS + 1 (saturating at 255)
+   * - word with ``ac_sot`` = 0 while a descriptor is expected
+     - dropped until the next word with ``ac_sot`` = 1
+     - STRAY_WORD
+   * - word with ``ac_sot`` = 1 in a footprint
+     - taken as samples
+     - SOT_IN_FOOTPRINT
+   * - pixel in the sector but outside the footprint
+     - the pixel's value is 0
+     - FOOTPRINT_SHORT
+
+A rejected descriptor counts once, whichever checks it fails. The words that
+follow a rejected descriptor do not set STRAY_WORD, since the error has
+already been flagged. The rest of a footprint cut off by a core reset arrives
+while a descriptor is expected, so it does set STRAY_WORD.
+
+Footprint coverage
+------------------
+
+The source must send a footprint that contains all four taps of each
+in-sector pixel of the tile. The condition on beam_int and sample_int is the
+footprint check of the specification, section Arithmetic. A pixel in the
+sector that fails it has the value 0 and sets STATUS.FOOTPRINT_SHORT.
+
+Persistence streams
+-------------------
+
+``pi_`` delivers the old pixels of each tile and ``po_`` returns the new ones.
+Each tile is 256 words, sent in word order w = 0 to 255 on both streams.
+
+.. list-table:: Persistence word w of a tile
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - content
+   * - [16i+15:16i], i = 0 to 3
+     - pixel at tile-local row w >> 3, column 4 * (w & 7) + i, unsigned 16 bits
+
+``pi_`` carries the words of tile 0, 1, 2 and so on, counting accepted
+descriptors from the last core reset. ``po_`` returns each tile's 256 words in
+the order in which the tiles were processed, which is the same order. After a
+core reset the next ``pi_`` word is word 0 of tile 0.
+
+The block can take the old words of tiles 0 and 1 (512 words) as soon as it
+leaves reset, before any tile runs. Tile k starts only when all 256 of its old
+words are in its bank. When the last new pixel of tile k has been written, its
+words are offered on ``po_`` in order, and the old words of tile k + 2 are
+written behind them into the same bank, word w only after word w of tile k has
+been read out. A small input FIFO can take a few ``pi_`` words ahead of that
+point, and ``pi_ready`` is 0 while it is full. The DMA must therefore accept
+``po_`` words without waiting for ``pi_`` transfers. The unload of a tile
+starts whether or not another tile follows, so the last tile of a stream
+appears on ``po_`` without further input.
+
+At peak rate each stream moves 256 words in a tile of 512 cycles, which is
+0.5 word a cycle. Slower streams lengthen the tiles, and no word is lost at any
+rate.
+
+
+Pixel values
+============
+
+Each new pixel on ``po_`` blends the old pixel at the same position, taken
+from ``pi_``, with the pixel interpolated from the footprint, using ALPHA from
+the core's shadows. A pixel outside the sector or the footprint is
+interpolated as 0. All pixels of a frame use one configuration set. The
+interpolation, the blend, the rounding and the saturation are given in the
+specification, section Arithmetic, and the reference model
+(``model/dsc_model_pkg.sv``) computes whole tiles from them.
+
+
+Registers
+=========
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``haddr[11:0]`` and accepts word accesses only. A transfer
+is taken when ``hsel``, ``htrans[1]`` and ``hready`` are 1 at a rising edge of
+``hclk``. SEQ is treated as NONSEQ, and IDLE and BUSY get a zero-wait OKAY
+response. ``hburst`` and ``hprot`` are not used. Accesses are word-aligned as
+AHB-Lite requires for a word size.
+
+.. list-table:: Responses
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access
+     - response
+   * - ``hsize`` = 3'b010, mapped address
+     - OKAY, zero wait states
+   * - ``hsize`` = 3'b010, unmapped address
+     - OKAY, zero wait states, reads 0, writes ignored
+   * - ``hsize`` other than 3'b010
+     - ERROR in two cycles (``hreadyout`` 0 then 1, ``hresp`` 1 in both), no
+       effect, ``hrdata`` to be ignored
+   * - first address phase after ``hresetn`` rises
+     - wait states until the slave's internal reset has released, then OKAY
+       (section Resets)
+
+A read returns the value that the register holds in the read's data phase.
+Bits that a register does not define read 0 and ignore writes. Writes to
+read-only registers are ignored with OKAY.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 14 48
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D44_01xx
+     - [7:0] ``WINDOW_DEPTH`` (0x4D44_010C at the default depth)
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] VIRTUAL_APEX, [8] IRQ_FRAME_EN, [9] IRQ_ERROR_EN
+   * - 0x008
+     - COMMIT
+     - W1, RO
+     - 0
+     - write [0] = 1 commits the working set, read [0] = commit pending
+   * - 0x010
+     - APEX_X
+     - RW
+     - 0
+     - [15:0] signed, apex column in pixels x 16
+   * - 0x014
+     - APEX_Y
+     - RW
+     - 0
+     - [15:0] signed, apex row in pixels x 16
+   * - 0x018
+     - OFFSET
+     - RW
+     - 0
+     - [15:0], apex offset in pixels x 16
+   * - 0x01C
+     - ANGLE0
+     - RW
+     - 0
+     - [15:0] signed, angle of beam 0 (16384 = 45 degrees)
+   * - 0x020
+     - BEAM_SCALE
+     - RW
+     - 0
+     - [15:0], beams per angle unit x 2^24
+   * - 0x024
+     - SAMPLE_SCALE
+     - RW
+     - 0
+     - [15:0], samples per pixel, Q4.12
+   * - 0x028
+     - NUM_BEAMS
+     - RW
+     - 0
+     - [8:0], 0 to 256
+   * - 0x02C
+     - NUM_SAMPLES
+     - RW
+     - 0
+     - [8:0], 0 to 256
+   * - 0x030
+     - ALPHA
+     - RW
+     - 0
+     - [7:0], persistence weight of the new value in 256ths
+   * - 0x040
+     - STATUS
+     - RO, W1C
+     - 0
+     - events and state, see below
+   * - 0x044
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [15:0] frames completed since the last core reset, modulo 65536
+   * - 0x048
+     - DESC_ERRORS
+     - RO
+     - 0
+     - [7:0] descriptors rejected since the last core reset, saturating at 255
+
+All other offsets are unmapped. A write of 0 to COMMIT[0] has no effect.
+
+.. list-table:: STATUS (0x040)
+   :header-rows: 1
+   :widths: 10 24 12 54
+
+   * - bit
+     - name
+     - access
+     - set when
+   * - [0]
+     - FRAME_DONE
+     - W1C
+     - a snapshot's FRAME_COUNT differs from the previous snapshot's
+   * - [1]
+     - DESC_ERROR
+     - W1C
+     - a snapshot's DESC_ERRORS differs from the previous snapshot's
+   * - [2]
+     - STRAY_WORD
+     - W1C
+     - a word was dropped while a descriptor was expected
+   * - [3]
+     - SOT_IN_FOOTPRINT
+     - W1C
+     - a footprint word had ``ac_sot`` = 1
+   * - [4]
+     - FOOTPRINT_SHORT
+     - W1C
+     - an in-sector pixel lay outside its tile's footprint
+   * - [16]
+     - CONFIG_LOADED
+     - RO
+     - the core holds a copied set
+   * - [17]
+     - FRAME_OPEN
+     - RO
+     - the core has accepted a first tile and not yet the last tile of its
+       frame
+
+Bits [4:0] are sticky until software writes 1 to them. STRAY_WORD may be set
+once for a run of dropped words or more often, so software and the testbench
+treat it as a flag and not as a count. A frame is completed, and
+FRAME_COUNT increments, when its last tile's last persistence write has
+landed, which is before that tile leaves on ``po_``.
+
+Interrupt
+---------
+
+::
+
+    irq = (FRAME_DONE and IRQ_FRAME_EN) or (STATUS[4:1] != 0 and IRQ_ERROR_EN)
+
+``irq`` is driven from a register that is loaded at the same ``hclk`` edge as
+the STATUS and CTRL bits that it follows. It stays high until the bits that raise it are cleared or their enable
+is cleared.
+
+Configuration handshake
+-----------------------
+
+The geometry registers (CTRL[0] and 0x010 to 0x030) form the working set.
+Software writes a complete set and then writes COMMIT[0] = 1. The interrupt
+enables CTRL[9:8] are not part of the set and take effect at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event
+     - effect
+   * - COMMIT write, none pending
+     - the working set is copied into the transfer registers and COMMIT[0]
+       reads 1
+   * - COMMIT write while pending
+     - ignored, the transfer registers keep the earlier set
+   * - working-set write
+     - changes only the working set, at any time
+   * - first tile of a frame with a set pending in the core
+     - the core waits until its pipeline is empty, copies the transfer
+       registers into its shadows and then converts the frame with them,
+       CONFIG_LOADED becomes 1
+   * - copy done
+     - COMMIT[0] reads 0 within 16 ``hclk`` cycles of the copy
+
+A set is pending in the core when a commit has not yet been copied, or when a
+committed set exists and the core holds none (after a core reset). The
+transfer registers cannot be read. Until the first copy after a core reset
+the shadows are 0, which makes all pixels outside the sector (NUM_BEAMS = 0)
+and leaves the persisted pixels unchanged (ALPHA = 0).
+
+Status handshake
+----------------
+
+The core keeps FRAME_COUNT, DESC_ERRORS, an event toggle for each of
+STATUS[4:2], CONFIG_LOADED and FRAME_OPEN. The fabric side requests a
+snapshot of these continuously, and the core returns one through a holding
+register. The fabric side loads FRAME_COUNT, DESC_ERRORS and STATUS[17:16]
+from each snapshot and sets STATUS[0], STATUS[1] or STATUS[4:2] when the
+snapshot's count or toggle differs from the previous snapshot's.
+
+An event in the core appears in STATUS, FRAME_COUNT and DESC_ERRORS within 16
+``hclk`` cycles, and the testbench allows that long.
+
+
+Resets
+======
+
+Core reset alone
+----------------
+
+While ``rst_n`` is 0 the core is in reset, and the fabric side keeps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state after a core reset
+   * - streams
+     - ``ac_ready``, ``pi_ready`` and ``po_valid`` are 0 from the assertion of
+       ``rst_n`` and stay 0 through at least the first two rising edges of
+       ``clk`` after ``rst_n`` rises
+   * - acoustic stream
+     - no frame open, both buffers free, tile count 0, a descriptor expected,
+       words before the next ``ac_sot`` = 1 dropped as stray words
+   * - persistence
+     - both banks empty, accepted ``pi_`` words and unsent ``po_`` words
+       discarded, the next ``pi_`` word is word 0 of tile 0
+   * - pipeline and window
+     - empty, no pixel of an unfinished tile reaches ``po_``
+   * - FRAME_COUNT, DESC_ERRORS
+     - 0 in the core, seen in the registers with the next snapshot, without
+       setting FRAME_DONE or DESC_ERROR
+   * - shadows
+     - 0, CONFIG_LOADED 0
+   * - fabric side
+     - registers, working set, transfer registers and ``irq`` unchanged
+
+After a core reset the DMA restarts ``pi_`` at word 0 of tile 0, and the
+acoustic source restarts with a descriptor. If a set has been committed, the
+core copies the transfer registers again at the first frame start after the
+reset.
+
+The core compares each snapshot with its own previous one, and a core reset
+clears both, so a core reset sets no STATUS bit by itself. Events from before
+the reset that were already reported stay in STATUS.
+
+When a set has been committed since the last fabric reset, COMMIT[0] reads 1
+from shortly after the core reset releases until the core has copied the set
+again, and a COMMIT write in that time is ignored. While ``rst_n`` is 0,
+COMMIT[0] can read either value, and a COMMIT write is taken only when it
+reads 0.
+
+Fabric reset alone
+------------------
+
+While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state after a fabric reset
+   * - AHB-Lite
+     - ``hreadyout`` 1 and ``hresp`` OKAY while ``hresetn`` is 0 and no
+       transfer is presented, an access in progress ends at once
+   * - registers
+     - working set, transfer registers, commit state and STATUS reset to 0,
+       FRAME_COUNT and DESC_ERRORS read 0 until the first snapshot
+   * - ``irq``
+     - 0
+   * - core
+     - keeps its shadows, CONFIG_LOADED and counts, and converts without a
+       break, and the streams continue
+   * - commits
+     - none requested until the next COMMIT write
+
+The first snapshot after a fabric reset reports all events that the core
+has collected since its previous snapshot, including those during the fabric
+reset. Events already on their way to STATUS when the fabric reset arrives are
+lost with the STATUS that it clears.
+
+A fabric reset that arrives while the core is copying a set can leave the
+core with a mixture of the old transfer registers and zeros. Software commits
+a complete set again after a fabric reset before it relies on the geometry.
+
+Transfers at reset edges
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - stream word at an edge where ``rst_n`` is already 0
+     - no transfer, because ``ac_ready``, ``pi_ready`` and ``po_valid`` are
+       forced to 0 through the synchronizer's asynchronous clear as soon as
+       ``rst_n`` falls
+   * - stream word transferred at the last edge before ``rst_n`` falls
+     - transferred, then lost with the core state
+   * - ``po_`` word pending (``po_valid`` 1, ``po_ready`` 0) when ``rst_n``
+       falls
+     - withdrawn without a transfer, and the DMA must not count it
+   * - stream word presented in the first cycle after ``rst_n`` rises
+     - not transferred at the first two rising edges, then transferred when
+       ready rises, without loss, as long as the source holds it
+   * - AHB-Lite data phase in progress when ``hresetn`` falls
+     - completes at once with OKAY and no effect, a read returns 0
+   * - AHB-Lite address phase sampled while the slave's internal reset is
+       held, with ``hresetn`` still 0 or in the first one or two ``hclk``
+       edges after it rises
+     - captured, its data phase is extended with ``hreadyout`` 0 until the
+       internal reset has released, and it then completes with OKAY and its
+       normal effect
+
+The testbench changes ``rst_n`` and ``hresetn`` away from the rising edges of
+their clocks. With ``test_mode`` = 1 the synchronizers are bypassed and the
+reset pins act directly.
+
+
+Concurrent requests
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - refill read and footprint write on one acoustic macro
+     - never in one cycle. A buffer is read by refills only while ACTIVE or
+       DRAINING and written by its footprint only while FILLING, and it
+       returns to FREE only after the check stage has passed its tile's last
+       request. The wrapper asserts that no cycle carries both.
+   * - two refill words on one acoustic bank
+     - sent one a cycle, in the order of the check stage
+   * - refill write and a read of the same register-file entry
+     - the write lands at the end of its cycle, and the read stage reads the
+       entry no earlier than the next cycle
+   * - slot retargeting and the last read of the slot's old beam
+     - allowed in the same cycle, because the refill's write lands a cycle
+       later, so the last read sees the old beam
+   * - read-modify-write and unload or reload on the persistence banks
+     - on different banks. The read-modify-write runs on the bank of the
+       running tile, and unload and reload run on the other bank.
+   * - unload and reload on one bank
+     - alternate word by word, and word w is reloaded only after it was
+       unloaded
+   * - read-modify-write read and write on one word
+     - never meet, because each word is read once, ahead of its pixels, and
+       written once
+   * - read-modify-write and an unfinished reload
+     - a tile starts only when its bank is loaded, and ``dsc_persist``
+       asserts that no read-modify-write read comes earlier
+   * - ``pi_`` word for a bank whose word has not been unloaded
+     - held back, with ``pi_ready`` 0 once the input FIFO is full
+   * - descriptor and a buffer still in use
+     - the descriptor waits in the acoustic input until the buffer is FREE,
+       and ``ac_ready`` falls after at most one further word
+   * - working-set write and a copy into the core
+     - the copy takes the transfer registers, which a working-set write never
+       changes. The write appears in a frame only after a later commit.
+   * - COMMIT write while a commit is pending
+     - ignored, the working set is not captured and COMMIT[0] stays 1
+   * - working-set write followed by COMMIT
+     - the commit captures all working-set writes completed before it
+   * - commit reaching the core near the start of a frame
+     - the order is free. The set is used from that frame or from the next,
+       and all pixels of a frame use one set.
+   * - event setting a STATUS bit and a W1C write of that bit in one cycle
+     - the set wins and the bit stays 1
+   * - AHB-Lite write and a read of the same register in the next transfer
+     - the read returns the written value
+   * - stream transfer and a core reset
+     - see section Resets, Transfers at reset edges
+   * - AHB-Lite transfer and a fabric reset
+     - see section Resets, Transfers at reset edges

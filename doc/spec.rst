@@ -1,0 +1,1109 @@
+=========================
+Mangart-DSC specification
+=========================
+
+Mangart-DSC is the scan converter of the imaging SoC. It receives beam data
+(beams along angle, samples along range) on the acoustic stream, maps each
+display pixel back to a position between beams and samples, interpolates the
+pixel from its four nearest samples and blends the result into the persisted
+image. In plane-wave modes it converts and persists each acquired frame, so
+its pixel rate sets the frame rate of those modes.
+
+The block is hardened as one flat level (``mangart_dsc``) on ASAP7 and timed at
+889 ps (1.125 GHz) at the slow corner. It holds about 52,000 cells and six SRAM
+macros in an L-shaped outline. The ports, stream formats and registers are
+specified in the interface specification (Mangart-DSC interface), and this
+document refers to it for them.
+
+
+Data flow
+=========
+
+A frame is a sequence of tiles of 32 x 32 display pixels. Each tile arrives on
+the acoustic stream as one descriptor word followed by its footprint, which
+contains the samples of all beams and ranges that the tile's pixels can need.
+The footprint is written into one of two acoustic buffers while the other
+buffer is read.
+
+Pixels are generated as pairs of two horizontally adjacent pixels, one pair a
+cycle, in serpentine order. Even rows run left to right and odd rows right to
+left, so a row starts on the beams where the previous row ended. Two mapper
+lanes turn each pixel into a beam position and a sample position, each an
+integer index with an 8-bit fraction, and an in-sector flag. The window
+controller keeps the four taps of each pixel in a register file that it refills
+from the active acoustic buffer. Each lane reads its four taps in one cycle and
+interpolates them, and the persistence unit blends both results into the
+active persistence bank.
+
+Each pair carries its tile's buffer and bank select down the pipeline, so
+consecutive tiles follow each other without a drain. A frame start drains the
+pipeline only when it takes a new configuration set.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 28 72
+
+   * - unit (module)
+     - function
+   * - tile sequencer (``dsc_tile_seq``)
+     - checks descriptors, writes footprints, hands out acoustic buffers and
+       persistence banks, starts tiles, counts frames, triggers the
+       configuration copy
+   * - pixel generator (in ``dsc_tile_seq``)
+     - serpentine pair order, one pair a cycle, stalls with the mapper on the
+       registered enable ``map_en``
+   * - row reciprocal (``dsc_row_recip``)
+     - 1/dy of each row, iterative, at most 15 cycles, one row ahead
+   * - mapper lane (``dsc_map_lane``, two)
+     - tangent, arctangent, range, apex offset, beam and sample indices,
+       sector test, fixed latency ``MAP_LATENCY``
+   * - window controller (``dsc_win_ctrl``)
+     - request queue, pre-check, slot tags, miss detection, refill requests,
+       read stage, buffer release
+   * - window register file (``dsc_win_rf``)
+     - 4 slots x ``WINDOW_DEPTH`` entries x 16 bits, two write ports, eight
+       read ports
+   * - interpolator (``dsc_interp``, two)
+     - bilinear, three linear steps with 8-bit weights, zero for a pixel
+       outside the sector or footprint, fixed latency ``INTERP_LATENCY``
+   * - persistence (``dsc_persist``)
+     - blend on the active bank, read-modify-write schedule, unload and
+       reload of the other bank, ``pi_`` and ``po_`` streams
+   * - register slave (``dsc_ahb_regs``)
+     - AHB-Lite on ``hclk``, working and transfer registers, status,
+       interrupt, both clock-domain handshakes
+   * - wrappers
+     - ``dsc_sram_256x128``, ``dsc_sram_256x64``, ``dsc_clock_gate``,
+       ``dsc_sync``, ``dsc_reset_sync``
+
+The block parameter ``WINDOW_DEPTH`` (8, 12 or 16, default 12) sets the number
+of samples that a window slot holds. It is the main area lever of the design,
+and the value is fixed after trial synthesis.
+
+Pair tag
+--------
+
+Each pair carries a 13-bit tag from the generator to the persistence write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - meaning
+   * - [12]
+     - first
+     - first pair of its tile
+   * - [11]
+     - last
+     - last pair of its tile
+   * - [10]
+     - buf
+     - acoustic buffer of the tile
+   * - [9]
+     - bank
+     - persistence bank of the tile
+   * - [8:4]
+     - y
+     - tile-local row
+   * - [3:0]
+     - p
+     - pair index in the row (lane 0 takes column 2p, lane 1 column 2p + 1)
+
+
+Tiles and frames
+================
+
+Tile k of the stream, counting accepted descriptors from 0 after a core reset,
+uses acoustic buffer k mod 2 and persistence bank k mod 2. A descriptor is
+accepted only when its buffer is free, and its footprint then fills that
+buffer. Descriptor checks, error handling and the frame rules are specified in
+the interface specification, section Acoustic stream.
+
+A tile starts generating when all of the following hold:
+
+* its buffer is READY,
+* the previous tile has generated its last pair,
+* its persistence bank is loaded,
+* the reciprocal of its first row is ready.
+
+At the first tile of a frame, when a configuration copy is pending, the
+sequencer first waits until no pixel remains between the generator and the
+persistence write. It then copies the transfer registers into the core
+shadows and computes the first row's reciprocal from the new set. All pixels
+of a frame are thereby computed with one set. A frame ends with its last tile,
+and it is counted when that tile's last persistence write has landed.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - macro
+     - count
+     - use
+     - organisation
+   * - ``fakeram_256x128`` (16.72 x 84 µm)
+     - 4
+     - acoustic buffers 0 and 1, each with an even-beam and an odd-beam bank
+     - footprint beam j goes to bank j mod 2, address (j >> 1) * 32 + word,
+       eight samples a word
+   * - ``fakeram_256x64`` (16.72 x 42 µm)
+     - 2
+     - persistence banks 0 and 1, one tile each
+     - word w = y * 8 + (x >> 2), four pixels a word
+
+The macros are single-port, with one address for read and write and no write
+mask. All pins lie on the west edge on M4 in the unrotated orientation, with the
+read data at the south end, the write data in the middle and the address, write
+enable, chip enable and clock at the north end. The access time is 218 ps and
+setup and hold are 50 ps. The Liberty models are typical-only, so sign-off
+derates them by 10% and all figures that rest on them is an estimate. Each
+macro is reached only through its wrapper (``dsc_sram_256x128`` or
+``dsc_sram_256x64``), whose read data are valid in the cycle after the read.
+
+Acoustic buffers
+----------------
+
+An acoustic buffer holds up to 16 beams of 256 samples. A beam pair shares one
+address block of 32 words, so the even bank holds beams 0, 2, ..., 14 and the
+odd bank beams 1, 3, ..., 15 at the same addresses.
+
+.. list-table:: Buffer states
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - state
+     - entered when
+     - footprint writes
+     - refill reads
+   * - FREE
+     - reset, or release pulse from the window controller
+     - no
+     - no
+   * - FILLING
+     - a descriptor for this buffer is accepted
+     - yes
+     - no
+   * - READY
+     - the last footprint word is written
+     - no
+     - no
+   * - ACTIVE
+     - the tile starts generating
+     - no
+     - yes
+   * - DRAINING
+     - the tile's last pair is generated
+     - no
+     - yes
+
+A buffer is written only while FILLING and read only while ACTIVE or DRAINING,
+so a refill read and a footprint write never meet on one macro. DRAINING lasts
+until the check stage has passed the tile's last request, which arrives there a
+mapper latency after the last pair was generated.
+
+Persistence banks
+-----------------
+
+A persistence bank holds one tile of 1024 pixels as 256 words. Bank word w
+holds the pixels of row w >> 3 at columns 4 * (w & 7) + i, i = 0 to 3, pixel i
+in bits [16i+15:16i]. The bank of the running tile is in read-modify-write.
+The other bank unloads the previous result to ``po_`` and reloads the old
+pixels of the next tile from ``pi_``. The schedule is given in section
+Persistence schedule.
+
+
+Window and refill
+=================
+
+Register file
+-------------
+
+The window register file holds four beam slots of ``WINDOW_DEPTH`` 16-bit
+entries, built from flops. Slots 0 and 2 hold even beams and are written only
+from the even bank of the refilled buffer (write port A). Slots 1 and 3 hold
+odd beams from the odd bank (write port B). Sample s of a slot's beam, counted
+from the footprint's first sample, lies in entry s mod ``WINDOW_DEPTH``. Each
+entry has a write enable of its own, so a slot holds any run of ``WINDOW_DEPTH``
+consecutive samples and a write can land part of a word. Each write port
+writes one slot a cycle with the word already rotated into entry order.
+
+Each lane has four read ports, one for each tap (s00, s01, s10, s11). A read
+port selects its entry through a mux of 4 x ``WINDOW_DEPTH`` inputs (48 at the
+default depth), driven by a registered slot and entry select. The mux output
+goes straight to the interpolator's input flops, so a read takes one cycle,
+from the select register to the lane's operand flop. Each stored bit fans out
+to eight read muxes, and each read may cross to either lane, so the register
+file is placed in one region between the two interpolators.
+
+Request path
+------------
+
+Each pair becomes one request. Requests leave the mapper into a skid queue. The
+generator and the mapper stop together on ``map_en``, a registered enable that
+drives their clock gate, so no stall signal fans out across the pipeline in one
+cycle. The queue keeps one spare entry for each cycle of that enable's latency
+and loses no request when it stops the mapper.
+
+A registered pre-check stage applies the footprint check to both pixels,
+finds the up to four beams that the pair needs and the sample range needed on
+each, and computes their bank word addresses ((lb >> 1) * 32 + word). The check
+stage that follows then only compares tags and selects addresses. This matters
+because the refill address path has no spare cycle.
+
+Check stage and refill
+----------------------
+
+The check stage holds a request until each slot that the request would
+replace has no queued user and the refill channels that it needs are idle. A
+slot whose last queued reader reads in the current cycle counts as free,
+because a refill's write lands a cycle later. Only then are the tags compared,
+and that cycle is the detection cycle of any miss. The wait is an occupancy
+stall and is counted in the throughput budget. Slot tags include the buffer,
+and a buffer's release clears the valid bits of its tags.
+
+A miss sends its refill words, at most one word a bank a cycle. The bank
+address of a word is at the macro pins at the end of the cycle that sends it,
+and the read data are written into the register file at the end of the next
+cycle. A refilled entry can be read from the cycle after its write.
+
+The largest miss follows from the geometry of a pair. A pixel needs two
+adjacent beams, lb and lb + 1, which are one even and one odd beam. A pair
+therefore needs at most two beams of each parity, and one request always fits
+the four slots. A beam that only one lane needs contributes two adjacent
+samples, which lie in at most two words. A beam that both lanes need is the
+only beam of its parity in the request, and its sample span is at most
+``WINDOW_DEPTH`` (at most 16) samples, which lie in at most three words. A
+bank therefore serves at most three words for a beam common to both lanes and
+at most four for two beams that each serve one lane. The largest miss is two
+such beams of one parity that each straddle a word boundary, four words on one
+bank. Since the check stage also waits for idle refill channels, the first
+word is sent in the detection cycle.
+
+.. list-table:: Worst miss, detected in cycle d
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - cycle
+     - address at the macro pins (end of cycle)
+     - written into the register file (end of cycle)
+   * - d
+     - word 1
+     -
+   * - d + 1
+     - word 2
+     - word 1
+   * - d + 2
+     - word 3
+     - word 2
+   * - d + 3
+     - word 4
+     - word 3
+   * - d + 4
+     -
+     - word 4
+   * - d + 5
+     - last word readable
+     -
+
+The last word is readable in the fifth cycle after detection, which meets the
+bound of the requirements (section Targets). The bound holds only because
+detection follows the occupancy wait. At a tile boundary the first pair of a
+new tile can need both even slots while the previous pair still reads them. A
+compare before that wait would leave four straddling words to go out two cycles
+late, readable in cycle d + 7.
+
+A pair whose sample span on one beam exceeds ``WINDOW_DEPTH`` is split at the
+check stage into two single-lane passes, lane 0 first.
+
+Read stage
+----------
+
+A queue separates the check stage from the read stage. The read stage stalls
+while a tap that it needs has not been written and while the interpolators or
+the persistence unit cannot take a pair. When the check stage passes the last
+request of a tile (tag bit last), it pulses ``release`` for that tile's buffer.
+
+Refill timing
+-------------
+
+The refill address path runs from the check-stage register through the tag
+compare and the address select to the macro address pins in one cycle, less
+the macro's 50 ps setup. The word addresses are therefore computed before the
+check-stage register, and the check logic sits at the channel mouths next to
+the macros. Hold delay that the macros' 50 ps hold time requires is placed on
+the branch to the macro pins, away from the compare. The read data path from
+the macro (218 ps, derated by 10%) through the channel to the register-file
+entries has the following cycle.
+
+
+Persistence schedule
+====================
+
+Read-modify-write
+-----------------
+
+Each word of the active bank is read once and written once during its tile.
+At two pixels a cycle a word covers two cycles, so at peak the bank alternates
+one read and one write and is busy in each cycle. Words are read ahead of
+their pixels in the tile's fixed word order (words 0 to 7 of a row for even
+rows, 7 to 0 for odd rows). Because each word is read once and written once, a
+read and a write never meet on one word.
+
+Unload and reload
+-----------------
+
+Each bank keeps an unload pointer u and a reload pointer r, both from 0 to 256.
+
+* After a core reset both banks are empty (u = 256, r = 0).
+* A ``pi_`` word is written to word r of the reload bank when r < u, and r
+  increments. The reload bank alternates 0, 1, 0, ... after every 256 words.
+* A bank is loaded when r = 256 and u = 256, and only then may its tile start.
+* When the tile's last write lands, the bank sets u = 0 and r = 0. The unload
+  then reads word u out to ``po_`` through a small FIFO and increments u, and
+  the reload follows behind it (r < u), alternating with the unload word by
+  word.
+
+The unload starts when the tile's last write has landed, whether or not
+another tile follows, so the last tile of a stream reaches ``po_`` without
+waiting for more input. An assertion in ``dsc_persist`` checks that no
+read-modify-write read is made on a bank whose reload has not completed.
+
+Fit in a peak tile
+------------------
+
+A peak tile takes 1024 / 2 = 512 cycles. Unload and reload of the other bank
+take 256 + 256 = 512 single-port accesses, one a cycle, so they fit exactly
+into the time in which the active bank runs its 512 accesses. The two
+banks are separate macros and do not compete for cycles. Each DMA stream then
+runs at 256 words in 512 cycles, 0.5 word a cycle, and at the average frame
+rate of 1.6 pixels a cycle, 0.4 word a cycle. Interleaving is what keeps the
+streams at that rate. Unloading all 256 words before reloading would need each
+stream at twice its average rate for half the tile.
+
+The fit has no margin at the tile edges. The unload of bank B starts when the
+previous tile on B has written its last word, which is L cycles after that
+tile's last pair was generated, where L is the latency from a pair's
+generation to its persistence write. At peak the next tile on B therefore
+waits about L cycles for its reload. Any stall of the tile in between shortens
+this wait cycle for cycle, so the interlock costs at most about L cycles a tile
+and overlaps with the window stalls.
+
+Three tiles a frame
+-------------------
+
+The old pixels of a tile are the new pixels of the same tile in the previous
+frame, which the DMA has written back from ``po_``. In a frame of n tiles,
+stream tile m takes its old pixels from stream tile m − n. Tile m − n is
+unloaded while tile m − n + 1 runs, and tile m is reloaded while tile m − 1
+runs. The unload must come first, which needs m − n + 1 < m − 1, or n ≥ 3.
+With two tiles the reload of word w would run beside the unload of the very
+word that it needs, and with one tile the reload would run while that result is
+still being computed. A frame of fewer than three tiles is therefore rejected
+at its descriptors.
+
+
+Formats
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - format
+     - unit
+   * - sample, interpolated and persisted pixel
+     - unsigned 16
+     - full scale 65535
+   * - display coordinates X, Y
+     - unsigned 10
+     - pixels
+   * - APEX_X, APEX_Y, OFFSET, dx, dy, R, RG
+     - Q.4
+     - pixels
+   * - tangent t
+     - signed Q1.14 in 16 bits
+     - 16384 = 1.0
+   * - angle A, ANGLE0
+     - signed 16
+     - 16384 = 45 degrees, full range plus and minus a quarter turn
+   * - BEAM_SCALE
+     - unsigned 16
+     - beams per angle unit, scaled by 2^24
+   * - beam and sample position BP, SP
+     - Q.8
+     - beams, samples
+   * - SAMPLE_SCALE
+     - unsigned Q4.12
+     - samples per pixel
+   * - virtual-apex factor k
+     - unsigned Q2.14
+     - R / dy
+   * - weights beam_frac, sample_frac and ALPHA
+     - unsigned 8
+     - fractions of 256
+
+Each narrowing rounds to nearest with ties up and then saturates. The results
+are bit-exact to the reference model (``model/dsc_model_pkg.sv``), which
+implements the next section function by function.
+
+
+Arithmetic
+==========
+
+This section is normative. In it, round(v / 2^n) of an integer v means
+floor((v + 2^(n−1)) / 2^n), with an arithmetic shift for negative v, and
+sat(v, lo, hi) clamps v to the range lo to hi. The datapath carries enough
+bits that no intermediate wraps for any 16-bit register values and any X and Y
+below 1024. Comparisons are made in full width before a value is narrowed.
+
+Pixel order
+-----------
+
+Lane 0 takes column x = 2p and lane 1 column x = 2p + 1, with p from 0 to 15.
+Rows y run from 0 to 31. Even rows take p = 0 to 15 and odd rows p = 15 to 0.
+The display coordinates are X = origin_x + x and Y = origin_y + y.
+
+Per row
+-------
+
+::
+
+    dy     = 16*Y - APEX_Y                            signed, 18 bits
+    row valid if dy >= 16, else all pixels of the row are outside
+    recip  = min(floor((2^29 + dy) / (2*dy)), 2^24 - 1)  unsigned 24 bits
+
+The quotient equals round(2^28 / dy). Since dy is at most 16 * 1023 + 32768 =
+49136, recip is at least 5463. ``dsc_row_recip`` computes it iteratively in at
+most 15 cycles. A row lasts at least 16 cycles at peak (32 pixels, two a
+cycle), so computing one row ahead never stalls the generator.
+
+Per pixel
+---------
+
+Each lane computes the following for its pixel.
+
+::
+
+    dx     = 16*X - APEX_X                            signed, 18 bits
+    t      = sat(round(dx * recip / 2^14), -32768, 32767)
+    outside if |t| > 16384
+
+    m      = |t|,  i = m >> 8,  f = m & 255
+    a_mag  = E[i] + round((E[i+1] - E[i]) * f / 2^8)   (a_mag = E[64] for i = 64)
+    A      = -a_mag if t < 0, else a_mag
+
+    d      = A - ANGLE0                               outside if d < 0
+    BP     = round(d * BEAM_SCALE / 2^16)
+    beam_int = BP >> 8,  beam_frac = BP & 255         outside if beam_int > NUM_BEAMS - 2
+
+    N      = dx*dx + dy*dy
+    q      = floor(sqrt(N)),  R = q + 1 if N - q*q > q, else R = q
+
+    convex (VIRTUAL_APEX = 0):
+    RG     = R - OFFSET
+    virtual apex (VIRTUAL_APEX = 1):
+    k      = sat(round(R * recip / 2^14), 0, 65535)
+    RG     = R - round(OFFSET * k / 2^14)
+    outside if RG < 0
+
+    SP     = round(RG * SAMPLE_SCALE / 2^8)
+    sample_int = SP >> 8,  sample_frac = SP & 255     outside if sample_int > NUM_SAMPLES - 2
+
+    in_sector = row valid and no outside condition
+
+The beam test also marks all pixels outside when NUM_BEAMS is below 2, and the
+sample test likewise for NUM_SAMPLES. The arctangent table has 65 entries,
+E[i] = round(atan(i / 64) * 65536 / pi), generated by
+``scripts/gen_atan_table.py`` into ``rtl/dsc_atan_table.sv``. Some entries for
+checking are E[1] = 326, E[16] = 5110, E[32] = 9672, E[48] = 13424,
+E[63] = 16220 and E[64] = 16384.
+
+Footprint check
+---------------
+
+The window controller checks each pixel against its tile's descriptor, in full
+width and signed.
+
+::
+
+    lb = beam_int - first_beam
+    ls = sample_int - first_sample
+    pixel_ok = in_sector and 0 <= lb <= beam_count - 2
+                         and 0 <= ls <= 8*words_per_beam - 2
+
+A pixel that is in the sector but not ok sets status FOOTPRINT_SHORT. The taps
+of an ok pixel are the footprint-local samples S(lb, ls), S(lb, ls + 1),
+S(lb + 1, ls) and S(lb + 1, ls + 1).
+
+Interpolation
+-------------
+
+::
+
+    lerp(a, c, w) = a + round((c - a) * w / 2^8)      c - a signed, 17 bits
+    v0    = lerp(S(lb, ls),     S(lb, ls + 1),     sample_frac)
+    v1    = lerp(S(lb + 1, ls), S(lb + 1, ls + 1), sample_frac)
+    value = sat(lerp(v0, v1, beam_frac), 0, 65535)    value = 0 if not pixel_ok
+
+Persistence
+-----------
+
+::
+
+    new = sat(old + round(ALPHA * (value - old) / 2^8), 0, 65535)
+
+A pixel outside the sector or the footprint therefore decays toward 0 at the
+rate set by ALPHA.
+
+
+Throughput
+==========
+
+The requirement is at least 1.6 pixels a cycle averaged over a 256 x 256
+convex frame, which is 1.8 Gpixel/s at 1.125 GHz.
+
+.. list-table:: Frame budget
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - pixels a frame
+     - 256 x 256 = 65,536
+   * - cycles a frame at 1.6 pixels a cycle
+     - 65,536 / 1.6 = 40,960 (36.4 µs)
+   * - tiles a frame
+     - (256 / 32) x (256 / 32) = 64
+   * - cycles a tile on average
+     - 40,960 / 64 = 640
+   * - cycles a tile at peak
+     - 1024 / 2 = 512
+   * - stall cycles a tile on average
+     - 640 − 512 = 128
+
+The 128 stall cycles a tile cover occupancy waits and misses in the window,
+the persistence interlock (about L cycles at peak, hidden by other stalls of
+the same tile) and, once in each frame that takes a new set, the pipeline
+drain and the first row's reciprocal. The acoustic stream delivers a tile as
+1 + beam_count x words_per_beam words, at most 513, at one word a cycle. The
+largest footprint therefore takes one cycle more than a peak tile, and the
+double buffer hides the difference when footprints are smaller.
+
+The figure is measured by the workload run on a reference frame. The frame is
+convex, with a sector of plus and minus 45 degrees and 256 samples a beam. The
+probe radius is a quarter of the deepest range, the probe face lies on the top
+row and the deepest range on the bottom row, and the display width crops the
+sector's sides. The beam count is the largest at which each tile's footprint
+fits 16 beams, about 55. The testbench prints the cycles of each tile and the
+steady-state frame period with sources always valid and sinks always ready.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - clock
+     - functional
+     - shift
+     - domain
+   * - ``clk``
+     - 0.889 ns
+     - 10 ns
+     - all units except the register slave's fabric side
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite slave, working, transfer and status registers, interrupt
+
+The clocks are asynchronous to each other. Setup is timed at SS, 0.63 V and
+100 C with 5% OCV, and hold at SS and FF. The setup uncertainty is 25 ps and the
+hold uncertainty 8 ps.
+
+Resets
+------
+
+Each domain has its own active-low reset (``rst_n`` for ``clk``, ``hresetn``
+for ``hclk``), asserted asynchronously and released through ``dsc_reset_sync``
+in its own domain. The synchronizer has two flops with an asynchronous clear
+from the raw reset, and its output is the raw reset when ``test_mode`` is 1.
+These are the only flops with an asynchronous reset and the only unscanned
+flops, because the ASAP7 scan flop has no asynchronous reset. All other flops
+reset synchronously on the synchronized reset or has no reset, and no other
+logic sees a raw reset.
+
+Each reset acts on its own domain alone. ``ac_ready``, ``pi_ready`` and
+``po_valid`` are gated by the core's synchronized reset, which asserts
+asynchronously, so no stream transfer happens at an edge where the core is in
+reset. The AHB-Lite slave captures an address phase that arrives before its
+internal reset has released and extends it with wait states. The behaviour at
+each reset edge is specified in the interface specification, section Resets.
+
+Clock-domain crossings
+----------------------
+
+Only the handshake signals cross through ``dsc_sync`` (two flops a bit, each
+bit independent):
+
+* the configuration request toggle and the set-valid level, into ``clk``,
+* the configuration acknowledge toggle, into ``hclk``,
+* the status request toggle, into ``clk``,
+* the status acknowledge toggle, into ``hclk``.
+
+The multi-bit data that go with them (the transfer registers and the status
+holding register) are held stable from before their toggle changes until the
+other side has taken them, so they are sampled without a synchronizer. Each
+path between the two clocks is bounded to the shorter period without clock
+latency and has no hold check, because the clocks have no phase relation and
+the handshake, not the path delay, orders the data. The handshakes are
+specified in the interface specification, section Registers.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` 0.889 ns, ``hclk`` 2.0 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns
+
+In the functional mode ``test_mode`` is held at 0 by case analysis, and
+``scan_en`` is left free, so the chains and the test enables of the clock
+gates are timed at the functional clocks as well. In shift mode both pins are
+1 by case analysis.
+
+
+Scan
+====
+
+All flops except the four reset-synchronizer flops are scan flops. Eight
+chains are stitched after placement in placement order, seven on ``clk`` and
+one on ``hclk``, numbered as the interface specification gives in section
+Ports. A chain never mixes the two clocks, so no lockup element is needed
+between domains. The ``clk`` chains are balanced in length, and the ``hclk``
+chain holds the fabric-side flops alone. The chain ports ``scan_in[7:0]`` and
+``scan_out[7:0]`` exist in the RTL, where the inputs are unread and the outputs
+are tied low, and stitching connects them. In shift mode ``test_mode`` bypasses
+the reset synchronizers, so both resets are controlled from their pins, and
+``scan_en`` enables all clock gates.
+
+
+Clock gating
+============
+
+Clock gates are ASAP7 integrated clock-gate cells (``ICGx1_ASAP7_75t_L``)
+instantiated through ``dsc_clock_gate``, with the test enable driven from
+``scan_en``. The pixel generator and the mapper lanes run on a stage clock
+gated by ``map_en``. Each register-file entry has its own gate, driven by its
+write enable, so the storage flops load without a feedback multiplexer.
+
+Each gate enable includes the reset (enable or not ``rst_sync_n``). A
+synchronously reset flop behind a gate that is off would otherwise keep its
+old value through a reset.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The display controller's line-buffer macros take the northeast corner of the
+block's bounding box, 35% of its width by 40% of its height, and the box is 1.4
+times as wide as it is high. With W = 1.4 H the L-shaped core has the area
+
+::
+
+    A = W*H - 0.35*W * 0.40*H = 0.86*W*H = 1.204*H^2
+
+The core area follows from the starting utilization of 52%, with macros and
+cells both counted, as A = (cell area + macro area) / 0.52.
+
+.. list-table:: Outline from the plan's estimate of 14,000 µm²
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - quantity
+     - rule
+     - value
+   * - macro area
+     - 4 x 16.72 x 84 + 2 x 16.72 x 42
+     - 7,022 µm²
+   * - cell area
+     - 14,000 µm² less the macros
+     - 6,978 µm²
+   * - core area A
+     - (cells + macros) / 0.52
+     - 26,923 µm²
+   * - bounding box W x H
+     - H = sqrt(A / 1.204), W = 1.4 H
+     - 209.4 x 149.5 µm
+   * - notch at the northeast
+     - 0.35 W x 0.40 H
+     - 73.3 x 59.8 µm
+   * - west leg
+     - 0.65 W x H
+     - 136.1 x 149.5 µm
+   * - east leg, under the notch
+     - 0.35 W x 0.60 H
+     - 73.3 x 89.7 µm
+   * - register-file region
+     - at most 0.15 A
+     - 4,038 µm²
+
+These figures rest on the plan's estimate of cell area. The outline is
+recomputed with the same rules from the cell area of the first synthesis,
+recorded in runs/, and frozen at RTL freeze. The floorplan script rounds the
+box to the placement grid.
+
+::
+
+                      north pins: AHB-Lite, irq, test
+    y = H    +--------------------------------------+
+             |  register slave, tile sequencer,     |   notch: display
+             |  acoustic input stage                |   controller line
+             |                                      |   buffers, blocked
+             |  interp 0 | register file | interp 1 |   on every layer
+    y = 0.6H |           | window control|          +--------------------+
+    west     |     check logic at the mouths   mapper lanes,  blend,     |
+    pins     |  AE0 |E| AE1   AO0 |O| AO1      row reciprocal P0 |P| P1  |
+    y = 0    +-----------------------------------------------------------+
+             x = 0                         x = 0.65 W    south pins   x = W
+
+Macro placement
+---------------
+
+The four acoustic macros stand on the south edge of the west leg as two
+facing pairs. The even banks of both buffers face each other across channel E
+and the odd banks across channel O, so the left macro of each pair is mirrored
+and both pin edges open onto the channel. Each channel holds its pair's
+address and write-enable logic, the buffer select of its write port (A for E,
+B for O) and room for the hold buffers that the macros' 50 ps hold time needs.
+The check logic sits at the channel mouths at the north end of the macros.
+
+The vertical orientation of the pairs is chosen from the first placed timing.
+With the address pins at the north end, near the channel mouths, the refill
+address path is short and the read data travel the macro's length in the
+following cycle. The flipped orientation shortens the read data path instead.
+The refill address path has the least slack, so it decides.
+
+The register file lies in one fenced region above the two channel mouths,
+between the two interpolators and beside both lanes, with the mapper lanes to
+its east. The region holds all register-file instances, covers at most 15% of
+the core, and its bounds are reported after placement. The two persistence
+macros face each other across channel P at the south edge of the east leg,
+under the blend logic, with the ``pi_`` and ``po_`` pins below channel P.
+
+The notch is cut from the rows and covered by placement and routing blockages
+on every layer.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 10 18
+
+   * - edge
+     - ports
+     - count
+     - clock
+   * - west
+     - ``ac_valid``, ``ac_sot``, ``ac_data[127:0]``, ``ac_ready``
+     - 131
+     - ``clk``
+   * - west, above the acoustic banks
+     - ``clk``, ``rst_n``
+     - 2
+     -
+   * - south, under channel P
+     - ``pi_valid``, ``pi_data[63:0]``, ``pi_ready``, ``po_valid``,
+       ``po_data[63:0]``, ``po_ready``
+     - 132
+     - ``clk``
+   * - north, west of the notch
+     - AHB-Lite group with ``hclk``, ``hresetn`` and ``irq``
+     - 96
+     - ``hclk``
+   * - north, beside the AHB-Lite group
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - both
+
+The acoustic macros block M1 to M4 up to 84 µm from the south edge, so
+``clk`` and ``rst_n`` are placed above that height, where their nets reach the
+clock root and the reset synchronizer without crossing a macro. No pin lies on
+the east edge or on the edges of the notch.
+
+Power grid
+==========
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
+M2 rails along the rows, M5, M6 and M7 straps over the whole core and the
+macros, and an M8 and M9 mesh. The M9 straps are the block's supply pins. The
+macros' M4 power rails connect to the M5 straps.
+
+Static IR drop is held within 3% on each rail, with the SRAMs at their
+estimated 4.0 mW (256x128) and 2.5 mW (256x64), 21 mW for the six, and the
+cells at the activity of the workload run. The strap widths and pitches are
+set in the power-grid script from the IR analysis of the routed database.
+
+Clock tree
+==========
+
+The ``clk`` tree starts at the west-edge pin above the acoustic banks. The SRAM
+clock pins are balanced on the register tree, not on a separate macro tree,
+since the refill path launches from flops and captures in macros within one
+cycle. The clock gates are nodes of the tree near their register groups. The
+``hclk`` tree is small and serves the register slave along the north edge.
+
+Cell libraries
+==============
+
+The base library is LVT, and SLVT is used only on paths that need it, for at
+most 28% of cells. A project script measures the share on the routed netlist.
+
+
+Port budgets
+============
+
+Every stream input is captured by a register at the port, and every stream
+output is driven from one, with only the reset gate on ``ac_ready``,
+``pi_ready`` and ``po_valid`` in between. ``pi_ready`` takes the
+persistence-out output delay and ``po_ready`` the persistence-in input delay,
+because the same DMA logic sits behind both streams. The minimum external
+delays are 0 ps.
+
+.. list-table:: External delays and the time left inside the block
+   :header-rows: 1
+   :widths: 24 32 10 10 12 12
+
+   * - interface
+     - ports
+     - dir
+     - external delay (ps)
+     - period less delay (ps)
+     - less 25 ps uncertainty (ps)
+   * - acoustic in
+     - ``ac_valid``, ``ac_sot``, ``ac_data``
+     - in
+     - 400
+     - 489
+     - 464
+   * - acoustic in
+     - ``ac_ready``
+     - out
+     - 400
+     - 489
+     - 464
+   * - persistence in
+     - ``pi_valid``, ``pi_data``
+     - in
+     - 355
+     - 534
+     - 509
+   * - persistence in
+     - ``pi_ready``
+     - out
+     - 445
+     - 444
+     - 419
+   * - persistence out
+     - ``po_valid``, ``po_data``
+     - out
+     - 445
+     - 444
+     - 419
+   * - persistence out
+     - ``po_ready``
+     - in
+     - 355
+     - 534
+     - 509
+   * - AHB-Lite (2.0 ns)
+     - inputs
+     - in
+     - 1000
+     - 1000
+     - 975
+   * - AHB-Lite (2.0 ns)
+     - outputs and ``irq``
+     - out
+     - 1000
+     - 1000
+     - 975
+   * - scan shift (10 ns)
+     - ``scan_*``
+     - in and out
+     - 4000
+     - 6000
+     - 5975
+
+The core ports have 889 ps less their external delay. For an input the
+capturing flop's clock insertion delay adds to that figure, and for an output
+the launching flop's insertion delay is spent from it. The tightest budget is
+the 419 ps of ``pi_ready``, ``po_valid`` and ``po_data``, which must cover the
+insertion delay, the flop's clock-to-output time, the reset gate where present
+and the wire to the south pins with the 5% derate. Since the minimum delays are
+0 ps, each input path needs at least the capturing flop's insertion delay
+plus its hold time and the 8 ps hold uncertainty, which hold repair adds at
+the port flops.
+
+Internal budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - budget
+   * - cells
+     - about 52,000 at synthesis (mapper 24k, window 13k, interpolators 3k,
+       persistence 3k, control and AHB-Lite 5k), of which about 4,500 flops
+   * - register-file read
+     - registered select to operand flop in one cycle, 889 ps less 25 ps
+       uncertainty, the 5% derate and the flop overheads
+   * - refill
+     - check stage to macro address pins in one cycle, macro data to
+       register-file entries in the next
+   * - miss to readable
+     - at most five cycles
+   * - window region
+     - at most 15% of the core, beside both lanes, bounds reported
+
+
+Verification
+============
+
+The reference model (``model/dsc_model_pkg.sv``) implements the section
+Arithmetic as SystemVerilog functions, including a whole tile from a
+configuration, a descriptor, the footprint samples and the old words. The
+self-checking testbench (top ``mangart_dsc_tb``) is written from this
+specification and the interface specification by an engineer other than the
+RTL's author. It uses simulation models of its own of the two SRAM macros and the
+clock-gate cell (``tb/models/``), and it compares each ``po_`` word and
+each register read with the model.
+
+Testbench runs
+--------------
+
+Each run is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - stimulus and checks
+   * - workload
+     - reference frame, sustained over several frames with sources always
+       valid and sinks always ready. Prints ``FIGURE frame_cycles N`` and the
+       cycles of each tile, records the activity for power analysis, and
+       checks all tiles of the final frame on ``po_`` after the stream ends.
+   * - vapex
+     - virtual-apex frames against the model.
+   * - random
+     - random legal configurations, descriptors, footprints and stream
+       throttling against the model, including sample spans that force
+       single-lane passes.
+   * - ahb
+     - reset values, read and write of each register, W1C, unmapped
+       addresses, hsize errors with their two-cycle ERROR, back-to-back
+       accesses, interrupt enables.
+   * - core_reset
+     - ``rst_n`` alone in mid-traffic, including in mid-footprint and while
+       ``po_ready`` is low with a word pending, and a word presented in the
+       first cycle after release. Checks that no transfer happens in reset,
+       that the streams restart at tile 0 and that the fabric side keeps its
+       set.
+   * - fabric_reset
+     - ``hresetn`` alone in mid-traffic, with an access in the first cycle
+       after release. Checks the wait states, the register reset values and
+       that the core keeps converting with its shadows.
+   * - desc_errors
+     - each descriptor check, frames of one and two tiles, stray words,
+       ``ac_sot`` within a footprint, short footprints, the error counter.
+   * - reconfig
+     - ALPHA and geometry changed between frames in mid-traffic, register
+       writes during a frame, a commit while one is pending.
+   * - throttle
+     - consecutive outside-sector tiles at peak rate, then ``pi_`` and ``po_``
+       throttled to 0.5 word a cycle and in bursts.
+   * - tile_boundary
+     - back-to-back tiles at full input rate whose last row ends on footprint
+       beam 0, and the worst miss forced at a tile boundary.
+
+Assertions
+----------
+
+The assertions are immediate assertions inside the RTL, active in all runs
+and dropped by synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - property
+   * - ``dsc_win_ctrl``
+     - each miss is readable within five cycles of its detection
+   * - ``dsc_win_ctrl``
+     - on a tile without misses, the read stage passes a pair each cycle once
+       its queue is primed, unless the downstream is not ready
+   * - ``dsc_sram_256x128``
+     - no cycle carries both a read and a write (refill against footprint)
+   * - ``dsc_sram_256x64``
+     - no cycle carries both a read and a write
+   * - ``dsc_persist``
+     - no read-modify-write read on a bank before its reload has completed
+
+Scripts and sign-off
+--------------------
+
+The sign-off configuration is ``signoff/mangart_dsc.toml``. It includes the
+locked limits (``signoff/mangart_dsc.limits.toml``), which hold the periods,
+uncertainties, port budgets, drivers, loads, the IR-drop limit, the top routing
+layer, the macro powers and the throughput goal of 40,960 cycles a frame. The
+outline joins them at RTL freeze. The installed sign-off command runs the
+testbench on the RTL and the netlists, coverage and mutants, equivalence,
+clock-domain crossings, timing in both modes at both corners, the physical
+checks, DRC and LVS.
+
+Mutants run from the first landing at which the testbench passes, and each
+surviving mutant leads to a stronger test. Coverage runs from RTL freeze on.
+The project's own scripts cover what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the floorplan check (``scripts/check_floorplan.py``), which holds the placed
+  design to the utilization over the L-shaped core, the keep-outs, pin sides
+  and positions, macro orientation, the register-file region, the chains and
+  the routing layers,
+* the SLVT share,
+* the placed timing report of the refill address path, recorded in runs/.
+
+The design is signed off when one full run from a clean checkout gives SIGNOFF
+PASS and these scripts pass. Until then each miss is listed in
+``signoff/pending`` with its figure.
