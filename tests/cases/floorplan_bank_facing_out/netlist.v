@@ -1,0 +1,28 @@
+module mangart_dsc (clk, hclk, scan_en);
+  input clk;
+  input hclk;
+  input scan_en;
+  fakeram_256x128 \u_acoustic_even0.u_macro  ();
+  fakeram_256x128 \u_acoustic_even1.u_macro  ();
+  fakeram_256x128 \u_acoustic_odd0.u_macro  ();
+  fakeram_256x128 \u_acoustic_odd1.u_macro  ();
+  fakeram_256x64 \u_persist.u_persist_bank0.u_macro  ();
+  fakeram_256x64 \u_persist.u_persist_bank1.u_macro  ();
+  ICGx1_ASAP7_75t_L \u_tile_seq.u_gate.u_icg  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain0_q[0]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain0_q[1]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain1_q[0]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain1_q[1]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain2_q[0]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain2_q[1]  ();
+  DFFHQNx1_ASAP7_75t_L \u_win_rf.entry_q[0]  ();
+  DFFHQNx1_ASAP7_75t_L \u_win_rf.entry_q[1]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain4_q[0]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain4_q[1]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain5_q[0]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain5_q[1]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain6_q[0]  ();
+  DFFHQNx1_ASAP7_75t_L \u_tile_seq.chain6_q[1]  ();
+  DFFHQNx1_ASAP7_75t_L \u_ahb_regs.status_q[0]  ();
+  DFFHQNx1_ASAP7_75t_L \u_ahb_regs.status_q[1]  ();
+endmodule
