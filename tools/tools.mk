@@ -1,0 +1,25 @@
+# slow corner, LVT first; the fakeram views come last because the first file sets the units
+SYNTH_FLAVOURS ?= LVT
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach flavour,$(SYNTH_FLAVOURS), \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+  $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram_256x64.lib
+export SYNTH_LIBS
+
+# synthesis, with its settings in the environment
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# equivalence of a netlist with the RTL
+EQUIV_JOB = tclsh tools/eqcheck/job.tcl
+EQUIV_RUN = eqcheck --config job.yaml
+
+# place and route, for flow/flow.mk
+ROUTER_EXE = /usr/local/bin/laypnr
+ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -exit
+
+# four-state simulation
+SIM_RUN = poppy sim
