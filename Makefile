@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := mangart_dsc
+WINDOW_DEPTH ?= 12
+THREADS ?= 8
+BUILD := build
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODEL_FILES := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+
+SDC_FUNC := constraints/mangart_dsc_func.sdc
+SDC_SHIFT := constraints/mangart_dsc_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/mangart_dsc_common.sdc
+
+SYNTH_DIR := $(BUILD)/synth/depth$(WINDOW_DEPTH)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+
+export TOP WINDOW_DEPTH RTL_FILES SDC_FUNC SYNTH_DIR
+export SYNTH_THREADS := $(THREADS)
+
+include tools/tools.mk
+
+.PHONY: rtl lint synth counts equiv
+
+# generated RTL
+rtl: rtl/dsc_atan_table.sv
+
+rtl/dsc_atan_table.sv: scripts/gen_atan_table.py
+	python3 $< --out $@
+
+lint: rtl
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(TOP) $(MODEL_FILES) $(RTL_FILES)
+
+# synthesis at WINDOW_DEPTH, flat netlist for the flow
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+counts: $(SYNTH_NETLIST)
+	awk -F'\t' 'NR == 1 { print; next } { print; for (i = 2; i <= NF; i++) total[i] += $$i } END { printf "total"; for (i = 2; i <= NF; i++) printf "\t%g", total[i]; print "" }' $(SYNTH_DIR)/counts.tsv | column -t -s $$'\t'
+
+# equivalence of EQUIV_NETLIST with the RTL, scan outputs left out
+equiv: $(EQUIV_NETLIST)
+	$(EQUIV_JOB) $(EQUIV_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN)
+
+# physical flow: floorplan to GDS, written against SYNTH_NETLIST, SDC_FUNC, SDC_SHIFT and WINDOW_DEPTH
+-include flow/flow.mk

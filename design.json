@@ -1,0 +1,89 @@
+{
+  "top": "mangart_dsc",
+  "files": [
+    "rtl/dsc_sync.sv",
+    "rtl/dsc_reset_sync.sv",
+    "rtl/dsc_clock_gate.sv",
+    "rtl/dsc_sram_256x128.sv",
+    "rtl/dsc_sram_256x64.sv",
+    "rtl/dsc_atan_table.sv",
+    "rtl/dsc_row_recip.sv",
+    "rtl/dsc_map_lane.sv",
+    "rtl/dsc_tile_seq.sv",
+    "rtl/dsc_win_rf.sv",
+    "rtl/dsc_win_ctrl.sv",
+    "rtl/dsc_interp.sv",
+    "rtl/dsc_persist.sv",
+    "rtl/dsc_ahb_regs.sv",
+    "rtl/mangart_dsc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mangart_dsc_tb",
+    "files": [
+      "model/dsc_model_pkg.sv",
+      "tb/mangart_dsc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=virtual",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=registers",
+      "+test=descriptors",
+      "+test=config",
+      "+test=reset",
+      "+test=throttle",
+      "+test=boundary"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dsc_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/mangart_dsc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

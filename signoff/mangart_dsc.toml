@@ -1,0 +1,81 @@
+include = "signoff/mangart_dsc.limits.toml"
+design = "design.json"
+
+[vars]
+window_depth = "12"
+
+[files]
+synth = "build/synth/depth$window_depth/mangart_dsc.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mangart_dsc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mangart_dsc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, while the RTL ties scan_out low and leaves scan_in unread"
+
+# configuration handshake, fabric to core and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.config_req", "u_ahb_regs.set_valid", "u_ahb_regs.config_ack"]
+reason = "the commit request toggle, the static set-valid flag and the core's acknowledge toggle each pass a two-flop dsc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.transfer_set"]
+reason = "the transfer registers stay still from the commit until the acknowledge returns, and the core copies them only after the synchronized request"
+
+# status handshake, core to fabric and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.snap_req", "u_ahb_regs.snap_ack"]
+reason = "the snapshot request and acknowledge toggles each pass a two-flop dsc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.snap_hold"]
+reason = "the core holds the snapshot from its acknowledge toggle until the next request, and the fabric takes it only after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each raw reset clears its dsc_reset_sync asynchronously and is released by it two edges later. Every other flop takes the synchronized reset on its data input, so only the assertion arrives unsynchronized, and the reset then holds for at least two clock edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode, and the tester holds both resets inactive while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["ac_valid", "ac_sot", "ac_data", "pi_valid", "pi_data", "po_ready", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready"]
+modes = ["shift"]
+reason = "the functional inputs are only bounded in shift mode, and the tester holds them still while the chains shift"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "haddr[0]", "haddr[1]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[2*]", "hwdata[3*]"]
+reason = "the register slave takes single-word accesses to 16-bit registers, so bursts, protection, the sequential transfer type, the byte address bits and the upper data half carry nothing it uses"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register has these read data bits set, the ID value included"
