@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := mangart_dsc
-WINDOW_DEPTH ?= 12
+WINDOW_DEPTH ?= 16
 THREADS ?= 8
 BUILD := build
 

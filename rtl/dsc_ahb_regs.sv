@@ -1,5 +1,5 @@
 module dsc_ahb_regs #(
-  parameter int WINDOW_DEPTH = 12
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -66,6 +66,8 @@ module dsc_ahb_regs #(
   logic [2:0] phase_size;
   logic [9:0] phase_addr;
   logic       phase_in_reset;
+  logic [1:0] stall_count;
+  logic       stale_phase;
 
   // data phase
   logic data_phase;
@@ -133,10 +135,23 @@ module dsc_ahb_regs #(
   logic [2:0]       toggle_change;
   logic [2:0]       event_seen;
 
+  // stale phase from power-up
+  // a phase held in reset for three edges cannot be the first one after release,
+  // which waits two edges at most, so it is dropped to free the bus in reset
+  always_ff @(posedge hclk) begin
+    if (!hrst_n && phase_valid && phase_in_reset && !stale_phase) begin
+      stall_count <= stall_count + 2'd1;
+    end else begin
+      stall_count <= 2'd0;
+    end
+  end
+
+  assign stale_phase = stall_count == 2'd3;
+
   // address phase capture
   // no reset, so a phase sampled while the reset is still held is kept
   always_ff @(posedge hclk) begin
-    if (hready) begin
+    if (hready || stale_phase) begin
       phase_valid    <= hsel && htrans[1];
       phase_write    <= hwrite;
       phase_size     <= hsize;

@@ -19,6 +19,10 @@ module dsc_persist (
   output logic        idle
 );
 
+  localparam int OLD_DEPTH = 3;
+  localparam int PI_DEPTH  = 4;
+  localparam int PO_DEPTH  = 4;
+
   // pair queue
   logic [44:0] queue_entry [2];
   logic        queue_wptr;
@@ -34,8 +38,8 @@ module dsc_persist (
   logic        head_second;
 
   // old words read ahead
-  logic [63:0] old_data [4];
-  logic [8:0]  old_word [4];
+  logic [63:0] old_data [OLD_DEPTH];
+  logic [8:0]  old_word [OLD_DEPTH];
   logic [1:0]  old_wptr;
   logic [1:0]  old_rptr;
   logic [2:0]  old_count;
@@ -118,7 +122,7 @@ module dsc_persist (
   logic       unload_s2_bank;
 
   // persistence in
-  logic [63:0] pi_entry [4];
+  logic [63:0] pi_entry [PI_DEPTH];
   logic [1:0]  pi_wptr;
   logic [1:0]  pi_rptr;
   logic [2:0]  pi_count;
@@ -128,7 +132,7 @@ module dsc_persist (
   logic        pi_pop;
 
   // persistence out
-  logic [63:0] po_entry [4];
+  logic [63:0] po_entry [PO_DEPTH];
   logic [1:0]  po_wptr;
   logic [1:0]  po_rptr;
   logic [2:0]  po_count;
@@ -144,6 +148,16 @@ module dsc_persist (
     logic signed [25:0] sum;
     sum = product + $signed({2'b00, old, 8'h80});
     return sum[23:8];
+  endfunction
+
+  function automatic logic [1:0] next_pointer(input logic [1:0] pointer, input logic step, input int depth);
+    if (!step) begin
+      return pointer;
+    end
+    if (pointer == 2'(depth - 1)) begin
+      return 2'd0;
+    end
+    return pointer + 2'd1;
   endfunction
 
   // pair queue
@@ -178,7 +192,7 @@ module dsc_persist (
   assign old_pick0 = head_tag[0] ? old_head[47:32] : old_head[15:0];
   assign old_pick1 = head_tag[0] ? old_head[63:48] : old_head[31:16];
   assign old_pop   = pair_pop && head_second;
-  assign old_space = ({1'b0, old_count} + {3'b000, rmw_s1} + {3'b000, rmw_s2}) < 4'd4;
+  assign old_space = ({1'b0, old_count} + {3'b000, rmw_s1} + {3'b000, rmw_s2}) < 4'(OLD_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,8 +200,8 @@ module dsc_persist (
       old_rptr  <= 2'd0;
       old_count <= 3'd0;
     end else begin
-      old_wptr  <= old_wptr + {1'b0, rmw_s2};
-      old_rptr  <= old_rptr + {1'b0, old_pop};
+      old_wptr  <= next_pointer(old_wptr, rmw_s2, OLD_DEPTH);
+      old_rptr  <= next_pointer(old_rptr, old_pop, OLD_DEPTH);
       old_count <= old_count + {2'b00, rmw_s2} - {2'b00, old_pop};
     end
   end
@@ -442,10 +456,10 @@ module dsc_persist (
       pi_count   <= 3'd0;
       pi_ready_q <= 1'b0;
     end else begin
-      pi_wptr    <= pi_wptr + {1'b0, pi_push};
-      pi_rptr    <= pi_rptr + {1'b0, pi_pop};
+      pi_wptr    <= next_pointer(pi_wptr, pi_push, PI_DEPTH);
+      pi_rptr    <= next_pointer(pi_rptr, pi_pop, PI_DEPTH);
       pi_count   <= pi_count_next;
-      pi_ready_q <= pi_count_next != 3'd4;
+      pi_ready_q <= pi_count_next != 3'(PI_DEPTH);
     end
   end
 
@@ -456,7 +470,7 @@ module dsc_persist (
   end
 
   // persistence out
-  assign po_space = ({1'b0, po_count} + {3'b000, unload_s1} + {3'b000, unload_s2}) < 4'd4;
+  assign po_space = ({1'b0, po_count} + {3'b000, unload_s1} + {3'b000, unload_s2}) < 4'(PO_DEPTH);
   assign po_free  = !po_valid_q || po_ready;
   assign po_pop   = po_free && (po_count != 3'd0);
 
@@ -467,8 +481,8 @@ module dsc_persist (
       po_count   <= 3'd0;
       po_valid_q <= 1'b0;
     end else begin
-      po_wptr  <= po_wptr + {1'b0, unload_s2};
-      po_rptr  <= po_rptr + {1'b0, po_pop};
+      po_wptr  <= next_pointer(po_wptr, unload_s2, PO_DEPTH);
+      po_rptr  <= next_pointer(po_rptr, po_pop, PO_DEPTH);
       po_count <= po_count + {2'b00, unload_s2} - {2'b00, po_pop};
       if (po_free) begin
         po_valid_q <= po_count != 3'd0;

@@ -53,7 +53,7 @@ module dsc_win_ctrl #(
   // the mapper only with three entries free.
   localparam int SKID_DEPTH = 6;
   localparam int SKID_RESUME = SKID_DEPTH - 3;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
 
   localparam int MAP_W = 79;
   localparam int WORD_W = 19;
@@ -111,7 +111,6 @@ module dsc_win_ctrl #(
     make_word = {addr, half, mask, phase};
   endfunction
 
-  // --------------------------------------------------------------------------
   // skid FIFO and mapper enable
 
   // The head entry is a register of its own, so the pre-check starts from a flop. A free store
@@ -186,10 +185,9 @@ module dsc_win_ctrl #(
     end
   end
 
-  // --------------------------------------------------------------------------
-  // pre-check: footprint check, needed beams and sample ranges, word addresses
+  // pre-check
 
-  // descriptor limits, registered; a buffer's descriptor is set before its footprint is written
+  // descriptor limits, registered a cycle after the descriptor, which is set before its footprint is written
   logic [9:0] beam_limit_q [2];
   logic [8:0] sample_limit_q [2];
   logic [1:0] first_word_mod3_q [2];
@@ -390,8 +388,7 @@ module dsc_win_ctrl #(
 
   assign footprint_short = footprint_short_q;
 
-  // --------------------------------------------------------------------------
-  // check stage: slot tags, occupancy, detection, victim choice, refill issue
+  // check stage
 
   logic             tag_valid_q [4];
   logic             tag_buffer_q [4];
@@ -653,6 +650,8 @@ module dsc_win_ctrl #(
   logic [1:0] release_fire;
   logic [1:0] buffer_release_q;
 
+  // A buffer is released only after the refill reads of its last request have all been issued,
+  // so the footprint writer never meets a refill read on the buffer's macros.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       release_fire[b] = release_wait_q[b]
@@ -715,7 +714,6 @@ module dsc_win_ctrl #(
 
   assign buffer_release = buffer_release_q;
 
-  // --------------------------------------------------------------------------
   // queue between check and read stage
 
   logic [QUEUE_W-1:0] queue_q [QUEUE_DEPTH];
@@ -773,7 +771,6 @@ module dsc_win_ctrl #(
     end
   end
 
-  // --------------------------------------------------------------------------
   // read stage
 
   logic [12:0]        head_pair_tag;
@@ -846,8 +843,7 @@ module dsc_win_ctrl #(
 
   assign empty = (skid_count_q == 3'd0) && !pc_valid_q && (queue_count_q == 3'd0) && !rd_valid_q;
 
-  // --------------------------------------------------------------------------
-  // assertions; the counters below feed nothing else
+  // assertions, with counters that feed nothing else
 
   logic [2:0] check_words_q [4];
   logic [2:0] check_age_q [4];

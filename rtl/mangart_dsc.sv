@@ -1,5 +1,5 @@
 module mangart_dsc #(
-  parameter int WINDOW_DEPTH = 12
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -493,9 +493,9 @@ module mangart_dsc #(
   // both lanes run in lock step, so lane 1 must agree with lane 0
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
-      assert (map_valid[1] == map_valid[0] && map_tag[1] == map_tag[0])
+      assert (map_valid[1] == map_valid[0] && (!map_valid[0] || map_tag[1] == map_tag[0]))
         else $error("mangart_dsc: mapper lanes out of step");
-      assert (interp_valid1 == interp_valid && interp_tag1 == interp_tag)
+      assert (interp_valid1 == interp_valid && (!interp_valid || interp_tag1 == interp_tag))
         else $error("mangart_dsc: interpolators out of step");
     end
   end

@@ -2,7 +2,7 @@ include = "signoff/mangart_dsc.limits.toml"
 design = "design.json"
 
 [vars]
-window_depth = "12"
+window_depth = "16"
 
 [files]
 synth = "build/synth/depth$window_depth/mangart_dsc.v"

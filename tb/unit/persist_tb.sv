@@ -168,7 +168,9 @@ module persist_tb;
     int sent;
     bit offer;
     if (!rst_n) begin
-      pi_valid <= 1'b0;
+      // the source already offers word 0 in reset, so the first cycle after it can take it
+      pi_valid <= 1'b1;
+      pi_data  <= old_word[0][0];
       pi_sent  <= 0;
       pi_burst <= 0;
     end else begin
@@ -212,7 +214,7 @@ module persist_tb;
   always @(posedge clk) begin
     logic [63:0] expected;
     if (!rst_n) begin
-      po_ready    <= 1'b0;
+      po_ready    <= 1'b1;
       po_received <= 0;
       po_burst    <= 0;
       po_held     <= 1'b0;
@@ -424,8 +426,8 @@ module persist_tb;
       $display("ERROR persist_tb: pi_ready %b po_valid %b right after the reset asserted", pi_ready, po_valid);
       errors++;
     end
-    wait_cycles(4);
     new_session();
+    wait_cycles(4);
     #1;
     rst_n = 1'b1;
   endtask

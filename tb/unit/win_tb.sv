@@ -10,7 +10,6 @@ module win_tb #(
 
   typedef enum int {FREE, WAITING, FILLING, READY, ACTIVE, DRAINING} buffer_state_t;
 
-  // --------------------------------------------------------------------------
   // device under test
 
   logic                       clk;
@@ -102,7 +101,6 @@ module win_tb #(
     forever #1 clk = !clk;
   end
 
-  // --------------------------------------------------------------------------
   // stimulus store
 
   int            tile_count;
@@ -315,7 +313,7 @@ module win_tb #(
     end
   endtask
 
-  // footprint check as the contract gives it
+  // footprint check of a lane, from the descriptor
   function automatic logic expect_ok(int tile, int index, int lane);
     int lb;
     int ls;
@@ -331,7 +329,6 @@ module win_tb #(
     return {index == 0, index == 511, 1'(tile % 2), 1'(tile % 2), 5'(y), 4'(pair_column(index))};
   endfunction
 
-  // --------------------------------------------------------------------------
   // sequencer, mapper, macros, downstream
 
   buffer_state_t buffer_state [2];
@@ -604,7 +601,6 @@ module win_tb #(
     end
   end
 
-  // --------------------------------------------------------------------------
   // run
 
   initial begin
