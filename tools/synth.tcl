@@ -17,6 +17,9 @@ set_design_rules -same_polarity
 # units stay apart only for the count; logic is optimised across them
 set_keep_hierarchy -all -across
 
+# the register file keeps its border, so its read multiplexers stay in its placement region
+set_keep_hierarchy dsc_win_rf
+
 read_rtl -top $top -parameter WINDOW_DEPTH=$depth -ignore_assertions {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
