@@ -67,6 +67,7 @@ module dsc_ahb_regs #(
   logic [9:0] phase_addr;
   logic       phase_in_reset;
   logic [1:0] stall_count;
+  logic       hrst_n_q;
   logic       stale_phase;
 
   // data phase
@@ -135,6 +136,11 @@ module dsc_ahb_regs #(
   logic [2:0]       toggle_change;
   logic [2:0]       event_seen;
 
+  // a phase sampled in the cycle the reset arrives is dropped, one sampled in a held reset is kept
+  always_ff @(posedge hclk) begin
+    hrst_n_q <= hrst_n;
+  end
+
   // stale phase from power-up
   // a phase held in reset for three edges cannot be the first one after release,
   // which waits two edges at most, so it is dropped to free the bus in reset
@@ -156,7 +162,7 @@ module dsc_ahb_regs #(
       phase_write    <= hwrite;
       phase_size     <= hsize;
       phase_addr     <= haddr[11:2];
-      phase_in_reset <= !hrst_n;
+      phase_in_reset <= !hrst_n && !hrst_n_q;
     end
   end
 
