@@ -28,9 +28,10 @@ architecture are reviewed in the same way and added to this table.
        the tile two ahead, on the same single-port macro, and the refill
        returns the wrong beam.
      - A buffer passes through DRAINING after ACTIVE and becomes FREE only on
-       the release pulse that the check stage gives when it passes the
-       tile's last request.
-     - ``tile_boundary`` (back-to-back tiles at full input rate ending on
+       the release pulse that the window controller gives once the tile's
+       last request has passed the check stage and its refill reads have
+       been issued.
+     - ``boundary`` (back-to-back tiles at full input rate ending on
        beam 0), read-with-write assertion in ``dsc_sram_256x128``
    * - 2
      - serious
@@ -42,7 +43,7 @@ architecture are reviewed in the same way and added to this table.
      - Software writes a working set and commits it. The core copies a
        committed set only at a frame start, after the pipeline has drained,
        and computes the first row's reciprocal after the copy.
-     - ``reconfig`` against the model
+     - ``config`` against the model
    * - 3
      - serious
      - At a bank swap the bank to be unloaded and reloaded still takes the
@@ -65,7 +66,7 @@ architecture are reviewed in the same way and added to this table.
      - A bank unloads as soon as its tile's last write lands. Frames of one
        or two tiles are rejected by the descriptor checks and flagged.
      - ``workload`` (all tiles of the final frame checked on ``po_`` after
-       the stream ends), ``desc_errors`` (frames of one and two tiles)
+       the stream ends), ``descriptors`` (frames of one and two tiles)
    * - 5
      - serious
      - An AHB-Lite write presented in the first cycle after ``hresetn`` rises
@@ -78,9 +79,9 @@ architecture are reviewed in the same way and added to this table.
        synchronized reset, which asserts asynchronously. The slave captures
        the first address phase and holds it with wait states until its reset
        releases. Each clock-gate enable includes the reset.
-     - ``core_reset`` and ``fabric_reset`` (each reset alone in mid-traffic,
-       an access in the first cycle after release, a reset while
-       ``po_ready`` is low with a word pending)
+     - ``reset`` (each reset alone in mid-traffic, an access in the first
+       cycle after release, a core reset while ``po_ready`` is low with a
+       word pending)
    * - 6
      - serious
      - At a tile boundary the first pair of the new tile needs both even
@@ -91,15 +92,15 @@ architecture are reviewed in the same way and added to this table.
        replace are free, and only then compares, so detection follows the
        wait. The wait is an occupancy stall in the throughput budget.
      - refill-bound assertion in ``dsc_win_ctrl`` in all runs,
-       ``tile_boundary`` (worst miss forced at a tile boundary)
+       ``boundary`` (worst miss forced at a tile boundary)
    * - 7
      - minor
      - Credit-based flow control with fewer credits than the round trip
        from generator through mapper to check stage (about 16 cycles)
        throttles generation to the credits divided by that round trip.
      - The generator and mapper stop on a registered enable through their
-       clock gate, and the queue keeps one skid entry for each cycle of the
-       enable's latency.
+       clock gate, and the skid FIFO keeps room for the pairs that still
+       leave the mapper during the enable's latency.
      - peak-rate assertion in ``dsc_win_ctrl``, ``workload`` and
        ``throttle`` (tiles without misses)
    * - 8
@@ -108,14 +109,15 @@ architecture are reviewed in the same way and added to this table.
        word 201 as a descriptor and misreads the rest of the stream.
      - Descriptors are marked by ``ac_sot``, and words are dropped until the
        next marked word, with STRAY_WORD set.
-     - ``core_reset``, ``desc_errors``
+     - ``reset``, ``descriptors``
    * - 9
      - minor
      - The plan's outline of 206 x 147 µm with a 72 x 59 µm notch gives 53.8%
        utilization for 14,000 µm², not 52%.
      - The outline is derived from the core area, about 209 x 150 µm with a
        73 x 60 µm notch for 26,900 µm², and is recomputed from the first
-       synthesis.
+       synthesis, which gave 204.12 x 145.80 µm with a 71.44 x 58.32 µm
+       notch.
      - floorplan check (utilization over the L-shaped core)
    * - 10
      - minor
@@ -123,9 +125,10 @@ architecture are reviewed in the same way and added to this table.
        the channel to the macro pins and is estimated at 750 ps at the slow
        corner. Hold buffers on the macro inputs can push it past the cycle,
        and the five-cycle bound leaves no room for another register.
-     - The word address is computed before the check register, the check
-       logic sits at the channel mouths, hold delay is kept off the critical
-       branch and the macro orientation follows the first placed timing.
+     - The word address is computed before the check register, hold delay
+       is kept off the critical branch, and the macro orientation follows the
+       first placed timing, which put the address pins at the south end of
+       the channels.
      - placed timing report of the refill address path, recorded in runs/
    * - 11
      - minor
@@ -139,6 +142,6 @@ architecture are reviewed in the same way and added to this table.
        half of its 64 tiles outside the sector. Those run at peak, so the
        frame average reaches 1.6 pixels a cycle while the tiles inside the
        sector manage only 1.33.
-     - The reference frame's depth fills all 256 rows, which gives about 55
+     - The reference frame's depth fills all 256 rows, which gives 51
        beams, and the testbench prints the cycles of each tile.
      - ``workload`` (frame period and per-tile cycles)

@@ -13,7 +13,7 @@ Clocks
 
 The block has two clock inputs, ``clk`` (core, 0.889 ns) and ``hclk``
 (fabric, 2.0 ns). They are asynchronous to each other, and all crossings
-between them is synchronized inside the block. Both run at 10 ns in scan
+between them are synchronized inside the block. Both run at 10 ns in scan
 shift. Each clock is used undivided and at its own phase at the boundary, and
 the block derives no further clock other than gated branches of these two.
 
@@ -76,7 +76,7 @@ The Makefile builds the hand-off views from the routed database into build/:
 The placed register-file report (the region's bounds and area) and the
 measured frame period of the workload run are delivered with them. The SRAM
 Liberty models are typical-only and derated by 10%, so all timing and power
-figures that rests on them is an estimate.
+figures that rest on them are estimates.
 
 Outline and notch
 =================
@@ -84,23 +84,46 @@ Outline and notch
 The outline is the block's bounding box less a notch at its northeast corner,
 35% of the width by 40% of the height, which the display controller's
 line-buffer macros take. The box is 1.4 times as wide as it is high. The
-specification gives the dimensions in section Floorplan, and runs/ records
-the outline frozen at RTL freeze. The notch carries placement and routing
-blockages on every layer, so the top may place and route into it freely. No
-pin lies on the east edge or on the edges of the notch.
+specification derives the dimensions in section Floorplan. The notch carries
+placement and routing blockages on every layer, out to the die edge, so the
+top may place and route into it freely. No pin lies on the east edge or on
+the edges of the notch.
 
-.. list-table:: Pin edges
+.. list-table:: Outline in die coordinates
    :header-rows: 1
    :widths: 35 65
 
+   * - item
+     - value
+   * - die
+     - 206.28 x 147.96 µm
+   * - core bounding box
+     - 204.12 x 145.80 µm, 1.08 µm inside the die edge
+   * - notch
+     - x 133.76 to 206.28 µm, y 88.56 to 147.96 µm
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 30 45 25
+
    * - edge
      - ports
+     - span (µm)
    * - west
-     - acoustic stream, and ``clk`` and ``rst_n`` above the acoustic banks
+     - ``clk`` and ``rst_n`` above the acoustic banks
+     - y 89.44, 92.32
+   * - west
+     - acoustic stream
+     - y 93.47 to 105.95
    * - south
      - ``pi_`` and ``po_`` streams, under the persistence banks
+     - x 170.75 to 186.30
    * - north, west of the notch
-     - AHB-Lite, ``irq``, ``hclk``, ``hresetn``, then the scan ports
+     - AHB-Lite, ``irq``, ``hclk``, ``hresetn``
+     - x 4.38 to 90.59
+   * - north, west of the notch
+     - scan ports, ``scan_en`` and ``test_mode``
+     - x 92.70 to 129.37
 
 Power
 =====

@@ -15,7 +15,7 @@ Ports
 =====
 
 The top module is ``mangart_dsc`` with one parameter, ``WINDOW_DEPTH`` (8, 12
-or 16, default 12). The parameter changes the window size and the ID register,
+or 16, default 16). The parameter changes the window size and the ID register,
 and nothing else seen at the ports.
 
 .. list-table::
@@ -279,12 +279,13 @@ first_beam + j.
 footprint is taken as samples and sets STATUS.SOT_IN_FOOTPRINT. The
 footprint's length is always the one that its descriptor gives.
 
-A tile is the 32 x 32 pixels at (origin_x, origin_y). The acoustic input
-holds up to two words. A descriptor that passes its checks is accepted only
-when the acoustic buffer that it will fill is FREE. Until then it waits in the
-input, which can take one more word before ``ac_ready`` falls, and
-``ac_ready`` rises again once the descriptor has been accepted. Footprint words
-and dropped words pass at up to one word a cycle.
+A tile is the 32 x 32 pixels at (origin_x, origin_y). The acoustic input is a
+two-entry buffer, and ``ac_ready`` is 1 while its second entry is free. A
+descriptor that passes its checks is accepted only when the acoustic buffer
+that it will fill is FREE. Until then it waits in the first entry, one more
+word can be transferred, and ``ac_ready`` falls in the cycle after that word.
+``ac_ready`` rises again in the cycle after the descriptor has been accepted.
+Footprint words and dropped words pass at one word a cycle.
 
 Descriptor checks
 -----------------
@@ -314,7 +315,8 @@ of two tiles, because a frame needs at least three.
      - the descriptor and the words after it are dropped until the next word
        with ``ac_sot`` = 1, and the frame state and the tile count are
        unchanged
-     - DESC_ERROR, DESC_ERRORS + 1 (saturating at 255)
+     - DESC_ERRORS + 1 and DESC_ERROR, until the count has saturated at
+       255
    * - word with ``ac_sot`` = 0 while a descriptor is expected
      - dropped until the next word with ``ac_sot`` = 1
      - STRAY_WORD
@@ -435,7 +437,7 @@ Register map
      - ID
      - RO
      - 0x4D44_01xx
-     - [7:0] ``WINDOW_DEPTH`` (0x4D44_010C at the default depth)
+     - [7:0] ``WINDOW_DEPTH`` (0x4D44_0110 at the default depth)
    * - 0x004
      - CTRL
      - RW
@@ -524,7 +526,8 @@ All other offsets are unmapped. A write of 0 to COMMIT[0] has no effect.
    * - [1]
      - DESC_ERROR
      - W1C
-     - a snapshot's DESC_ERRORS differs from the previous snapshot's
+     - a snapshot's DESC_ERRORS differs from the previous snapshot's, so
+       no longer once the count has saturated at 255
    * - [2]
      - STRAY_WORD
      - W1C
@@ -600,15 +603,42 @@ and leaves the persisted pixels unchanged (ALPHA = 0).
 Status handshake
 ----------------
 
-The core keeps FRAME_COUNT, DESC_ERRORS, an event toggle for each of
-STATUS[4:2], CONFIG_LOADED and FRAME_OPEN. The fabric side requests a
-snapshot of these continuously, and the core returns one through a holding
-register. The fabric side loads FRAME_COUNT, DESC_ERRORS and STATUS[17:16]
-from each snapshot and sets STATUS[0], STATUS[1] or STATUS[4:2] when the
-snapshot's count or toggle differs from the previous snapshot's.
+The core keeps FRAME_COUNT, DESC_ERRORS, CONFIG_LOADED, FRAME_OPEN and an
+event toggle for each of STATUS[4:2]. The sequencer drives the toggles of
+STRAY_WORD and SOT_IN_FOOTPRINT, and the top level drives the toggle of
+FOOTPRINT_SHORT from the window controller's pulses. Each toggle flips at most
+once in 64 core cycles. Events during that hold are merged into one flip at
+its end.
 
-An event in the core appears in STATUS, FRAME_COUNT and DESC_ERRORS within 16
-``hclk`` cycles, and the testbench allows that long.
+The core compares each toggle with its value in the previous core cycle and
+collects the changes each cycle. The fabric side requests snapshots
+continuously with a request toggle. When the core sees a new request, it
+loads a holding register, clears the collected changes and acknowledges.
+
+.. list-table:: Snapshot in the holding register
+   :header-rows: 1
+   :widths: 35 65
+
+   * - field
+     - content
+   * - FRAME_COUNT, DESC_ERRORS
+     - the core's counts
+   * - CONFIG_LOADED, FRAME_OPEN
+     - the core's state
+   * - events of STATUS[4:2]
+     - the toggle changes collected since the previous snapshot, including
+       those in the capturing cycle
+   * - event of STATUS[1]
+     - DESC_ERRORS differs from the previous snapshot's
+   * - event of STATUS[0]
+     - FRAME_COUNT differs from the previous snapshot's
+
+The fabric side takes the holding register when it sees the acknowledge,
+loads FRAME_COUNT, DESC_ERRORS and STATUS[17:16] from it, sets the STATUS bits
+of its events and requests the next snapshot. A change in the core appears in
+the registers within 16 ``hclk`` cycles, and the testbench allows that long.
+A STATUS[4:2] event that follows another of its kind within 64 core cycles
+appears within 16 ``hclk`` cycles of the end of that hold.
 
 
 Resets
@@ -650,9 +680,9 @@ acoustic source restarts with a descriptor. If a set has been committed, the
 core copies the transfer registers again at the first frame start after the
 reset.
 
-The core compares each snapshot with its own previous one, and a core reset
-clears both, so a core reset sets no STATUS bit by itself. Events from before
-the reset that were already reported stay in STATUS.
+A core reset clears the counts, the event toggles, the collected changes and
+the previous snapshot together, so a core reset alone raises no STATUS event.
+Events from before the reset that were already reported stay in STATUS.
 
 When a set has been committed since the last fabric reset, COMMIT[0] reads 1
 from shortly after the core reset releases until the core has copied the set
@@ -673,7 +703,9 @@ While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
      - state after a fabric reset
    * - AHB-Lite
      - ``hreadyout`` 1 and ``hresp`` OKAY while ``hresetn`` is 0 and no
-       transfer is presented, an access in progress ends at once
+       transfer is presented, once a phase left from power-up has been
+       dropped (section Transfers at reset edges), and an access in progress
+       ends at once
    * - registers
      - working set, transfer registers, commit state and STATUS reset to 0,
        FRAME_COUNT and DESC_ERRORS read 0 until the first snapshot
@@ -685,10 +717,12 @@ While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
    * - commits
      - none requested until the next COMMIT write
 
-The first snapshot after a fabric reset reports all events that the core
-has collected since its previous snapshot, including those during the fabric
-reset. Events already on their way to STATUS when the fabric reset arrives are
-lost with the STATUS that it clears.
+A fabric reset returns the request toggle to 0, to which the core can answer
+with a snapshot. The fabric side never takes a snapshot that the core makes
+while the fabric is in reset, so the events in it are lost with the STATUS that
+the reset clears, as are events already on their way. Events that the core
+collects after its last such snapshot, including those during the reset, are
+reported with the first snapshot after the fabric reset.
 
 A fabric reset that arrives while the core is copying a set can leave the
 core with a mixture of the old transfer registers and zeros. Software commits
@@ -717,12 +751,17 @@ Transfers at reset edges
        ready rises, without loss, as long as the source holds it
    * - AHB-Lite data phase in progress when ``hresetn`` falls
      - completes at once with OKAY and no effect, a read returns 0
-   * - AHB-Lite address phase sampled while the slave's internal reset is
-       held, with ``hresetn`` still 0 or in the first one or two ``hclk``
-       edges after it rises
+   * - AHB-Lite address phase sampled at one of the last two ``hclk`` edges
+       before ``hresetn`` rises or at the first edge after it
      - captured, its data phase is extended with ``hreadyout`` 0 until the
-       internal reset has released, and it then completes with OKAY and its
-       normal effect
+       internal reset releases at the second edge after ``hresetn`` rises,
+       and it then completes with OKAY and its normal effect
+   * - AHB-Lite address phase sampled earlier in the reset, or left in the
+       capture flops at power-up
+     - held with ``hreadyout`` 0 for at most three ``hclk`` edges and then
+       dropped, without effect. The capture flops have no reset, so a phase
+       left at power-up is gone by the fourth ``hclk`` edge of the reset at
+       the latest.
 
 The testbench changes ``rst_n`` and ``hresetn`` away from the rising edges of
 their clocks. With ``test_mode`` = 1 the synchronizers are bypassed and the
@@ -744,8 +783,9 @@ resource, or states that their order is free.
    * - refill read and footprint write on one acoustic macro
      - never in one cycle. A buffer is read by refills only while ACTIVE or
        DRAINING and written by its footprint only while FILLING, and it
-       returns to FREE only after the check stage has passed its tile's last
-       request. The wrapper asserts that no cycle carries both.
+       returns to FREE only after its tile's last request has passed the
+       check stage and that request's refill reads have been issued. The
+       wrapper asserts that no cycle carries both.
    * - two refill words on one acoustic bank
      - sent one a cycle, in the order of the check stage
    * - refill write and a read of the same register-file entry
@@ -770,7 +810,7 @@ resource, or states that their order is free.
      - held back, with ``pi_ready`` 0 once the input FIFO is full
    * - descriptor and a buffer still in use
      - the descriptor waits in the acoustic input until the buffer is FREE,
-       and ``ac_ready`` falls after at most one further word
+       and ``ac_ready`` falls after one further word
    * - working-set write and a copy into the core
      - the copy takes the transfer registers, which a working-set write never
        changes. The write appears in a frame only after a later commit.

@@ -10,7 +10,7 @@ image. In plane-wave modes it converts and persists each acquired frame, so
 its pixel rate sets the frame rate of those modes.
 
 The block is hardened as one flat level (``mangart_dsc``) on ASAP7 and timed at
-889 ps (1.125 GHz) at the slow corner. It holds about 52,000 cells and six SRAM
+889 ps (1.125 GHz) at the slow corner. It holds about 44,000 cells and six SRAM
 macros in an L-shaped outline. The ports, stream formats and registers are
 specified in the interface specification (Mangart-DSC interface), and this
 document refers to it for them.
@@ -46,29 +46,32 @@ pipeline only when it takes a new configuration set.
    * - unit (module)
      - function
    * - tile sequencer (``dsc_tile_seq``)
-     - checks descriptors, writes footprints, hands out acoustic buffers and
-       persistence banks, starts tiles, counts frames, triggers the
-       configuration copy
+     - two-entry acoustic input buffer, checks descriptors, writes
+       footprints, hands out acoustic buffers and persistence banks, starts
+       tiles, counts frames, triggers the configuration copy
    * - pixel generator (in ``dsc_tile_seq``)
      - serpentine pair order, one pair a cycle, stalls with the mapper on the
        registered enable ``map_en``
    * - row reciprocal (``dsc_row_recip``)
-     - 1/dy of each row, iterative, at most 15 cycles, one row ahead
+     - 1/dy of each row, radix 4, 14 cycles from start to done, one row
+       ahead
    * - mapper lane (``dsc_map_lane``, two)
      - tangent, arctangent, range, apex offset, beam and sample indices,
-       sector test, fixed latency ``MAP_LATENCY``
+       sector test, fixed latency ``MAP_LATENCY`` (14 cycles)
    * - window controller (``dsc_win_ctrl``)
-     - request queue, pre-check, slot tags, miss detection, refill requests,
-       read stage, buffer release
+     - skid FIFO, pre-check, slot tags, miss detection, refill requests,
+       queue, read stage, buffer release
    * - window register file (``dsc_win_rf``)
      - 4 slots x ``WINDOW_DEPTH`` entries x 16 bits, two write ports, eight
-       read ports
+       read ports, a clock gate for each entry
    * - interpolator (``dsc_interp``, two)
      - bilinear, three linear steps with 8-bit weights, zero for a pixel
-       outside the sector or footprint, fixed latency ``INTERP_LATENCY``
+       outside the sector or footprint, fixed latency ``INTERP_LATENCY`` (3
+       cycles)
    * - persistence (``dsc_persist``)
-     - blend on the active bank, read-modify-write schedule, unload and
-       reload of the other bank, ``pi_`` and ``po_`` streams
+     - blend on the active bank (4 cycles from a pair to its bank write),
+       read-modify-write schedule, unload and reload of the other bank,
+       ``pi_`` and ``po_`` streams
    * - register slave (``dsc_ahb_regs``)
      - AHB-Lite on ``hclk``, working and transfer registers, status,
        interrupt, both clock-domain handshakes
@@ -76,9 +79,24 @@ pipeline only when it takes a new configuration set.
      - ``dsc_sram_256x128``, ``dsc_sram_256x64``, ``dsc_clock_gate``,
        ``dsc_sync``, ``dsc_reset_sync``
 
-The block parameter ``WINDOW_DEPTH`` (8, 12 or 16, default 12) sets the number
-of samples that a window slot holds. It is the main area lever of the design,
-and the value is fixed after trial synthesis.
+The block parameter ``WINDOW_DEPTH`` (8, 12 or 16, default 16) sets the number
+of samples that a window slot holds. It is the main area lever of the design.
+All three depths synthesized below the planned 52,000 cells, and the default
+is 16, the depth nearest that figure. The counts are kept in the synthesis
+record in runs/.
+
+.. list-table:: Trial synthesis
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``WINDOW_DEPTH``
+     - cells
+   * - 8
+     - 41,092
+   * - 12
+     - 43,132
+   * - 16
+     - 44,108 (43,968 in the synthesis that the placement used)
 
 Pair tag
 --------
@@ -162,7 +180,7 @@ mask. All pins lie on the west edge on M4 in the unrotated orientation, with the
 read data at the south end, the write data in the middle and the address, write
 enable, chip enable and clock at the north end. The access time is 218 ps and
 setup and hold are 50 ps. The Liberty models are typical-only, so sign-off
-derates them by 10% and all figures that rest on them is an estimate. Each
+derates them by 10%, and all figures that rest on them are estimates. Each
 macro is reached only through its wrapper (``dsc_sram_256x128`` or
 ``dsc_sram_256x64``), whose read data are valid in the cycle after the read.
 
@@ -204,8 +222,9 @@ odd bank beams 1, 3, ..., 15 at the same addresses.
 
 A buffer is written only while FILLING and read only while ACTIVE or DRAINING,
 so a refill read and a footprint write never meet on one macro. DRAINING lasts
-until the check stage has passed the tile's last request, which arrives there a
-mapper latency after the last pair was generated.
+until the window controller releases the buffer, after the tile's last request
+has passed the check stage and its refill reads have been issued. That request
+reaches the check stage about 16 cycles after the last pair was generated.
 
 Persistence banks
 -----------------
@@ -233,57 +252,104 @@ entry has a write enable of its own, so a slot holds any run of ``WINDOW_DEPTH``
 consecutive samples and a write can land part of a word. Each write port
 writes one slot a cycle with the word already rotated into entry order.
 
+Each entry's flops are clocked through a clock gate that the entry's write
+enable opens. They have no enable multiplexer and no reset. An entry's value
+is used only where a valid slot tag covers it, and the tags are reset.
+
 Each lane has four read ports, one for each tap (s00, s01, s10, s11). A read
-port selects its entry through a mux of 4 x ``WINDOW_DEPTH`` inputs (48 at the
-default depth), driven by a registered slot and entry select. The mux output
-goes straight to the interpolator's input flops, so a read takes one cycle,
-from the select register to the lane's operand flop. Each stored bit fans out
-to eight read muxes, and each read may cross to either lane, so the register
-file is placed in one region between the two interpolators.
+port selects its entry through a multiplexer of 4 x ``WINDOW_DEPTH`` inputs
+(64 at the default depth), driven by a registered slot and entry select. The
+multiplexer output goes straight to the interpolator's input flops, so a read
+takes one cycle, from the select register to the lane's operand flop. Each
+stored bit fans out to eight read multiplexers, and each read may cross to
+either lane, so the register file is fenced in one region (section
+Floorplan).
 
-Request path
-------------
+Pipeline
+--------
 
-Each pair becomes one request. Requests leave the mapper into a skid queue. The
-generator and the mapper stop together on ``map_en``, a registered enable that
-drives their clock gate, so no stall signal fans out across the pipeline in one
-cycle. The queue keeps one spare entry for each cycle of that enable's latency
-and loses no request when it stops the mapper.
+Each pair becomes one request, which passes the stages below. Without a stall
+a request reaches the read stage four cycles after it leaves the mapper.
 
-A registered pre-check stage applies the footprint check to both pixels,
-finds the up to four beams that the pair needs and the sample range needed on
-each, and computes their bank word addresses ((lb >> 1) * 32 + word). The check
-stage that follows then only compares tags and selects addresses. This matters
-because the refill address path has no spare cycle.
+.. list-table:: Window pipeline
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - stage
+     - depth
+     - work
+   * - skid FIFO
+     - 6 entries
+     - takes the mapper output, its head entry is a separate register
+   * - pre-check
+     - 1 register
+     - footprint check of both pixels, the needs of the pair, their bank word
+       addresses ((lb >> 1) * 32 + word) and register-file entries
+   * - check
+     - (the pre-check register)
+     - tag compare, slot choice, miss detection, first refill address at the
+       macro pins, buffer release
+   * - queue
+     - 3 entries
+     - slot and entry of each tap
+   * - read stage
+     - 1 register
+     - eight registered selects, one for each tap of each lane
+   * - register-file read
+     - none
+     - multiplexers into the interpolators' input flops
+
+The generator and the mapper stop together on ``map_en``, a registered enable
+that drives their clock gate, so no stall signal fans out across the pipeline
+in one cycle. After ``map_en`` is computed low, two more pairs can still leave
+the mapper, one through the enable's flop and one through the clock gate. The
+skid FIFO therefore stops the mapper when more than three of its entries are
+in use and loses no request.
+
+Needs
+-----
+
+Each lane needs two adjacent beams, lb and lb + 1, which are one even and one
+odd beam, and on each of them two adjacent samples, ls and ls + 1. The
+pre-check stage forms the needs of a pair for each beam parity. Each lane has
+a need on its beam of that parity, with one exception. When both lanes need
+the same beam and their sample indices differ by at most 7 (6 at a depth of
+8), the two needs merge into one, which spans at most nine samples (eight) and
+so at most two words. Otherwise a beam that both lanes need takes
+both slots of its parity, with a window for each lane. A parity thus has at
+most two needs, and one request always fits the four slots.
+
+A need within one word is served by that word. A need that crosses a word
+boundary is served by both words, of which the slot keeps up to
+``WINDOW_DEPTH`` consecutive samples that cover the need.
 
 Check stage and refill
 ----------------------
 
-The check stage holds a request until each slot that the request would
-replace has no queued user and the refill channels that it needs are idle. A
-slot whose last queued reader reads in the current cycle counts as free,
-because a refill's write lands a cycle later. Only then are the tags compared,
-and that cycle is the detection cycle of any miss. The wait is an occupancy
-stall and is counted in the throughput budget. Slot tags include the buffer,
-and a buffer's release clears the valid bits of its tags.
+The tags are compared each cycle. A request passes the check stage in the
+first cycle in which the queue has room and, for each parity with a miss, the
+slots that the miss replaces have no queued user and that parity's refill
+channel is idle. A slot
+whose last queued reader reads in the current cycle counts as free, because a
+refill's write lands a cycle later. The cycle in which the request passes is
+the detection cycle of its misses. The wait is an occupancy stall and is
+counted in the throughput budget. A missed need takes a slot of its parity
+that the other need does not hit. Where either slot would do, fewer refills
+come first and then the slot loaded less recently. Slot tags include the
+buffer.
 
-A miss sends its refill words, at most one word a bank a cycle. The bank
-address of a word is at the macro pins at the end of the cycle that sends it,
-and the read data are written into the register file at the end of the next
-cycle. A refilled entry can be read from the cycle after its write.
+A miss sends its refill words one a cycle on each bank, the first need's words
+before the second's and the low word of each need first. The bank address of
+the first word is at the macro pins in the detection cycle, and each following
+word goes out one cycle later. The read data of a word are written into the
+register file at the end of the cycle after its address, and a refilled entry
+can be read from the cycle after its write.
 
-The largest miss follows from the geometry of a pair. A pixel needs two
-adjacent beams, lb and lb + 1, which are one even and one odd beam. A pair
-therefore needs at most two beams of each parity, and one request always fits
-the four slots. A beam that only one lane needs contributes two adjacent
-samples, which lie in at most two words. A beam that both lanes need is the
-only beam of its parity in the request, and its sample span is at most
-``WINDOW_DEPTH`` (at most 16) samples, which lie in at most three words. A
-bank therefore serves at most three words for a beam common to both lanes and
-at most four for two beams that each serve one lane. The largest miss is two
-such beams of one parity that each straddle a word boundary, four words on one
-bank. Since the check stage also waits for idle refill channels, the first
-word is sent in the detection cycle.
+Each need spans at most two words, so a bank serves at most four words for one
+request. The largest miss is two needs of one parity that each straddle a word
+boundary. It arises when the two lanes need different beams of one parity, or
+one beam on samples too far apart to merge. Because the check stage waits for
+an idle refill channel, its first word goes out in the detection cycle.
 
 .. list-table:: Worst miss, detected in cycle d
    :header-rows: 1
@@ -318,28 +384,34 @@ new tile can need both even slots while the previous pair still reads them. A
 compare before that wait would leave four straddling words to go out two cycles
 late, readable in cycle d + 7.
 
-A pair whose sample span on one beam exceeds ``WINDOW_DEPTH`` is split at the
-check stage into two single-lane passes, lane 0 first.
+Read stage and release
+----------------------
 
-Read stage
-----------
+The read stage takes the request at the head of the queue when no refill word
+is pending for any slot that the request reads, and when the stage is empty
+or its pair moves on in the same cycle. The interpolators and the read stage
+advance on the persistence unit's ready. That ready comes from a register,
+because through the slot occupancy it reaches the refill enable at the macro
+pins.
 
-A queue separates the check stage from the read stage. The read stage stalls
-while a tap that it needs has not been written and while the interpolators or
-the persistence unit cannot take a pair. When the check stage passes the last
-request of a tile (tag bit last), it pulses ``release`` for that tile's buffer.
+When the last request of a tile (tag bit last) has passed the check stage and
+all its refill reads have been issued, the controller pulses ``release`` for
+the tile's buffer and clears the valid bits of the slot tags of that buffer.
+The pulse comes from a register at least two cycles after the request passed.
+A footprint write into the freed buffer therefore cannot meet a refill read.
 
 Refill timing
 -------------
 
 The refill address path runs from the check-stage register through the tag
-compare and the address select to the macro address pins in one cycle, less
-the macro's 50 ps setup. The word addresses are therefore computed before the
-check-stage register, and the check logic sits at the channel mouths next to
-the macros. Hold delay that the macros' 50 ps hold time requires is placed on
-the branch to the macro pins, away from the compare. The read data path from
-the macro (218 ps, derated by 10%) through the channel to the register-file
-entries has the following cycle.
+compare, the slot choice and the address select to the macro address pins in
+one cycle, less the macro's 50 ps setup. The word addresses are therefore
+computed before the check-stage register. The address pins lie at the south
+end of the channels (section Floorplan), so the path includes the run down the
+channel. Hold delay that the macros' 50 ps hold time requires is placed on the
+branch to the macro pins, away from the compare. The read data leave the macro
+at the channel mouth and reach the register-file entries in the following
+cycle, after the 218 ps access time with its 10% derate.
 
 
 Persistence schedule
@@ -386,13 +458,37 @@ rate of 1.6 pixels a cycle, 0.4 word a cycle. Interleaving is what keeps the
 streams at that rate. Unloading all 256 words before reloading would need each
 stream at twice its average rate for half the tile.
 
-The fit has no margin at the tile edges. The unload of bank B starts when the
-previous tile on B has written its last word, which is L cycles after that
-tile's last pair was generated, where L is the latency from a pair's
-generation to its persistence write. At peak the next tile on B therefore
-waits about L cycles for its reload. Any stall of the tile in between shortens
-this wait cycle for cycle, so the interlock costs at most about L cycles a tile
-and overlaps with the window stalls.
+The fit has no margin at the tile edges. The unload of bank B can start only
+when the previous tile on B has written its last word, L cycles after that
+tile's last pair was generated.
+
+.. list-table:: Latency L from generation to the persistence write
+   :header-rows: 1
+   :widths: 60 40
+
+   * - stage
+     - cycles
+   * - generator output register
+     - 1
+   * - mapper lane (``MAP_LATENCY``)
+     - 14
+   * - window, mapper output to read stage
+     - 4
+   * - interpolator (``INTERP_LATENCY``)
+     - 3
+   * - persistence, pair accepted to bank write
+     - 4
+   * - L
+     - 26
+
+The reload of B then completes, and the next tile on B generates its first
+pair, 515 cycles after that write, which is 541 cycles after the last pair of
+the previous tile on B. The tile in between runs on the other bank for 512 of
+these cycles and waits for its bank in the same way, so at peak two tiles share
+the remaining 28 cycles and each waits about 14. The throttle run measures 526
+cycles a tile on tiles outside the sector, where nothing else stalls. A stall
+of the tile in between shortens the wait cycle for cycle, so the interlock
+overlaps with the window stalls.
 
 Three tiles a frame
 -------------------
@@ -480,9 +576,10 @@ Per row
     recip  = min(floor((2^29 + dy) / (2*dy)), 2^24 - 1)  unsigned 24 bits
 
 The quotient equals round(2^28 / dy). Since dy is at most 16 * 1023 + 32768 =
-49136, recip is at least 5463. ``dsc_row_recip`` computes it iteratively in at
-most 15 cycles. A row lasts at least 16 cycles at peak (32 pixels, two a
-cycle), so computing one row ahead never stalls the generator.
+49136, recip is at least 5463. ``dsc_row_recip`` computes it by radix-4
+division, two quotient bits a cycle, and is done 14 cycles after its start. A
+row lasts at least 16 cycles at peak (32 pixels, two a cycle), so computing one
+row ahead never stalls the generator.
 
 Per pixel
 ---------
@@ -589,20 +686,73 @@ convex frame, which is 1.8 Gpixel/s at 1.125 GHz.
      - 640 − 512 = 128
 
 The 128 stall cycles a tile cover occupancy waits and misses in the window,
-the persistence interlock (about L cycles at peak, hidden by other stalls of
-the same tile) and, once in each frame that takes a new set, the pipeline
+the persistence interlock (about 14 cycles a tile at peak, section Fit in a
+peak tile, overlapped by other stalls of the same tile) and, once in each frame that takes a new set, the pipeline
 drain and the first row's reciprocal. The acoustic stream delivers a tile as
 1 + beam_count x words_per_beam words, at most 513, at one word a cycle. The
 largest footprint therefore takes one cycle more than a peak tile, and the
 double buffer hides the difference when footprints are smaller.
 
 The figure is measured by the workload run on a reference frame. The frame is
-convex, with a sector of plus and minus 45 degrees and 256 samples a beam. The
-probe radius is a quarter of the deepest range, the probe face lies on the top
-row and the deepest range on the bottom row, and the display width crops the
-sector's sides. The beam count is the largest at which each tile's footprint
-fits 16 beams, about 55. The testbench prints the cycles of each tile and the
-steady-state frame period with sources always valid and sinks always ready.
+convex, with a sector of plus and minus 45 degrees and 256 samples a beam at
+one sample a pixel. The probe face lies on the top row and the deepest range,
+255 pixels below the face, on the bottom row. The probe radius is a quarter of
+the deepest range, which the testbench takes as 64 pixels, and the display
+width crops the sector's sides. The beam count is the largest at which every
+tile's footprint fits 16 beams, which is 51.
+
+.. list-table:: Reference frame
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - register
+     - value
+     - meaning
+   * - CTRL[0] VIRTUAL_APEX
+     - 0
+     - convex
+   * - APEX_X
+     - 2040
+     - column 127.5
+   * - APEX_Y
+     - −1024
+     - 64 rows above row 0
+   * - OFFSET
+     - 1024
+     - probe radius of 64 pixels
+   * - ANGLE0
+     - −16384
+     - −45 degrees
+   * - BEAM_SCALE
+     - 25,600
+     - (51 − 1) x 512, beam 50 at +45 degrees
+   * - SAMPLE_SCALE
+     - 4096
+     - one sample a pixel
+   * - NUM_BEAMS, NUM_SAMPLES
+     - 51, 256
+     -
+   * - ALPHA
+     - 96
+     -
+
+The run converts three frames with sources always valid and sinks always
+ready. It prints the cycles of each tile of the last frame and the
+steady-state frame period, both taken from the spacing of the tiles' first
+``po_`` words.
+
+.. list-table:: Workload run at ``WINDOW_DEPTH`` = 16
+   :header-rows: 1
+   :widths: 50 50
+
+   * - result
+     - value
+   * - frame period
+     - 34,925 cycles (31.0 µs)
+   * - pixels a cycle
+     - 1.88 (goal 1.6)
+   * - cycles a tile
+     - 512 to 615
 
 
 Clocks, resets and modes
@@ -638,21 +788,24 @@ in its own domain. The synchronizer has two flops with an asynchronous clear
 from the raw reset, and its output is the raw reset when ``test_mode`` is 1.
 These are the only flops with an asynchronous reset and the only unscanned
 flops, because the ASAP7 scan flop has no asynchronous reset. All other flops
-reset synchronously on the synchronized reset or has no reset, and no other
+reset synchronously on the synchronized reset or have no reset, and no other
 logic sees a raw reset.
 
 Each reset acts on its own domain alone. ``ac_ready``, ``pi_ready`` and
 ``po_valid`` are gated by the core's synchronized reset, which asserts
 asynchronously, so no stream transfer happens at an edge where the core is in
-reset. The AHB-Lite slave captures an address phase that arrives before its
-internal reset has released and extends it with wait states. The behaviour at
+reset. The AHB-Lite slave captures an address phase that arrives shortly
+before its internal reset releases and extends it with wait states. Its
+capture flops have no reset, and a phase that has waited three edges in reset
+is dropped, which clears a phase left in them at power-up. The behaviour at
 each reset edge is specified in the interface specification, section Resets.
 
 Clock-domain crossings
 ----------------------
 
 Only the handshake signals cross through ``dsc_sync`` (two flops a bit, each
-bit independent):
+bit independent). The five synchronizers are not reset, so the first cycle
+after either reset already sees the other side's toggles:
 
 * the configuration request toggle and the set-valid level, into ``clk``,
 * the configuration acknowledge toggle, into ``hclk``,
@@ -715,7 +868,8 @@ Clock gates are ASAP7 integrated clock-gate cells (``ICGx1_ASAP7_75t_L``)
 instantiated through ``dsc_clock_gate``, with the test enable driven from
 ``scan_en``. The pixel generator and the mapper lanes run on a stage clock
 gated by ``map_en``. Each register-file entry has its own gate, driven by its
-write enable, so the storage flops load without a feedback multiplexer.
+write enable, so the storage flops load without a feedback multiplexer and
+have no reset. At the default depth the block has 65 gates.
 
 Each gate enable includes the reset (enable or not ``rst_sync_n``). A
 synchronously reset flop behind a gate that is off would otherwise keep its
@@ -737,123 +891,158 @@ times as wide as it is high. With W = 1.4 H the L-shaped core has the area
     A = W*H - 0.35*W * 0.40*H = 0.86*W*H = 1.204*H^2
 
 The core area follows from the starting utilization of 52%, with macros and
-cells both counted, as A = (cell area + macro area) / 0.52.
+cells both counted, as A = (cell area + macro area) / 0.52. The outline below
+is computed from the first synthesis at ``WINDOW_DEPTH`` = 16, kept in the
+synthesis record in runs/. The floorplan script rounds the height to whole
+rows and the widths to whole sites.
 
-.. list-table:: Outline from the plan's estimate of 14,000 µm²
+.. list-table:: Outline
    :header-rows: 1
    :widths: 30 40 30
 
    * - quantity
      - rule
      - value
-   * - macro area
-     - 4 x 16.72 x 84 + 2 x 16.72 x 42
-     - 7,022 µm²
    * - cell area
-     - 14,000 µm² less the macros
-     - 6,978 µm²
+     - synthesis
+     - 6,290 µm²
+   * - macro area
+     - LEF outlines, 4 x 16.72 x 84 + 2 x 16.72 x 42
+     - 7,022 µm²
    * - core area A
      - (cells + macros) / 0.52
-     - 26,923 µm²
-   * - bounding box W x H
+     - 25,601 µm²
+   * - core bounding box W x H
      - H = sqrt(A / 1.204), W = 1.4 H
-     - 209.4 x 149.5 µm
+     - 204.12 x 145.80 µm (1.400:1)
    * - notch at the northeast
      - 0.35 W x 0.40 H
-     - 73.3 x 59.8 µm
+     - 71.44 x 58.32 µm
    * - west leg
      - 0.65 W x H
-     - 136.1 x 149.5 µm
+     - 132.68 x 145.80 µm
    * - east leg, under the notch
      - 0.35 W x 0.60 H
-     - 73.3 x 89.7 µm
-   * - register-file region
-     - at most 0.15 A
-     - 4,038 µm²
-
-These figures rest on the plan's estimate of cell area. The outline is
-recomputed with the same rules from the cell area of the first synthesis,
-recorded in runs/, and frozen at RTL freeze. The floorplan script rounds the
-box to the placement grid.
+     - 71.44 x 87.48 µm
+   * - L-shaped core
+     - after rounding
+     - 25,594 µm²
+   * - utilization, synthesized netlist
+     - (cells + macros) / core
+     - 52.0%
+   * - utilization, placed
+     - with scan flops and buffers
+     - 54.9%
+   * - die
+     - core and a margin of four rows for the pins
+     - 206.28 x 147.96 µm
 
 ::
 
-                      north pins: AHB-Lite, irq, test
-    y = H    +--------------------------------------+
-             |  register slave, tile sequencer,     |   notch: display
-             |  acoustic input stage                |   controller line
-             |                                      |   buffers, blocked
-             |  interp 0 | register file | interp 1 |   on every layer
-    y = 0.6H |           | window control|          +--------------------+
-    west     |     check logic at the mouths   mapper lanes,  blend,     |
-    pins     |  AE0 |E| AE1   AO0 |O| AO1      row reciprocal P0 |P| P1  |
-    y = 0    +-----------------------------------------------------------+
-             x = 0                         x = 0.65 W    south pins   x = W
+                 north: AHB-Lite and irq, then scan and test
+    y = H   +-----------------------------------------+
+            |                                         |   notch, blocked
+            |                                         |   on every layer
+            |      +----------------------+           |
+            |      | register-file fence  |           +--------------------+
+    west:   |      +----------------------+                                |
+    ac_,    |  +---+       +---+---+       +---+                           |
+    clk,    |  |AE0|   E   |AE1|AO0|   O   |AO1|          +--+   P   +--+  |
+    rst_n   |  |   |       |   |   |       |   |          |P0|       |P1|  |
+    y = 0   +--+---+-------+---+---+-------+---+----------+--+-------+--+--+
+            x = 0                                       south: pi_, po_   x = W
 
 Macro placement
 ---------------
 
 The four acoustic macros stand on the south edge of the west leg as two
-facing pairs. The even banks of both buffers face each other across channel E
-and the odd banks across channel O, so the left macro of each pair is mirrored
-and both pin edges open onto the channel. Each channel holds its pair's
-address and write-enable logic, the buffer select of its write port (A for E,
-B for O) and room for the hold buffers that the macros' 50 ps hold time needs.
-The check logic sits at the channel mouths at the north end of the macros.
+facing pairs, even0, even1, odd0 and odd1 from the west. The even banks of
+both buffers face each other across channel E and the odd banks across
+channel O, each channel 20 µm wide, and even1 and odd0 stand back to back. The
+macro west of a channel is rotated by 180 degrees (R180) and the one east of
+it is mirrored about the x axis (MX). Both pin edges thereby open onto the
+channel, with the read data at the channel's mouth at the north end and the
+address, enables and clock at the south end. In the first placements over
+three seeds this orientation gave the refill address path 40 ps more slack
+than the upright one, because the 256 read-data wires of a pair leave the
+channel at its mouth and only the address and control wires run down it. Each
+channel holds its pair's address and enable logic, the buffer select of its
+write port (A for E, B for O) and room for the hold buffers on the macro
+inputs.
 
-The vertical orientation of the pairs is chosen from the first placed timing.
-With the address pins at the north end, near the channel mouths, the refill
-address path is short and the read data travel the macro's length in the
-following cycle. The flipped orientation shortens the read data path instead.
-The refill address path has the least slack, so it decides.
+The two persistence macros face each other across channel P, also 20 µm wide,
+at the south edge of the east leg. Bank 0 is mirrored about the y axis (MY),
+and bank 1 is upright (R0) and flush with the east edge of the core. The
+``pi_`` and ``po_`` pins lie below channel P.
 
-The register file lies in one fenced region above the two channel mouths,
-between the two interpolators and beside both lanes, with the mapper lanes to
-its east. The region holds all register-file instances, covers at most 15% of
-the core, and its bounds are reported after placement. The two persistence
-macros face each other across channel P at the south edge of the east leg,
-under the blend logic, with the ``pi_`` and ``po_`` pins below channel P.
+The register file lies in one exclusive fence over the mouths of channels E
+and O, centred between them and as wide as two acoustic macros and a channel.
+The fence is sized at twice the register file's cell area, because each
+stored bit fans out to eight read multiplexers, and may cover at most 15% of
+the core. The placement report gives its bounds.
+
+.. list-table:: Register-file fence after placement
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - bounds (die coordinates)
+     - x 27.756 to 81.162 µm, y 89.640 to 105.840 µm
+   * - area
+     - 865.2 µm², 3.4% of the core
+   * - cells
+     - 1,500
 
 The notch is cut from the rows and covered by placement and routing blockages
-on every layer.
+on every layer, out to the die edge.
 
 Pins
 ----
 
+Pin positions are given in die coordinates, along the edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 40 10 18
+   :widths: 26 36 8 14 16
 
    * - edge
      - ports
      - count
+     - span (µm)
      - clock
    * - west
      - ``ac_valid``, ``ac_sot``, ``ac_data[127:0]``, ``ac_ready``
      - 131
+     - y 93.47 to 105.95
      - ``clk``
    * - west, above the acoustic banks
      - ``clk``, ``rst_n``
      - 2
+     - y 89.44, 92.32
      -
    * - south, under channel P
      - ``pi_valid``, ``pi_data[63:0]``, ``pi_ready``, ``po_valid``,
        ``po_data[63:0]``, ``po_ready``
      - 132
+     - x 170.75 to 186.30
      - ``clk``
    * - north, west of the notch
      - AHB-Lite group with ``hclk``, ``hresetn`` and ``irq``
      - 96
+     - x 4.38 to 90.59
      - ``hclk``
    * - north, beside the AHB-Lite group
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
+     - x 92.70 to 129.37
      - both
 
-The acoustic macros block M1 to M4 up to 84 µm from the south edge, so
-``clk`` and ``rst_n`` are placed above that height, where their nets reach the
-clock root and the reset synchronizer without crossing a macro. No pin lies on
-the east edge or on the edges of the notch.
+The acoustic macros block M1 to M4 up to 85.08 µm from the south edge of the
+die, so ``clk`` and ``rst_n`` are placed above that height, where their nets
+reach the clock root and the reset synchronizer without crossing a macro. No
+pin lies on the east edge or on the edges of the notch, which starts at x
+133.76 µm and y 88.56 µm.
 
 Power grid
 ==========
@@ -979,8 +1168,8 @@ Internal budgets
    * - item
      - budget
    * - cells
-     - about 52,000 at synthesis (mapper 24k, window 13k, interpolators 3k,
-       persistence 3k, control and AHB-Lite 5k), of which about 4,500 flops
+     - about 52,000 at synthesis in the plan. Synthesized at the default
+       depth: 43,968 cells, of which 7,652 flops and 65 clock gates
    * - register-file read
      - registered select to operand flop in one cycle, 889 ps less 25 ps
        uncertainty, the 5% derate and the flop overheads
@@ -990,7 +1179,7 @@ Internal budgets
    * - miss to readable
      - at most five cycles
    * - window region
-     - at most 15% of the core, beside both lanes, bounds reported
+     - at most 15% of the core, bounds reported (3.4% after placement)
 
 
 Verification
@@ -1001,58 +1190,68 @@ Arithmetic as SystemVerilog functions, including a whole tile from a
 configuration, a descriptor, the footprint samples and the old words. The
 self-checking testbench (top ``mangart_dsc_tb``) is written from this
 specification and the interface specification by an engineer other than the
-RTL's author. It uses simulation models of its own of the two SRAM macros and the
-clock-gate cell (``tb/models/``), and it compares each ``po_`` word and
-each register read with the model.
+RTL's author. It uses simulation models of its own of the two SRAM macros and
+the clock-gate cell (``tb/models/``). Every run compares each ``po_`` word
+with the model and checks the register reads, and a run passes when it prints
+``BENCH PASS`` with no error and no failed assertion.
 
 Testbench runs
 --------------
 
-Each run is selected with ``+test=NAME``.
+Each run is selected with ``+test=NAME``, and ``+seed=N`` seeds the random
+choices. ``tests/run_bench.sh`` builds the testbench and runs the ten runs
+below, and ``design.json`` holds the same list.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 20 80
 
    * - run
      - stimulus and checks
-   * - workload
-     - reference frame, sustained over several frames with sources always
-       valid and sinks always ready. Prints ``FIGURE frame_cycles N`` and the
-       cycles of each tile, records the activity for power analysis, and
-       checks all tiles of the final frame on ``po_`` after the stream ends.
-   * - vapex
-     - virtual-apex frames against the model.
-   * - random
-     - random legal configurations, descriptors, footprints and stream
-       throttling against the model, including sample spans that force
-       single-lane passes.
-   * - ahb
-     - reset values, read and write of each register, W1C, unmapped
-       addresses, hsize errors with their two-cycle ERROR, back-to-back
-       accesses, interrupt enables.
-   * - core_reset
-     - ``rst_n`` alone in mid-traffic, including in mid-footprint and while
-       ``po_ready`` is low with a word pending, and a word presented in the
-       first cycle after release. Checks that no transfer happens in reset,
-       that the streams restart at tile 0 and that the fabric side keeps its
-       set.
-   * - fabric_reset
-     - ``hresetn`` alone in mid-traffic, with an access in the first cycle
-       after release. Checks the wait states, the register reset values and
-       that the core keeps converting with its shadows.
-   * - desc_errors
-     - each descriptor check, frames of one and two tiles, stray words,
-       ``ac_sot`` within a footprint, short footprints, the error counter.
-   * - reconfig
-     - ALPHA and geometry changed between frames in mid-traffic, register
-       writes during a frame, a commit while one is pending.
-   * - throttle
-     - consecutive outside-sector tiles at peak rate, then ``pi_`` and ``po_``
-       throttled to 0.5 word a cycle and in bursts.
-   * - tile_boundary
+   * - ``workload``
+     - the reference frame (section Throughput) for three frames with
+       sources always valid and sinks always ready. Prints the cycles of each
+       tile and ``FIGURE frame_cycles N``, and checks all tiles of the final
+       frame on ``po_`` after the stream ends.
+   * - ``virtual``
+     - a virtual-apex frame with the beam count fitted in the same way, once
+       with all streams always ready and once with random throttling.
+   * - ``random`` (``+seed=1``, ``+seed=2``)
+     - five frames of random configurations, convex and virtual apex, with
+       edge values of ALPHA, NUM_BEAMS, NUM_SAMPLES and ANGLE0, random tiles
+       with footprints enlarged or cut, random throttling of each stream and
+       STATUS polled while a frame runs.
+   * - ``registers``
+     - reset values, the bits of each register, read-only and unmapped
+       addresses, ``hsize`` errors with their two-cycle ERROR, IDLE and BUSY
+       transfers, an unselected slave, another slave's wait state,
+       back-to-back transfers, a frame with no set loaded, a commit while one
+       is pending, and each interrupt source with its enable.
+   * - ``descriptors``
+     - stray words, each format error, each frame rule including frames of
+       one and two tiles, ``ac_sot`` within a footprint, a short footprint,
+       and DESC_ERRORS saturating at 255.
+   * - ``config``
+     - a new set committed while the previous frame is still in the
+       pipeline, with ALPHA changed between frames, working-set writes during
+       a frame without a commit, and a commit during a frame followed by a
+       second commit while pending.
+   * - ``reset``
+     - ``rst_n`` alone in mid-traffic while a ``po_`` word waits with
+       ``po_ready`` low, stray words after it and the set copied again at the
+       next frame start. ``hresetn`` alone during a frame and a transfer,
+       with a write in the first cycle after release, which must see a wait
+       state and take effect, while the core keeps its set. A second core
+       reset with a descriptor and an old word waiting in the first cycle
+       after it.
+   * - ``throttle``
+     - 14 consecutive tiles outside the sector at peak rate (at most 540
+       cycles a tile), then ``pi_`` and ``po_`` at 0.5 word a cycle, then
+       bursts on every stream.
+   * - ``boundary``
      - back-to-back tiles at full input rate whose last row ends on footprint
-       beam 0, and the worst miss forced at a tile boundary.
+       beam 0, and tiles whose first pair takes the worst miss right after a
+       tile whose last pair holds both even slots.
 
 Assertions
 ----------
@@ -1069,14 +1268,22 @@ and dropped by synthesis.
    * - ``dsc_win_ctrl``
      - each miss is readable within five cycles of its detection
    * - ``dsc_win_ctrl``
-     - on a tile without misses, the read stage passes a pair each cycle once
-       its queue is primed, unless the downstream is not ready
+     - no pair is read before the refill words of its slots are written
+   * - ``dsc_win_ctrl``
+     - on a stretch without misses, the read stage passes a pair each cycle
+       once its queue is primed, unless the downstream is not ready
+   * - ``dsc_win_ctrl``
+     - the skid FIFO does not overflow
    * - ``dsc_sram_256x128``
      - no cycle carries both a read and a write (refill against footprint)
    * - ``dsc_sram_256x64``
      - no cycle carries both a read and a write
    * - ``dsc_persist``
      - no read-modify-write read on a bank before its reload has completed
+   * - ``dsc_tile_seq``
+     - a buffer is released only while DRAINING
+   * - ``mangart_dsc``
+     - both mapper lanes and both interpolators stay in step
 
 Scripts and sign-off
 --------------------
