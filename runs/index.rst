@@ -1,0 +1,90 @@
+====
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks before the clock tree, 5% derates and
+25 ps setup uncertainty. Cells count standard cells without the six macros.
+Trial runs marked "working tree" were made on RTL that was committed a few
+minutes later with small edits, so they repeat only approximately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - synth-d8
+     - working tree before 668f0b4
+     - synthesis
+     - +4 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 41,092
+     - 5,822
+     - :doc:`synthesis_depth`
+   * - synth-d12
+     - working tree before 668f0b4
+     - synthesis
+     - +4 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 43,132
+     - 6,150
+     - :doc:`synthesis_depth`
+   * - synth-d16
+     - working tree before 668f0b4
+     - synthesis
+     - +4 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44,108
+     - 6,318
+     - :doc:`synthesis_depth`
+   * - place-d12-orient
+     - working tree before 668f0b4
+     - placement
+     - +29.0
+     - 0
+     - not run
+     - 0
+     - not run
+     - about 46,000 placed
+     - 7,020 placed
+     - :doc:`acoustic_orientation`
+   * - place-d16
+     - 2ad4e3f
+     - placement
+     - +28.0
+     - 0
+     - not run
+     - 0
+     - not run
+     - 43,968 synthesized
+     - 6,290 synthesized
+     - :doc:`placed_timing`
+   * - place-d16-rf
+     - 302ce30
+     - placement
+     - +29.0
+     - 0
+     - not run
+     - 0
+     - not run
+     - 45,719 synthesized, 47,640 placed
+     - 7,094 placed
+     - :doc:`placed_timing`
