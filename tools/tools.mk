@@ -1,14 +1,19 @@
 # slow corner, LVT first; the fakeram views come last because the first file sets the units
 SYNTH_FLAVOURS ?= LVT
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_LIBS := $(foreach flavour,$(SYNTH_FLAVOURS), \
+kit_libs = $(foreach flavour,$(1), \
   $(KIT_LIBS)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
   $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram_256x64.lib
+SYNTH_LIBS := $(call kit_libs,$(SYNTH_FLAVOURS))
 export SYNTH_LIBS
+
+# the router's repair swaps cells to RVT and SLVT, so the equivalence job reads every flavour
+EQUIV_LIBS := $(call kit_libs,LVT RVT SLVT)
+export EQUIV_LIBS
 
 # synthesis, with its settings in the environment
 SYNTH_RUN = gatesyn tools/synth.tcl

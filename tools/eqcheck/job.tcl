@@ -25,9 +25,9 @@ set file [open $in/net.v w]
 puts -nonewline $file $text
 close $file
 
-# reference from the RTL
-set libs [lmap lib $::env(SYNTH_LIBS) { file normalize $lib }]
-exec gatesyn ref --top $top {*}[concat {*}[lmap lib $libs { list --lib $lib }]] -G WINDOW_DEPTH=$::env(WINDOW_DEPTH) \
+# reference from the RTL, mapped as in synthesis
+set synth_libs [lmap lib $::env(SYNTH_LIBS) { file normalize $lib }]
+exec gatesyn ref --top $top {*}[concat {*}[lmap lib $synth_libs { list --lib $lib }]] -G WINDOW_DEPTH=$::env(WINDOW_DEPTH) \
   --ignore-assertions --remove-port scan_out --findings $in/ref.findings -o $in/ref.v {*}$::env(RTL_FILES) >@ stdout 2>@ stderr
 
 # an x in the reference may take any value only where the findings show one
@@ -40,7 +40,8 @@ if {$loose} {
   puts [join [lsearch -all -inline -regexp [split $findings \n] {^(x|undriven|full_case|parallel_case|z)\M}] \n]
 }
 
-# job
+# job, with every flavour that a placed or routed netlist may hold
+set libs [lmap lib $::env(EQUIV_LIBS) { file normalize $lib }]
 set job [open $work/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
