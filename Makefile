@@ -54,3 +54,35 @@ equiv: $(EQUIV_NETLIST)
 
 # physical flow: floorplan to GDS, written against SYNTH_NETLIST, SDC_FUNC, SDC_SHIFT and WINDOW_DEPTH
 -include flow/flow.mk
+
+# continuous integration, each step timed, and the first failure ends the run
+CI_DIR := $(BUILD)/ci
+CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	first=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if ! $(MAKE) $$step; then echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
+	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: every step passed in $$(( $$(date +%s) - first )) s"
+
+# bench and mutants on the RTL
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_function -j $(THREADS)
+
+# synthesis and the flow through global placement, then its gates
+ci-place: check-place check-place-bad
+
+# placed netlist against the RTL
+ci-equiv: $(PLACED).v
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED).v EQUIV_DIR=$(CI_DIR)/equiv_place
+
+# constraints and taps of the placed layout
+ci-early: $(PLACED).def
+	signoff run signoff/$(TOP).toml --early $< --out $(CI_DIR)/signoff_early -j $(THREADS)
+
+ci-floorplan: check-floorplan check-floorplan-bad

@@ -80,3 +80,118 @@ check-floorplan-bad:
 	fi
 	grep -x 'FAIL macros: .*u_acoustic_even1.*' $(FLOW_DIR)/logs/check_floorplan_bad.log
 	test $$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_floorplan_bad.log) -eq 1
+
+# placement gates: constraints, legal placement, macros and supplies of the placed design
+PLACE_CHECK = $(FLOW_ENV) $(ROUTER_RUN) flow/check_place.tcl
+
+.PHONY: check-place check-place-bad
+
+check-place: $(PLACED).odb flow/check_place.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	$(PLACE_CHECK) 2>&1 | tee $(FLOW_DIR)/logs/check_place.log
+
+# the check must reject constraints that name a port the design lacks
+BAD_SDC := tests/cases/sdc_misspelled_port/mangart_dsc_func.sdc
+
+check-place-bad: $(PLACED).odb flow/check_place.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	if $(FLOW_ENV) SDC_FUNC=$(BAD_SDC) $(ROUTER_RUN) flow/check_place.tcl > $(FLOW_DIR)/logs/check_place_bad.log 2>&1; then \
+	  cat $(FLOW_DIR)/logs/check_place_bad.log; echo "check_place passed constraints that name a missing port"; exit 1; \
+	fi
+	grep -x "FAIL sdc: 1 objects not found, .*'test_mod' not found.*" $(FLOW_DIR)/logs/check_place_bad.log
+
+# the placed netlist, written beside the database for the equivalence check
+$(PLACED).v: $(PLACED).odb
+	test -s $@ || { echo "$@ is missing, so run make from-place"; exit 1; }
+
+# clock tree, routing and the hand-off views, each stage from the last one's checkpoint
+CLOCK_TREE := $(FLOW_DIR)/4_cts
+ROUTED := $(FLOW_DIR)/5_route
+FINAL := $(FLOW_DIR)/6_final
+VIEWS_DIR := $(BUILD)/views
+ROUTED_PICTURE := $(FLOW_DIR)/images/routed.png
+STAGE_ENV = $(FLOW_ENV) SDC_SHIFT=$(SDC_SHIFT)
+STAGE_SCRIPTS := flow/setup.tcl flow/load.tcl flow/report_timing.tcl flow/report_floorplan.tcl
+PYTHON_EXE ?= python3
+
+.PHONY: cts route finish gds views routed-picture layout from-cts from-route from-finish
+
+cts: $(CLOCK_TREE).odb
+route: $(ROUTED).odb
+finish: $(FINAL).odb
+gds: $(FINAL).gds
+layout: views routed-picture
+
+$(CLOCK_TREE).odb $(CLOCK_TREE).def &: $(PLACED).odb $(SDC_FILES) $(STAGE_SCRIPTS) flow/cts.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	$(STAGE_ENV) $(ROUTER_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
+
+$(ROUTED).odb $(ROUTED).def &: $(CLOCK_TREE).odb $(SDC_FILES) $(STAGE_SCRIPTS) flow/route.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	$(STAGE_ENV) $(ROUTER_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
+
+FINAL_FILES := $(addprefix $(FINAL),.odb .def .v _func.sdc _shift.sdc .spef)
+
+$(FINAL_FILES) &: $(ROUTED).odb $(SDC_FILES) $(STAGE_SCRIPTS) flow/finish.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	$(STAGE_ENV) $(ROUTER_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+
+# GDS from the final DEF and the cells' layouts; the fakeram macros have none and stay black boxes
+$(FINAL).gds: $(FINAL).def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top $(TOP) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --gds $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --black-box 'fakeram_.*' --out $@ 2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
+
+# hand-off views
+VIEW_CORNERS := slow fast
+MODEL_SDC := $(VIEWS_DIR)/model_sdc/$(notdir $(SDC_FUNC))
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)%: $(FINAL)%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL).odb flow/setup.tcl flow/abstract.tcl
+	mkdir -p $(dir $@) $(FLOW_DIR)/logs
+	$(FLOW_ENV) VIEWS_OUT=$(VIEWS_DIR) $(ROUTER_RUN) flow/abstract.tcl 2>&1 | tee $(FLOW_DIR)/logs/view_lef.log
+
+# the timing models are written from a copy of the functional constraints without set_driving_cell
+$(MODEL_SDC): $(SDC_FILES)
+	mkdir -p $(dir $@)
+	cp $(SDC_FUNC) $@
+	grep -q '^set_driving_cell ' constraints/mangart_dsc_common.sdc
+	sed '/^set_driving_cell /d' constraints/mangart_dsc_common.sdc > $(dir $@)mangart_dsc_common.sdc
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL).odb $(MODEL_SDC) flow/setup.tcl flow/model.tcl
+	mkdir -p $(dir $@) $(FLOW_DIR)/logs
+	$(FLOW_ENV) VIEWS_OUT=$(VIEWS_DIR) VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) $(ROUTER_RUN) flow/model.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/view_$*.log
+
+# picture of the routed layout, drawn by OpenROAD from the DEF
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL).def flow/picture.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/routed_picture.log
+	test -s $@
+
+# restart from a stage, redoing it and every later one
+from-cts:
+	rm -f $(CLOCK_TREE).* $(ROUTED).* $(FINAL).* $(FINAL)_*
+	$(MAKE) layout
+from-route:
+	rm -f $(ROUTED).* $(FINAL).* $(FINAL)_*
+	$(MAKE) layout
+from-finish:
+	rm -f $(FINAL).* $(FINAL)_*
+	$(MAKE) layout

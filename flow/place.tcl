@@ -29,6 +29,7 @@ check_placement -verbose
 
 write_db $out/$stage.odb
 write_def $out/$stage.def
+write_verilog -remove_cells $tap_master $out/$stage.v
 
 # reports at the slow corner
 source [file join [file dirname [info script]] report_floorplan.tcl]

@@ -10,6 +10,8 @@ window_depth = "16"
 
 [files]
 synth = "build/synth/depth$window_depth/mangart_dsc.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
