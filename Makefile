@@ -55,6 +55,9 @@ equiv: $(EQUIV_NETLIST)
 # physical flow: floorplan to GDS, written against SYNTH_NETLIST, SDC_FUNC, SDC_SHIFT and WINDOW_DEPTH
 -include flow/flow.mk
 
+# own checks of the layout, the clock tree and the refill bound
+include tests/checks.mk
+
 # continuous integration, each step timed, and the first failure ends the run
 CI_DIR := $(BUILD)/ci
 CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan
