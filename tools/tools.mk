@@ -28,3 +28,5 @@ ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -exit
 
 # four-state simulation
 SIM_RUN = poppy sim
+# a run from a file list: $(call SIM_JOB,FILE_LIST,TOP,SEED), which exits non-zero on an error
+SIM_JOB = $(SIM_RUN) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps
