@@ -58,6 +58,9 @@ equiv: $(EQUIV_NETLIST)
 # own checks of the layout, the clock tree and the refill bound
 include tests/checks.mk
 
+# own checks by simulation: scan shift through every chain, four-state reset
+include tests/sim_checks.mk
+
 # continuous integration, each step timed, and the first failure ends the run
 CI_DIR := $(BUILD)/ci
 CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan
