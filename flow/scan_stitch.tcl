@@ -225,7 +225,8 @@ while {$level == 0 || [llength $sinks] > 1} {
   for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
     set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
     set name "scan_en_tree_${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block $cell $name]
+    # buffer and net apart, since a written netlist may not give an instance and a net one name
+    set buffer [odb::dbInst_create $block $cell ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     set x 0

@@ -41,12 +41,10 @@ $(SCAN_DIR)/cells.v:
 	yosys -q -p '$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' \
 	  > $(SCAN_DIR)/cells.log 2>&1 || { cat $(SCAN_DIR)/cells.log; exit 1; }
 
-# taps have no pins, and the scan enable buffers carry the names of their own nets, which
-# Verilog does not allow, so they are renamed in the copy
+# taps have no pins
 $(SCAN_DIR)/netlist_sim.v: $(SCAN_DIR)/netlist.v
 	mkdir -p $(dir $@)
-	sed -E -e '/^ TAPCELL_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/d' \
-	  -e 's/^( [A-Za-z0-9_]+_ASAP7_75t_[A-Z]+) scan_en_tree_/\1 scan_en_buffer_/' $< > $@
+	sed -E -e '/^ TAPCELL_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/d' $< > $@
 
 $(SCAN_DIR)/scan_chains.svh: $(SCAN_REPORT) $(SCAN_ORDER) scripts/scan_chain_table.tcl
 	mkdir -p $(dir $@)
