@@ -1199,7 +1199,9 @@ Testbench runs
 --------------
 
 Each run is selected with ``+test=NAME``, and ``+seed=N`` seeds the random
-choices. ``tests/run_bench.sh`` builds the testbench and runs the ten runs
+choices. Footprint samples are a function of the frame, the tile, the beam and
+the sample, so a window slot left over from an earlier tile gives a wrong
+pixel. ``tests/run_bench.sh`` builds the testbench and runs the ten runs
 below, and ``design.json`` holds the same list.
 
 .. list-table::
@@ -1226,7 +1228,8 @@ below, and ``design.json`` holds the same list.
        addresses, ``hsize`` errors with their two-cycle ERROR, IDLE and BUSY
        transfers, an unselected slave, another slave's wait state,
        back-to-back transfers, a frame with no set loaded, a commit while one
-       is pending, and each interrupt source with its enable.
+       is pending, and each interrupt source with its enable, with ``irq``
+       following a CTRL write at that write's edge.
    * - ``descriptors``
      - stray words, each format error, each frame rule including frames of
        one and two tiles, ``ac_sot`` within a footprint, a short footprint,
@@ -1251,7 +1254,12 @@ below, and ``design.json`` holds the same list.
    * - ``boundary``
      - back-to-back tiles at full input rate whose last row ends on footprint
        beam 0, and tiles whose first pair takes the worst miss right after a
-       tile whose last pair holds both even slots.
+       tile whose last pair holds both even slots. Then equal tiles back to
+       back: compact tiles that share every beam and sample but carry samples
+       of their own, edge tiles with a miss on nearly every pair that must
+       take equal times (within 2 cycles) in both buffers and with the
+       footprint one beam lower, and edge tiles with wide lane spans under
+       throttled persistence streams.
 
 Assertions
 ----------
