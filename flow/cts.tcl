@@ -3,6 +3,75 @@ set stage 4_cts
 set checkpoint 3_place
 source [file join [file dirname [info script]] load.tcl]
 
+# scan_en tree: its buffers and inverters, the scan enables that it reaches with the right polarity, its
+# depth, its widest fanout and the loads of the port itself
+proc scan_enable_tree {} {
+  set nets [list [list [[[ord::get_db_block] findBTerm scan_en] getNet] 0]]
+  set root_loads [llength [[lindex $nets 0 0] getITerms]]
+  set cells {}
+  set reached 0
+  set levels 0
+  set widest 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach item $nets {
+      lassign $item net inverted
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set widest [expr {max($widest, [llength $loads])}]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend cells $inst
+          lappend next [list [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && !$inverted} {
+          incr reached
+        }
+      }
+    }
+    set nets $next
+    incr levels
+  }
+  return [list $cells $reached $levels $widest $root_loads]
+}
+set scan_enables [llength [get_pins -of_objects [get_cells -filter "ref_name == $scan_master" *] -filter "name == SE"]]
+incr scan_enables [llength [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]]
+
+# scan_en is held by case analysis in both modes, so repair sees no timing on its tree and would shrink its
+# cells for area until their slew breaks the limit; the tree keeps the cells that placement gave it
+foreach inst [lindex [scan_enable_tree] 0] {
+  $inst setDoNotTouch 1
+}
+
+# a buffer at every signal port but the clocks and the unread inputs, so that no port meets logic directly
+# buffer_ports passes over some inputs (test_mode, which case analysis holds in both modes, and hresetn),
+# which get theirs by name, and repair would remove some later, so every port buffer is kept as it is
+buffer_ports -inputs -outputs -buffer_cell $buffer_master
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} {
+    continue
+  }
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    lappend port_buffers [$inst getName]
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    lappend port_buffers [get_full_name [insert_buffer -net $name -buffer_cell $buffer_master \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port]]
+  } else {
+    error "output $name has no buffer of its own"
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers]"
+detailed_placement
+
 # the SRAM clock pins leave the clock net while the tree is built, because the tree builder would give
 # them a macro tree of their own, clocked well before the registers that face them
 set macro_clocks [dict create]
@@ -103,36 +172,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# scan_en: the port drives one cell, and every scan enable hangs below it on buffers and inverter
-# pairs alone, which repair may have put in
-set scan_enables [llength [get_pins -of_objects [get_cells -filter "ref_name == $scan_master" *] -filter "name == SE"]]
-incr scan_enables [llength [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]]
-set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
-set root_loads [llength [[lindex $nets 0 0] getITerms]]
-set levels 0
-set widest 0
-set reached 0
-while {[llength $nets] > 0} {
-  set next {}
-  foreach item $nets {
-    lassign $item net inverted
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set widest [expr {max($widest, [llength $loads])}]
-    foreach iterm $loads {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^BUF} $master]} {
-        lappend next [list [[$inst findITerm Y] getNet] $inverted]
-      } elseif {[regexp {^INV} $master]} {
-        lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
-      } elseif {[[$iterm getMTerm] getName] eq "SE" && !$inverted} {
-        incr reached
-      }
-    }
-  }
-  set nets $next
-  incr levels
-}
+# scan_en: the port drives one cell, and every scan enable hangs below it on buffers and inverter pairs alone
+lassign [scan_enable_tree] tree_cells reached levels widest root_loads
 puts "scan_en tree: $levels levels, widest fanout $widest, $reached of $scan_enables scan enables"
 if {$root_loads != 1 || $reached != $scan_enables} {
   error "scan_en has no buffer tree: the port drives $root_loads loads and reaches $reached of $scan_enables scan enables through buffers"

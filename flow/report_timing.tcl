@@ -31,7 +31,11 @@ report_clock_skew -hold -scenes func_fast >> $report_file
 foreach scene {func_slow func_fast} {
   report_clock_latency -scenes $scene >> $report_file
 }
-report_check_types -max_slew -scenes func_slow -net clk >> $report_file
+set report [open $report_file a]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"] {
+  puts $report [format "%-40s late arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $report
 
 # refill: check stage to the acoustic banks' addr_in pins, setup at the slow corner and hold at both
 set refill_pins [refill_pins]
