@@ -53,11 +53,22 @@ $(PLACED_PICTURE): $(PLACED).def flow/picture.tcl
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/picture.log
 	test -s $@
 
-images: doc/images/placed.png
+# committed pictures: placed and routed layouts, and a small routed one for the README
+images: doc/images/placed.png doc/images/routed.png doc/images/routed_small.png
 
 doc/images/placed.png: $(PLACED_PICTURE)
 	mkdir -p $(dir $@)
 	cp $< $@
+
+doc/images/routed.png: $(FLOW_DIR)/images/routed.png
+	mkdir -p $(dir $@)
+	cp $< $@
+
+doc/images/routed_small.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/small_picture.log 2>&1
+	test -s $@
 
 # constraints and taps on the placed layout
 early-place: $(PLACED).def

@@ -8,4 +8,5 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
 # cells, macros, pins and blockages, without the supply straps
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
