@@ -145,9 +145,10 @@ dict for {pin port} $macro_clocks {
       set best $distance
     }
   }
+  # buffer and net apart, since a written netlist may not give an instance and a net one name
   set name clock_macro_buffer_$index
   set buffer [odb::dbInst_create $block $macro_clock_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clock_macro_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
