@@ -12,7 +12,7 @@ minutes later with small edits, so they repeat only approximately.
    :header-rows: 1
 
    * - run
-     - RTL
+     - commit
      - stage reached
      - WNS (ps)
      - TNS (ps)
@@ -88,3 +88,14 @@ minutes later with small edits, so they repeat only approximately.
      - 45,719 synthesized, 47,640 placed
      - 7,094 placed
      - :doc:`placed_timing`
+   * - route-d16-rf
+     - 606f58d
+     - routed, GDS
+     - +35.4 (sign-off slack check)
+     - 0
+     - +9.4 (fast)
+     - 0
+     - 0 router violations
+     - 50,628 placed
+     - 7,383 placed
+     - :doc:`routed_layout`
