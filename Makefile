@@ -76,9 +76,9 @@ ci:
 	done; \
 	echo "ci: every step passed in $$(( $$(date +%s) - first )) s"
 
-# bench and mutants on the RTL
+# bench, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function -j $(THREADS)
 
 # synthesis and the flow through global placement, then its gates
 ci-place: check-place check-place-bad
@@ -92,3 +92,19 @@ ci-early: $(PLACED).def
 	signoff run signoff/$(TOP).toml --early $< --out $(CI_DIR)/signoff_early -j $(THREADS)
 
 ci-floorplan: check-floorplan check-floorplan-bad
+
+# the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command on it,
+# then the project's own checks of what the command does not measure; outside CI
+OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad \
+  check-refill check-refill-bad scan-shift scan-shift-bad reset-x reset-x-bad
+
+.PHONY: signoff own-checks
+
+signoff: layout
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) $(OWN_CHECKS) SLVT_LAYOUT=$(FINAL).def PORT_CLOCK_LAYOUT=$(FINAL).odb SCAN_NETLIST=$(FINAL).v

@@ -70,12 +70,6 @@ from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift mode, and the tester holds both resets inactive while the chains shift"
 
-[[crossing]]
-scheme = "other"
-from = ["ac_valid", "ac_sot", "ac_data", "pi_valid", "pi_data", "po_ready", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready"]
-modes = ["shift"]
-reason = "the functional inputs are only bounded in shift mode, and the tester holds them still while the chains shift"
-
 [[allow]]
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]", "haddr[0]", "haddr[1]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[2*]", "hwdata[3*]"]
@@ -85,3 +79,14 @@ reason = "the register slave takes single-word accesses to 16-bit registers, so 
 what = "constant_output"
 names = ["hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
 reason = "no register has these read data bits set, the ID value included"
+
+# outline frozen at RTL freeze: die 206.658 x 148.230 um, the L-shaped core inside it
+[[goal]]
+figure = "die_width_um"
+min = 206.65
+max = 206.67
+
+[[goal]]
+figure = "die_height_um"
+min = 148.22
+max = 148.24
