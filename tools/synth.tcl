@@ -20,8 +20,7 @@ set_keep_hierarchy -all -across
 # the register file keeps its border, so its read multiplexers stay in its placement region
 set_keep_hierarchy dsc_win_rf
 
-# registers of unpacked arrays are named by first index and bit, as the sign-off RTL reader names them
-read_rtl -top $top -parameter WINDOW_DEPTH=$depth -ignore_assertions -arrays bits {*}$::env(RTL_FILES)
+read_rtl -top $top -parameter WINDOW_DEPTH=$depth -ignore_assertions {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # port budgets count from the registers' mean clock arrival, so the tree's depth must not be charged at the ports
