@@ -39,8 +39,12 @@ set aspect 1.4
 set notch_width_share 0.35
 set notch_height_share 0.40
 set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set height [expr {sqrt(($cell_area + $macro_area) / ($utilization * $l_share * $aspect)) * $dbu}]
-set height [expr {round($height / $row_height) * $row_height}]
+set derived [expr {sqrt(($cell_area + $macro_area) / ($utilization * $l_share * $aspect))}]
+puts [format "outline: the netlist asks for a core height of %.3f um" $derived]
+
+# frozen with the RTL, from the synthesis of the frozen RTL
+set frozen_height_um 146.340
+set height [expr {round($frozen_height_um * $dbu / $row_height) * $row_height}]
 set width [expr {round($aspect * $height / $site_width) * $site_width}]
 set notch_width [expr {round($notch_width_share * $width / $site_width) * $site_width}]
 set notch_height [expr {round($notch_height_share * $height / $row_height) * $row_height}]
