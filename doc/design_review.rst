@@ -116,8 +116,8 @@ architecture are reviewed in the same way and added to this table.
        utilization for 14,000 µm², not 52%.
      - The outline is derived from the core area, about 209 x 150 µm with a
        73 x 60 µm notch for 26,900 µm², and is recomputed from the first
-       synthesis, which gave 204.12 x 145.80 µm with a 71.44 x 58.32 µm
-       notch.
+       synthesis and frozen with the RTL at a core of 204.876 x 146.340 µm
+       with a 71.712 x 58.590 µm notch (52.0% utilization).
      - floorplan check (utilization over the L-shaped core)
    * - 10
      - minor

@@ -96,11 +96,11 @@ the edges of the notch.
    * - item
      - value
    * - die
-     - 206.28 x 147.96 µm
+     - 207.036 x 148.500 µm
    * - core bounding box
-     - 204.12 x 145.80 µm, 1.08 µm inside the die edge
+     - 204.876 x 146.340 µm, 1.08 µm inside the die edge
    * - notch
-     - x 133.76 to 206.28 µm, y 88.56 to 147.96 µm
+     - x 134.244 to 207.036 µm, y 88.830 to 148.500 µm
 
 .. list-table:: Pin edges
    :header-rows: 1

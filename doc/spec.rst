@@ -892,8 +892,9 @@ times as wide as it is high. With W = 1.4 H the L-shaped core has the area
 
 The core area follows from the starting utilization of 52%, with macros and
 cells both counted, as A = (cell area + macro area) / 0.52. The outline below
-is computed from the first synthesis at ``WINDOW_DEPTH`` = 16, kept in the
-synthesis record in runs/. The floorplan script rounds the height to whole
+is computed from the synthesis at ``WINDOW_DEPTH`` = 16 with the register
+file's border kept, kept in the synthesis record in runs/, and is frozen with
+the RTL. The floorplan script rounds the height to whole
 rows and the widths to whole sites.
 
 .. list-table:: Outline
@@ -905,37 +906,37 @@ rows and the widths to whole sites.
      - value
    * - cell area
      - synthesis
-     - 6,290 µm²
+     - 6,381 µm²
    * - macro area
      - LEF outlines, 4 x 16.72 x 84 + 2 x 16.72 x 42
      - 7,022 µm²
    * - core area A
      - (cells + macros) / 0.52
-     - 25,601 µm²
+     - 25,775 µm²
    * - core bounding box W x H
      - H = sqrt(A / 1.204), W = 1.4 H
-     - 204.12 x 145.80 µm (1.400:1)
+     - 204.876 x 146.340 µm (1.400:1)
    * - notch at the northeast
      - 0.35 W x 0.40 H
-     - 71.44 x 58.32 µm
+     - 71.712 x 58.590 µm
    * - west leg
      - 0.65 W x H
-     - 132.68 x 145.80 µm
+     - 133.164 x 146.340 µm
    * - east leg, under the notch
      - 0.35 W x 0.60 H
-     - 71.44 x 87.48 µm
+     - 71.712 x 87.750 µm
    * - L-shaped core
      - after rounding
-     - 25,594 µm²
+     - 25,780 µm²
    * - utilization, synthesized netlist
      - (cells + macros) / core
      - 52.0%
    * - utilization, placed
      - with scan flops and buffers
-     - 54.9%
+     - 54.8%
    * - die
      - core and a margin of four rows for the pins
-     - 206.28 x 147.96 µm
+     - 207.036 x 148.500 µm (30,745 µm²)
 
 ::
 
@@ -988,11 +989,11 @@ the core. The placement report gives its bounds.
    * - item
      - value
    * - bounds (die coordinates)
-     - x 27.756 to 81.162 µm, y 89.640 to 105.840 µm
+     - x 27.756 to 81.162 µm, y 89.640 to 128.790 µm
    * - area
-     - 865.2 µm², 3.4% of the core
+     - 2,090.8 µm², 8.1% of the core
    * - cells
-     - 1,500
+     - 6,903 placed, the read multiplexers included
 
 The notch is cut from the rows and covered by placement and routing blockages
 on every layer, out to the die edge.
@@ -1179,7 +1180,7 @@ Internal budgets
    * - miss to readable
      - at most five cycles
    * - window region
-     - at most 15% of the core, bounds reported (3.4% after placement)
+     - at most 15% of the core, bounds reported (8.1% after placement)
 
 
 Verification
