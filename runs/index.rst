@@ -32,7 +32,7 @@ minutes later with small edits, so they repeat only approximately.
      - n/a
      - 41,092
      - 5,822
-     - :doc:`synthesis_depth`
+     - ``synthesis_depth.rst``
    * - synth-d12
      - working tree before 668f0b4
      - synthesis
@@ -43,7 +43,7 @@ minutes later with small edits, so they repeat only approximately.
      - n/a
      - 43,132
      - 6,150
-     - :doc:`synthesis_depth`
+     - ``synthesis_depth.rst``
    * - synth-d16
      - working tree before 668f0b4
      - synthesis
@@ -54,7 +54,7 @@ minutes later with small edits, so they repeat only approximately.
      - n/a
      - 44,108
      - 6,318
-     - :doc:`synthesis_depth`
+     - ``synthesis_depth.rst``
    * - place-d12-orient
      - working tree before 668f0b4
      - placement
@@ -65,7 +65,7 @@ minutes later with small edits, so they repeat only approximately.
      - not run
      - about 46,000 placed
      - 7,020 placed
-     - :doc:`acoustic_orientation`
+     - ``acoustic_orientation.rst``
    * - place-d16
      - 2ad4e3f
      - placement
@@ -76,7 +76,7 @@ minutes later with small edits, so they repeat only approximately.
      - not run
      - 43,968 synthesized
      - 6,290 synthesized
-     - :doc:`placed_timing`
+     - ``placed_timing.rst``
    * - place-d16-rf
      - 302ce30
      - placement
@@ -87,7 +87,7 @@ minutes later with small edits, so they repeat only approximately.
      - not run
      - 45,719 synthesized, 47,640 placed
      - 7,094 placed
-     - :doc:`placed_timing`
+     - ``placed_timing.rst``
    * - route-d16-rf
      - 606f58d
      - routed, GDS
@@ -98,4 +98,15 @@ minutes later with small edits, so they repeat only approximately.
      - 0 router violations
      - 50,628 placed
      - 7,383 placed
-     - :doc:`routed_layout`
+     - ``routed_layout.rst``
+   * - signoff-frozen
+     - 6c7cdde
+     - whole sign-off, SIGNOFF PASS
+     - +35.4 (SS)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 45,622 synthesized, 50,628 placed
+     - 7,382 placed
+     - ``signoff_run.rst``
