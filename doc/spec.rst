@@ -1310,16 +1310,37 @@ Mutants run from the first landing at which the testbench passes, and each
 surviving mutant leads to a stronger test. Coverage runs from RTL freeze on.
 The project's own scripts cover what the command does not measure:
 
-* a scan shift simulation through every chain,
-* a short four-state simulation in which no control output is unknown after
-  reset,
-* the floorplan check (``scripts/check_floorplan.py``), which holds the placed
-  design to the utilization over the L-shaped core, the keep-outs, pin sides
-  and positions, macro orientation, the register-file region, the chains and
-  the routing layers,
-* the SLVT share,
-* the placed timing report of the refill address path, recorded in runs/.
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - make target
+     - what it holds
+   * - ``scan-shift``
+     - a shift simulation of the final netlist through all eight chains, each
+       with its own pattern, every flop at its listed position
+   * - ``reset-x``
+     - a four-state simulation from unknown state in which no control output
+       is unknown after each reset, both resets together and each alone
+   * - ``check-floorplan``
+     - utilization over the L-shaped core, the notch keep-outs, pin sides and
+       positions, macro orientation, the register-file region and its share,
+       the chains and the routing layers (``scripts/check_floorplan.py``)
+   * - ``check-slvt``
+     - the SLVT share of the standard cells, at most 28%
+   * - ``check-port-clocks``
+     - clock insertion delay and skew at the registers on port paths, at the
+       slow and the fast corner
+   * - ``check-refill``
+     - the five-cycle refill bound, from the assertion in every bench run and
+       the window unit bench
+
+Each has a ``-bad`` target that gives it a bad input it must reject.
+``make own-checks`` runs them all on the final layout and ``make signoff``
+runs the layout, the sign-off command and these checks from a clean checkout.
+The refill address path is reported by the flow at each stage and recorded in
+runs/.
 
 The design is signed off when one full run from a clean checkout gives SIGNOFF
-PASS and these scripts pass. Until then each miss is listed in
+PASS and these checks pass. Until then each miss is listed in
 ``signoff/pending`` with its figure.
