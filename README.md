@@ -50,7 +50,7 @@ unless a row says otherwise.
 | miss to refilled entries readable | at most 5 cycles | worst 5 cycles over 69,758 misses in the ten bench runs, asserted in every run | `make check-refill`, RTL assertion | closed |
 | scan | 8 chains, 7 on `clk`, 1 on `hclk` | all 8 shift correctly on the routed netlist | `make scan-shift` | closed |
 | control outputs after reset, four-state | never unknown | pass, three seeds | `make reset-x` | closed |
-| coverage | 90% of lines and branches | pass | sign-off coverage | closed |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches, no exclusion | sign-off coverage | closed |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants | closed |
 
 Open items stand in [signoff/pending](signoff/pending). The one row there is the project's own: the locked limits give `cells = 104000`, twice the requirements' 52,000, so the configuration tightens the size bar to 1.5 x 52,000 = 78,000 cells.
