@@ -281,10 +281,11 @@ footprint's length is always the one that its descriptor gives.
 
 A tile is the 32 x 32 pixels at (origin_x, origin_y). The acoustic input is a
 two-entry buffer, and ``ac_ready`` is 1 while its second entry is free. A
-descriptor that passes its checks is accepted only when the acoustic buffer
-that it will fill is FREE. Until then it waits in the first entry, one more
-word can be transferred, and ``ac_ready`` falls in the cycle after that word.
-``ac_ready`` rises again in the cycle after the descriptor has been accepted.
+descriptor that counts as a tile (section Tile count) is taken only when the
+acoustic buffer of its tile is FREE. Until then it waits in the first entry,
+one more word can be transferred, and ``ac_ready`` falls in the cycle after
+that word. ``ac_ready`` rises again in the cycle after the descriptor has been
+taken. A descriptor that does not count is dropped at once.
 Footprint words and dropped words pass at one word a cycle.
 
 Descriptor checks
@@ -313,8 +314,9 @@ of two tiles, because a frame needs at least three.
      - status
    * - descriptor rejected
      - the descriptor and the words after it are dropped until the next word
-       with ``ac_sot`` = 1, and the frame state and the tile count are
-       unchanged
+       with ``ac_sot`` = 1, and the frame state is unchanged. Once the stream
+       is in step (section Tile count), the descriptor still counts as a tile
+       whose old words return unchanged.
      - DESC_ERRORS + 1 and DESC_ERROR, until the count has saturated at
        255
    * - word with ``ac_sot`` = 0 while a descriptor is expected
@@ -331,6 +333,32 @@ A rejected descriptor counts once, whichever checks it fails. The words that
 follow a rejected descriptor do not set STRAY_WORD, since the error has
 already been flagged. The rest of a footprint cut off by a core reset arrives
 while a descriptor is expected, so it does set STRAY_WORD.
+
+Tile count
+----------
+
+The persistence streams carry no tile marker, so the block and the DMA keep
+them in step with the acoustic tiles by counting. After a core reset the
+stream is out of step, and every descriptor is rejected by its checks until a
+first-tile descriptor is accepted. That descriptor is tile 0. From then on
+every descriptor counts as one tile, in the order of arrival, whether it is
+accepted or rejected.
+
+A rejected tile takes its turn like an accepted one. It waits in the acoustic
+input until its acoustic buffer is FREE, no pixel is generated for it, and
+its persistence bank passes the old words through. Its 256 ``pi_`` words are
+taken as usual and leave on ``po_`` unchanged, in their place in the tile
+order. Only the rejected tile misses its update, and the DMA writes its old
+pixels back where they came from.
+
+Descriptors before tile 0 do not count. A source that resumes in the middle of
+a frame after a core reset therefore loses the rest of that frame, and the
+streams restart at the next frame. A word with ``ac_sot`` = 1 inside a
+footprint is taken as a sample and does not count, because the block cannot
+tell a spurious flag from a footprint cut short by its source. If the
+footprint was short, the descriptor that it swallowed is lost from the count,
+and the streams stay one tile apart until the next core reset. Software treats
+STATUS.SOT_IN_FOOTPRINT as a reason to reset the core.
 
 Footprint coverage
 ------------------
@@ -355,10 +383,13 @@ Each tile is 256 words, sent in word order w = 0 to 255 on both streams.
    * - [16i+15:16i], i = 0 to 3
      - pixel at tile-local row w >> 3, column 4 * (w & 7) + i, unsigned 16 bits
 
-``pi_`` carries the words of tile 0, 1, 2 and so on, counting accepted
-descriptors from the last core reset. ``po_`` returns each tile's 256 words in
-the order in which the tiles were processed, which is the same order. After a
-core reset the next ``pi_`` word is word 0 of tile 0.
+``pi_`` carries the words of tile 0, 1, 2 and so on, counted as section Tile
+count gives. ``po_`` returns each tile's 256 words in the same order, with the
+old words unchanged for a rejected tile. A core reset restarts both streams at
+tile 0: the next ``pi_`` word is word 0 of the first tile of the first frame
+accepted after the reset, ``pi_`` words taken before the reset are discarded,
+and no word of an earlier tile is offered on ``po_`` after it. The DMA
+restarts both of its jobs at that tile.
 
 The block can take the old words of tiles 0 and 1 (512 words) as soon as it
 leaves reset, before any tile runs. Tile k starts only when all 256 of its old
@@ -582,7 +613,8 @@ enables CTRL[9:8] are not part of the set and take effect at once.
      - effect
    * - COMMIT write, none pending
      - the working set is copied into the transfer registers and COMMIT[0]
-       reads 1
+       reads 1. The transfer registers change at no other time, and they
+       have no reset.
    * - COMMIT write while pending
      - ignored, the transfer registers keep the earlier set
    * - working-set write
@@ -593,6 +625,11 @@ enables CTRL[9:8] are not part of the set and take effect at once.
        CONFIG_LOADED becomes 1
    * - copy done
      - COMMIT[0] reads 0 within 16 ``hclk`` cycles of the copy
+   * - fabric reset with a commit pending
+     - the commit is withdrawn. A copy that the core makes before it sees the
+       withdrawal takes the committed set whole, because the transfer
+       registers keep it through the reset. Otherwise the core keeps its
+       shadows.
 
 A set is pending in the core when a commit has not yet been copied, or when a
 committed set exists and the core holds none (after a core reset). The
@@ -660,8 +697,10 @@ While ``rst_n`` is 0 the core is in reset, and the fabric side keeps running.
        ``rst_n`` and stay 0 through at least the first two rising edges of
        ``clk`` after ``rst_n`` rises
    * - acoustic stream
-     - no frame open, both buffers free, tile count 0, a descriptor expected,
-       words before the next ``ac_sot`` = 1 dropped as stray words
+     - no frame open, both buffers free, out of step (section Tile count), a
+       descriptor expected, words before the next ``ac_sot`` = 1 dropped as
+       stray words, and descriptors rejected until a first-tile descriptor
+       is accepted
    * - persistence
      - both banks empty, accepted ``pi_`` words and unsent ``po_`` words
        discarded, the next ``pi_`` word is word 0 of tile 0
@@ -675,10 +714,12 @@ While ``rst_n`` is 0 the core is in reset, and the fabric side keeps running.
    * - fabric side
      - registers, working set, transfer registers and ``irq`` unchanged
 
-After a core reset the DMA restarts ``pi_`` at word 0 of tile 0, and the
-acoustic source restarts with a descriptor. If a set has been committed, the
-core copies the transfer registers again at the first frame start after the
-reset.
+After a core reset the DMA restarts ``pi_`` and ``po_`` at tile 0, and the
+acoustic source restarts with the first-tile descriptor of a frame. If a set
+has been committed since the last fabric reset, the core copies the transfer
+registers again at the first frame start after the reset, so the first frame
+after a core reset is converted with the set that software reads back. No tile
+starts before that copy.
 
 A core reset clears the counts, the event toggles, the collected changes and
 the previous snapshot together, so a core reset alone raises no STATUS event.
@@ -707,15 +748,18 @@ While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
        dropped (section Transfers at reset edges), and an access in progress
        ends at once
    * - registers
-     - working set, transfer registers, commit state and STATUS reset to 0,
-       FRAME_COUNT and DESC_ERRORS read 0 until the first snapshot
+     - working set, commit state and STATUS reset to 0, FRAME_COUNT and
+       DESC_ERRORS read 0 until the first snapshot. The transfer registers
+       keep the last committed set.
    * - ``irq``
      - 0
    * - core
      - keeps its shadows, CONFIG_LOADED and counts, and converts without a
        break, and the streams continue
    * - commits
-     - none requested until the next COMMIT write
+     - none requested until the next COMMIT write. COMMIT[0] reads 1 for the
+       first four ``hclk`` cycles after the internal reset releases, and a
+       COMMIT write in them is ignored.
 
 A fabric reset returns the request toggle to 0, to which the core can answer
 with a snapshot. The fabric side never takes a snapshot that the core makes
@@ -724,9 +768,15 @@ the reset clears, as are events already on their way. Events that the core
 collects after its last such snapshot, including those during the reset, are
 reported with the first snapshot after the fabric reset.
 
-A fabric reset that arrives while the core is copying a set can leave the
-core with a mixture of the old transfer registers and zeros. Software commits
-a complete set again after a fabric reset before it relies on the geometry.
+A fabric reset withdraws a pending commit, and the core sees the withdrawal
+within three ``clk`` cycles. A copy that the core makes before then takes the
+committed set whole, since the transfer registers have no reset and only a
+COMMIT write changes them. The core's acknowledge of such a copy can reach the
+fabric side after its reset has released. For its first four ``hclk`` cycles
+the fabric side therefore follows the acknowledge and takes no commit, so the
+acknowledge of a withdrawn request cannot be taken for that of a new one.
+Software commits again after a fabric reset if it needs a set that was
+pending at the reset.
 
 Transfers at reset edges
 ------------------------
@@ -814,6 +864,12 @@ resource, or states that their order is free.
    * - working-set write and a copy into the core
      - the copy takes the transfer registers, which a working-set write never
        changes. The write appears in a frame only after a later commit.
+   * - fabric reset and a copy into the core
+     - the copy takes the last committed set whole, or the core keeps its
+       shadows (section Fabric reset alone)
+   * - rejected descriptor and a buffer still in use
+     - the descriptor waits in the acoustic input until its buffer is FREE,
+       as an accepted one does, once the stream is in step
    * - COMMIT write while a commit is pending
      - ignored, the working set is not captured and COMMIT[0] stays 1
    * - working-set write followed by COMMIT

@@ -133,11 +133,15 @@ Each pair carries a 13-bit tag from the generator to the persistence write.
 Tiles and frames
 ================
 
-Tile k of the stream, counting accepted descriptors from 0 after a core reset,
-uses acoustic buffer k mod 2 and persistence bank k mod 2. A descriptor is
-accepted only when its buffer is free, and its footprint then fills that
-buffer. Descriptor checks, error handling and the frame rules are specified in
-the interface specification, section Acoustic stream.
+Tile k of the stream uses acoustic buffer k mod 2 and persistence bank k mod
+2. Tiles are counted from the first first-tile descriptor accepted after a core
+reset, and from there every descriptor counts, accepted or rejected
+(interface specification, section Tile count). A descriptor is taken only when
+its buffer is FREE. An accepted descriptor's footprint then fills the buffer.
+A rejected one puts its buffer straight into READY as a rejected tile, and
+the words after it are dropped. Descriptor checks, error handling and the
+frame rules are specified in the interface specification, section Acoustic
+stream.
 
 A tile starts generating when all of the following hold:
 
@@ -145,6 +149,11 @@ A tile starts generating when all of the following hold:
 * the previous tile has generated its last pair,
 * its persistence bank is loaded,
 * the reciprocal of its first row is ready.
+
+A rejected tile starts as soon as its buffer is READY and its bank is loaded.
+It generates no pixel, so it does not wait for the previous tile. Its buffer
+returns to FREE at once, and its bank starts the unload with the old words
+unchanged, behind the unload of the previous tile.
 
 At the first tile of a frame, when a configuration copy is pending, the
 sequencer first waits until no pixel remains between the generator and the
@@ -200,7 +209,8 @@ odd bank beams 1, 3, ..., 15 at the same addresses.
      - footprint writes
      - refill reads
    * - FREE
-     - reset, or release pulse from the window controller
+     - reset, release pulse from the window controller, or the start of a
+       rejected tile
      - no
      - no
    * - FILLING
@@ -208,7 +218,8 @@ odd bank beams 1, 3, ..., 15 at the same addresses.
      - yes
      - no
    * - READY
-     - the last footprint word is written
+     - the last footprint word is written, or a rejected descriptor that
+       counts as a tile takes the buffer
      - no
      - no
    * - ACTIVE
@@ -436,14 +447,18 @@ Each bank keeps an unload pointer u and a reload pointer r, both from 0 to 256.
 * A ``pi_`` word is written to word r of the reload bank when r < u, and r
   increments. The reload bank alternates 0, 1, 0, ... after every 256 words.
 * A bank is loaded when r = 256 and u = 256, and only then may its tile start.
-* When the tile's last write lands, the bank sets u = 0 and r = 0. The unload
-  then reads word u out to ``po_`` through a small FIFO and increments u, and
-  the reload follows behind it (r < u), alternating with the unload word by
-  word.
+* When the tile's last write lands, or a rejected tile starts on the loaded
+  bank, the bank sets u = 0 and r = 0. The unload then reads word u out to
+  ``po_`` through a small FIFO and increments u, and the reload follows behind
+  it (r < u), alternating with the unload word by word.
+* The unload bank alternates like the reload bank, so tiles leave on ``po_``
+  in their order even when a rejected tile's bank is ready first.
 
 The unload starts when the tile's last write has landed, whether or not
-another tile follows, so the last tile of a stream reaches ``po_`` without
-waiting for more input. An assertion in ``dsc_persist`` checks that no
+another tile follows, and it never waits for ``pi_``. Only the reload waits,
+for ``pi_`` words and for r < u. The last tiles of a stream therefore reach
+``po_`` whole without further input, and a DMA may start its next ``pi_`` job
+only after its ``po_`` job has completed. An assertion in ``dsc_persist`` checks that no
 read-modify-write read is made on a bank whose reload has not completed.
 
 Fit in a peak tile
@@ -814,7 +829,9 @@ after either reset already sees the other side's toggles:
 
 The multi-bit data that go with them (the transfer registers and the status
 holding register) are held stable from before their toggle changes until the
-other side has taken them, so they are sampled without a synchronizer. Each
+other side has taken them, so they are sampled without a synchronizer. The
+transfer registers have no reset, so a fabric reset cannot change them under a
+copy that the core has already begun. Each
 path between the two clocks is bounded to the shorter period without clock
 latency and has no hold check, because the clocks have no phase relation and
 the handshake, not the path delay, orders the data. The handshakes are
