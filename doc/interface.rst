@@ -303,7 +303,9 @@ A descriptor is checked as follows, and a failure of any check rejects it.
 
 A frame opens when a descriptor with first_tile is accepted and closes when a
 descriptor with last_tile is accepted. Checks 2 and 5 reject frames of one and
-of two tiles, because a frame needs at least three.
+of two tiles, because a frame needs at least three. A rejected tile that
+counts (section Tile count) counts toward the three, so check 5 passes a
+last tile that follows a rejected second tile.
 
 .. list-table:: Stream errors
    :header-rows: 1

@@ -101,6 +101,8 @@ module dsc_ahb_regs #(
   logic        config_ack_sync;
   logic        commit_pending;
   logic        commit_go;
+  logic [2:0]  settle_q;
+  logic        settling;
 
   logic              snap_req;
   logic              snap_ack_sync;
@@ -231,23 +233,36 @@ module dsc_ahb_regs #(
   end
 
   // commit
-  // in the first cycle after reset the request restarts from the acknowledge
-  assign config_req_base = hclk_first ? config_ack_sync : config_req;
-  assign commit_pending  = config_req_base != config_ack_sync;
+  // for four cycles after reset the request follows the acknowledge and no
+  // commit is taken, so the core's answer to a request withdrawn by the reset
+  // is absorbed and never taken for the answer to a new commit
+  assign settling        = settle_q != 3'd0;
+  assign config_req_base = settling ? config_ack_sync : config_req;
+  assign commit_pending  = settling || (config_req_base != config_ack_sync);
   assign commit_go       = write_go && (phase_addr == ADDR_COMMIT) && hwdata[0] && !commit_pending;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      config_req   <= 1'b0;
-      set_valid    <= 1'b0;
-      transfer_set <= '0;
+      config_req <= 1'b0;
+      set_valid  <= 1'b0;
+      settle_q   <= 3'd4;
     end else begin
       config_req <= config_req_base ^ commit_go;
-      if (commit_go) begin
-        set_valid    <= 1'b1;
-        transfer_set <= {work_virtual_apex, work_apex_x, work_apex_y, work_offset, work_angle0,
-                         work_beam_scale, work_sample_scale, work_num_beams, work_num_samples, work_alpha};
+      if (settling) begin
+        settle_q <= settle_q - 3'd1;
       end
+      if (commit_go) begin
+        set_valid <= 1'b1;
+      end
+    end
+  end
+
+  // the transfer registers have no reset, so a fabric reset cannot change
+  // them under a copy that the core has already begun
+  always_ff @(posedge hclk) begin
+    if (commit_go) begin
+      transfer_set <= {work_virtual_apex, work_apex_x, work_apex_y, work_offset, work_angle0,
+                       work_beam_scale, work_sample_scale, work_num_beams, work_num_samples, work_alpha};
     end
   end
 

@@ -7,6 +7,7 @@ module dsc_persist (
   input  logic [15:0] pair_value0,
   input  logic [15:0] pair_value1,
   input  logic [1:0]  tile_start,
+  input  logic [1:0]  tile_skip,
   input  logic [7:0]  alpha,
   input  logic        pi_valid,
   input  logic [63:0] pi_data,
@@ -336,13 +337,15 @@ module dsc_persist (
         wr_en_q[b]     <= rmw_write[b] || reload_go[b];
         wr_reload_q[b] <= reload_go[b];
         wr_last_q[b]   <= rmw_write[b] && s2_last;
-        tile_done_q[b] <= wr_en_q[b] && wr_last_q[b];
+        tile_done_q[b] <= (wr_en_q[b] && wr_last_q[b]) || tile_skip[b];
         if (unload_go[b] || reload_go[b]) begin
           last_unload[b] <= unload_go[b];
         end
 
-        if (wr_en_q[b] && wr_last_q[b]) begin
+        // a rejected tile hands its loaded bank straight to the unload
+        if ((wr_en_q[b] && wr_last_q[b]) || tile_skip[b]) begin
           active_q[b]   <= 1'b0;
+          loaded_q[b]   <= 1'b0;
           unload_ptr[b] <= 9'd0;
           reload_ptr[b] <= 9'd0;
         end else begin
@@ -523,6 +526,10 @@ module dsc_persist (
         if (tile_start[b]) begin
           assert (loaded_q[b])
             else $error("dsc_persist: tile start on bank %0d before it is loaded", b);
+        end
+        if (tile_skip[b]) begin
+          assert (loaded_q[b] && !tile_start[b])
+            else $error("dsc_persist: rejected tile on bank %0d before it is loaded", b);
         end
       end
       if (pair_pop) begin

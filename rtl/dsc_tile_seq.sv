@@ -22,6 +22,7 @@ module dsc_tile_seq (
   input  logic [1:0]          bank_loaded,
   input  logic [1:0]          bank_tile_done,
   output logic [1:0]          bank_tile_start,
+  output logic [1:0]          bank_tile_skip,
 
   input  logic [15:0]         apex_x,
   input  logic [15:0]         apex_y,
@@ -166,6 +167,8 @@ module dsc_tile_seq (
   logic            fp_last;
   logic            desc_accept;
   logic            desc_reject;
+  logic            desc_skip;
+  logic            in_step;
   logic            stray_event;
   logic            sot_event;
 
@@ -173,6 +176,7 @@ module dsc_tile_seq (
     head_take   = 1'b0;
     desc_accept = 1'b0;
     desc_reject = 1'b0;
+    desc_skip   = 1'b0;
     stray_event = 1'b0;
     if (head_valid) begin
       if (parse_state == PARSE_FOOT) begin
@@ -180,9 +184,16 @@ module dsc_tile_seq (
       end else if (!head_sot) begin
         head_take   = 1'b1;
         stray_event = parse_state == PARSE_DESC;
-      end else if (desc_bad) begin
+      end else if (desc_bad && !in_step) begin
         head_take   = 1'b1;
         desc_reject = 1'b1;
+      end else if (desc_bad) begin
+        // in step, a rejected descriptor still takes its turn as a tile
+        if (buf_state[fill_buf] == BUF_FREE) begin
+          head_take   = 1'b1;
+          desc_reject = 1'b1;
+          desc_skip   = 1'b1;
+        end
       end else if (buf_state[fill_buf] == BUF_FREE) begin
         head_take   = 1'b1;
         desc_accept = 1'b1;
@@ -205,7 +216,12 @@ module dsc_tile_seq (
       fp_last_word <= '0;
       frame_open   <= 1'b0;
       frame_second <= 1'b0;
+      in_step      <= 1'b0;
     end else begin
+      if (desc_accept && desc_first) begin
+        in_step <= 1'b1;
+      end
+
       if (desc_accept) begin
         parse_state  <= PARSE_FOOT;
         fill_buf     <= !fill_buf;
@@ -222,6 +238,10 @@ module dsc_tile_seq (
         end
       end else if (desc_reject) begin
         parse_state <= PARSE_DROP;
+        if (desc_skip) begin
+          fill_buf     <= !fill_buf;
+          frame_second <= 1'b0;
+        end
       end
 
       if (fp_write) begin
@@ -254,6 +274,7 @@ module dsc_tile_seq (
   logic [1:0][4:0] buf_origin_y;
   logic [1:0]      buf_first_tile;
   logic [1:0]      buf_last_tile;
+  logic [1:0]      buf_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,7 +286,11 @@ module dsc_tile_seq (
       buf_words_per_beam <= '0;
       buf_first_tile     <= '0;
       buf_last_tile      <= '0;
+      buf_skip           <= '0;
+    end else if (desc_skip) begin
+      buf_skip[fill_buf] <= 1'b1;
     end else if (desc_accept) begin
+      buf_skip[fill_buf]           <= 1'b0;
       buf_origin_x[fill_buf]       <= desc_origin_x[9:5];
       buf_origin_y[fill_buf]       <= desc_origin_y[9:5];
       buf_first_beam[fill_buf]     <= desc_first_beam;
@@ -299,6 +324,7 @@ module dsc_tile_seq (
   logic        next_first;
   logic        start_ok;
   logic        start_now;
+  logic        skip_now;
   logic        row_now;
   logic        last_now;
   logic [1:0]  bank_busy;
@@ -318,11 +344,17 @@ module dsc_tile_seq (
   assign gen_emit      = gen_active && (!gen_need_row || next_row_ready);
   assign gen_tile_last = gen_y == 5'd31 && gen_p == 4'd0;
 
-  assign next_known = buf_state[next_gen_buf] == BUF_FILLING || buf_state[next_gen_buf] == BUF_READY;
+  assign next_known = (buf_state[next_gen_buf] == BUF_FILLING || buf_state[next_gen_buf] == BUF_READY)
+                   && !buf_skip[next_gen_buf];
   assign next_first = buf_first_tile[next_gen_buf];
 
   assign start_ok = !gen_active && rows_done && next_row_ready
-                 && buf_state[next_gen_buf] == BUF_READY
+                 && buf_state[next_gen_buf] == BUF_READY && !buf_skip[next_gen_buf]
+                 && bank_loaded[next_gen_buf] && !bank_stale[next_gen_buf]
+                 && !bank_busy[next_gen_buf];
+
+  // a rejected tile generates nothing, so it need not wait for the generator
+  assign skip_now = buf_state[next_gen_buf] == BUF_READY && buf_skip[next_gen_buf]
                  && bank_loaded[next_gen_buf] && !bank_stale[next_gen_buf]
                  && !bank_busy[next_gen_buf];
 
@@ -498,18 +530,28 @@ module dsc_tile_seq (
       bank_busy       <= '0;
       bank_stale      <= '0;
       bank_tile_start <= '0;
+      bank_tile_skip  <= '0;
     end else begin
       bank_tile_start <= '0;
+      bank_tile_skip  <= '0;
       if (start_now) begin
         next_gen_buf                  <= !next_gen_buf;
         bank_tile_start[next_gen_buf] <= 1'b1;
+      end
+      if (skip_now) begin
+        next_gen_buf                 <= !next_gen_buf;
+        bank_tile_skip[next_gen_buf] <= 1'b1;
       end
 
       for (int b = 0; b < 2; b++) begin
         if (desc_accept && fill_buf == 1'(b)) begin
           buf_state[b] <= BUF_FILLING;
+        end else if (desc_skip && fill_buf == 1'(b)) begin
+          buf_state[b] <= BUF_READY;
         end else if (fp_write && fp_last && fp_buf == 1'(b)) begin
           buf_state[b] <= BUF_READY;
+        end else if (skip_now && next_gen_buf == 1'(b)) begin
+          buf_state[b] <= BUF_FREE;
         end else if (start_now && next_gen_buf == 1'(b)) begin
           buf_state[b] <= BUF_ACTIVE;
         end else if (last_now && gen_buf == 1'(b)) begin
@@ -519,7 +561,7 @@ module dsc_tile_seq (
         end
 
         // a bank may start again only after its loaded flag has been seen low
-        if (start_now && next_gen_buf == 1'(b)) begin
+        if ((start_now || skip_now) && next_gen_buf == 1'(b)) begin
           bank_busy[b]  <= 1'b1;
           bank_stale[b] <= 1'b1;
         end else begin
@@ -549,6 +591,9 @@ module dsc_tile_seq (
     end else begin
       if (start_now) begin
         bank_last[next_gen_buf] <= buf_last_tile[next_gen_buf];
+      end
+      if (skip_now) begin
+        bank_last[next_gen_buf] <= 1'b0;
       end
       frame_count <= frame_count + 16'(frames_ended[0]) + 16'(frames_ended[1]);
       if (desc_reject && desc_errors != 8'hff) begin
@@ -610,7 +655,11 @@ module dsc_tile_seq (
           else $error("dsc_tile_seq: release of buffer %0d in state %0d", b, buf_state[b]);
         assert (!bank_tile_done[b] || bank_busy[b])
           else $error("dsc_tile_seq: tile done on idle bank %0d", b);
+        assert (!buf_skip[b] || buf_state[b] == BUF_READY || buf_state[b] == BUF_FREE)
+          else $error("dsc_tile_seq: rejected tile in buffer %0d in state %0d", b, buf_state[b]);
       end
+      assert (!(start_now && skip_now))
+        else $error("dsc_tile_seq: tile start and rejected tile start in one cycle");
     end
   end
 

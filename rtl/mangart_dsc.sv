@@ -114,6 +114,7 @@ module mangart_dsc #(
   logic [1:0]      bank_loaded;
   logic [1:0]      bank_tile_done;
   logic [1:0]      bank_tile_start;
+  logic [1:0]      bank_tile_skip;
   logic            gen_valid;
   logic [12:0]     gen_tag;
   logic [17:0]     gen_dx0;
@@ -142,6 +143,7 @@ module mangart_dsc #(
     .bank_loaded        (bank_loaded),
     .bank_tile_done     (bank_tile_done),
     .bank_tile_start    (bank_tile_start),
+    .bank_tile_skip     (bank_tile_skip),
     .apex_x             (cfg_apex_x),
     .apex_y             (cfg_apex_y),
     .cfg_pending        (cfg_pending),
@@ -408,6 +410,7 @@ module mangart_dsc #(
     .pair_value0 (interp_value0),
     .pair_value1 (interp_value1),
     .tile_start  (bank_tile_start),
+    .tile_skip   (bank_tile_skip),
     .alpha       (cfg_alpha),
     .pi_valid    (pi_valid),
     .pi_data     (pi_data),
