@@ -62,7 +62,9 @@
       "+test=config",
       "+test=reset",
       "+test=throttle",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=passthrough+dma_serial+release",
+      "+test=commit_reset+config_restore"
     ]
   },
   "spec": "doc/spec.rst",

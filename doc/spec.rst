@@ -1219,8 +1219,11 @@ Testbench runs
 Each run is selected with ``+test=NAME``, and ``+seed=N`` seeds the random
 choices. Footprint samples are a function of the frame, the tile, the beam and
 the sample, so a window slot left over from an earlier tile gives a wrong
-pixel. ``tests/run_bench.sh`` builds the testbench and runs the ten runs
-below, and ``design.json`` holds the same list.
+pixel. ``+test=A+B`` runs A and then B in one simulation, with both resets
+between them. The sign-off command takes at most twelve runs, so
+``tests/run_bench.sh`` runs the first ten below alone and the last five as
+``+test=passthrough+dma_serial+release`` and
+``+test=commit_reset+config_restore``. ``design.json`` holds the same list.
 
 .. list-table::
    :header-rows: 1
@@ -1278,6 +1281,41 @@ below, and ``design.json`` holds the same list.
        take equal times (within 2 cycles) in both buffers and with the
        footprint one beam lower, and edge tiles with wide lane spans under
        throttled persistence streams.
+   * - ``passthrough``
+     - frames of five tiles with a reserved bit in a middle descriptor, a
+       rejected first tile and a first tile inside an open frame, and a
+       frame of three tiles whose rejected second tile lets the third close
+       it. Each rejected tile must return its old words on ``po_`` in its
+       place and every later tile must stay in step. Then ``rst_n`` alone
+       after about 100 old words of a tile, with the source resuming inside
+       the frame, whose descriptors must not count, and the streams
+       restarting at the next first tile. FRAME_COUNT and DESC_ERRORS are
+       checked on both sides of the reset.
+   * - ``commit_reset``
+     - a set committed while no frame starts, then ``hresetn`` low for one
+       or two ``hclk`` cycles at one offset per trial, from 10 cycles before
+       to 30 cycles after the transfer of the next first-tile descriptor.
+       Every tile of that frame must match the new set or every tile the
+       previous set. A set committed after the reset must then clear
+       COMMIT[0] in time and convert the next frame. Prints how many trials
+       took each set, and needs at least one of each.
+   * - ``dma_serial``
+     - a DMA that starts the ``pi_`` job of a frame only after the ``po_``
+       job of the previous frame has completed, over six frames of three
+       and four tiles, with ``pi_valid`` held at 0 after the last job. Every
+       tile must leave on ``po_`` without a deadlock.
+   * - ``config_restore``
+     - ``rst_n`` alone after a completed copy. COMMIT[0] must read 1 until
+       the next frame start and a commit in that time is ignored,
+       CONFIG_LOADED must fall and rise again, and the registers keep their
+       set. The first frame after the reset must be converted with that set
+       and not with zero shadows.
+   * - ``release``
+     - tiles whose last pair takes the largest miss, two needs of one beam
+       parity on beams that the pair before does not hold, each straddling
+       a word boundary, with the next footprint waiting for the buffer at
+       full input rate. The model counts these tiles, and the run needs at
+       least one.
 
 Assertions
 ----------
@@ -1306,8 +1344,13 @@ and dropped by synthesis.
      - no cycle carries both a read and a write
    * - ``dsc_persist``
      - no read-modify-write read on a bank before its reload has completed
+   * - ``dsc_persist``
+     - a rejected tile hands over only a loaded bank
    * - ``dsc_tile_seq``
      - a buffer is released only while DRAINING
+   * - ``dsc_tile_seq``
+     - a buffer that holds a rejected tile is never ACTIVE or DRAINING, and
+       a tile and a rejected tile never start in one cycle
    * - ``mangart_dsc``
      - both mapper lanes and both interpolators stay in step
 

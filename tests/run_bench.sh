@@ -17,6 +17,8 @@ runs=(
   "+test=reset"
   "+test=throttle"
   "+test=boundary"
+  "+test=passthrough+dma_serial+release"
+  "+test=commit_reset+config_restore"
 )
 
 # build
