@@ -2,12 +2,14 @@
 Mangart-DSC design review
 =========================
 
-The plan was reviewed against the requirements before design work started, by
-reviewers who had no part in it. Each finding below came with a case that
-fails, and the plan was corrected before the specification was written. The
-runs are testbench runs (``+test=NAME``), the assertions are in the RTL, and
-the floorplan check is ``scripts/check_floorplan.py``. Later changes to the
-architecture are reviewed in the same way and added to this table.
+The plan was read against the requirements twice. Findings 1 to 12 came from
+the first reading, before design work started, and the plan was corrected
+before the specification was written. Findings 13 to 17 came from the second,
+after the first full layout. Each of those was tried on the design as it then
+stood with a directed run, and the fix column says whether the design already
+handled the case or was changed. Every finding came with a case that fails on
+the plan. The runs are testbench runs (``+test=NAME``), the assertions are in
+the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,60 @@ architecture are reviewed in the same way and added to this table.
      - The reference frame's depth fills all 256 rows, which gives 51
        beams, and the testbench prints the cycles of each tile.
      - ``workload`` (frame period and per-tile cycles)
+   * - 13
+     - serious
+     - ``pi_`` and ``po_`` carry no tile marker. A malformed descriptor in the
+       middle of a frame was dropped without being counted, so the next tile
+       took the old pixels meant for the dropped one, the DMA stored it at
+       the dropped tile's address, and every later tile stayed one off. A
+       core reset in the middle of a tile's ``pi_`` words had the same effect
+       on a DMA that carried on where it was.
+     - Changed in the RTL. Once a first-tile descriptor has been accepted
+       after a core reset, every descriptor counts as a tile. A rejected one
+       takes its buffer and bank in turn and returns its old words unchanged
+       on ``po_``. After a core reset, counting starts again at the next
+       accepted first-tile descriptor, and both DMA streams restart at
+       tile 0.
+     - ``passthrough``, ``descriptors``
+   * - 14
+     - serious
+     - Software could write a new set between a commit and the copy at the
+       next frame start, so a frame could take parts of two sets, and a
+       register that changes at the copying edge can be captured torn. A
+       fabric reset just before the copy cleared the registers while the
+       core could still take them.
+     - A commit captures the working set into transfer registers that change
+       at no other time, and a commit while one is pending is ignored, which
+       the design already did. Changed in the RTL: the transfer registers
+       have no reset, and for four cycles after a fabric reset the fabric
+       side follows the acknowledge, so the answer to a withdrawn request
+       cannot leave COMMIT pending for good.
+     - ``commit_reset``, ``config``
+   * - 15
+     - moderate
+     - If the unload of a frame's last two tiles waited for the next frame's
+       ``pi_`` words, a DMA that starts its next ``pi_`` job only when its
+       ``po_`` job has completed would deadlock.
+     - Already handled. The unload never waits for ``pi_``, and only the
+       reload waits, for its words and for the unload of the same word. The
+       specification now states it.
+     - ``dma_serial``
+   * - 16
+     - serious
+     - After a core reset alone the core's shadows return to 0 while the
+       fabric side keeps the committed set and has no commit pending, so
+       later frames would be converted without the set that software reads
+       back.
+     - Already handled. After a core reset with a set committed, the core
+       sets its acknowledge apart from the request, COMMIT reads 1, and the
+       first frame start copies the set again before its first tile.
+     - ``config_restore``, ``reset``
+   * - 17
+     - serious
+     - Released when the check stage passes its tile's last request, a
+       buffer could still owe up to three refill reads of that request, and
+       the next footprint's first write could meet one of them on the same
+       single-port macro.
+     - Already handled (finding 1). The release waits until every refill
+       read of the buffer has been issued and comes from a register.
+     - ``release``, read-with-write assertion in ``dsc_sram_256x128``
