@@ -25,9 +25,24 @@ low, may be asserted asynchronously, and are released through synchronizers
 inside the block, so the top needs no reset synchronizer for
 either. Each reset acts on its own domain alone, as the interface
 specification gives in section Resets. After a core reset the DMA restarts
-``pi_`` at word 0 of tile 0 and treats an untransferred ``po_`` word as
-withdrawn, and the acoustic source restarts with a descriptor. No port
-accepts or offers a transfer while the logic behind it is in reset.
+both of its jobs at tile 0 and treats an untransferred ``po_`` word as
+withdrawn, and the acoustic source restarts with the first-tile descriptor of
+a frame. No port accepts or offers a transfer while the logic behind it is in
+reset. After a fabric reset, software commits its set again if a commit was
+pending at the reset.
+
+DMA and acoustic source
+=======================
+
+The persistence streams carry no tile marker. The DMA serves one tile of 256
+``pi_`` words and takes one tile of 256 ``po_`` words for every descriptor that
+the acoustic source sends, starting with the first-tile descriptor after a core
+reset, including descriptors that the block rejects. A rejected tile returns
+its old words unchanged, so the DMA stores every tile at the address it came
+from. The DMA may run one job a frame and start the next ``pi_`` job only when
+the last ``po_`` job has completed, because the unload of the last tiles never
+waits for ``pi_``. STATUS.SOT_IN_FOOTPRINT means that the source and the block
+may disagree on the tile count, and software then resets the core.
 
 Port budgets
 ============
