@@ -110,3 +110,25 @@ minutes later with small edits, so they repeat only approximately.
      - 45,622 synthesized, 50,628 placed
      - 7,382 placed
      - ``signoff_run.rst``
+   * - review-cases
+     - 914f7fa and 7954dda (RTL), 376a8a0 (bench)
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``review_cases.rst``
+   * - signoff-cases
+     - 71afa4c (RTL of 7954dda)
+     - whole sign-off, SIGNOFF PASS
+     - +28.7 (SS)
+     - 0
+     - +4.6 (FF, shift)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 45,950 synthesized, 50,795 placed
+     - 7,406 placed
+     - ``signoff_run.rst``
