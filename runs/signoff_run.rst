@@ -104,8 +104,10 @@ Two whole runs before that one failed and led to fixes:
   under ``[[retimed]]`` with their reason (the equivalence checker proves the
   netlist equal to the RTL in CI).
 
-The project's own checks on the same layout (``make own-checks``) all passed:
-floorplan targets (9 of 9), SLVT share 8.8%, port-register clock skew 11.4 ps
-(clk, SS), refill bound (worst 5 cycles over every run), scan shift through
-all eight chains of the routed netlist, four-state reset on three seeds, and
-each check's bad input was rejected.
+The project's own checks on the same layout (``make -k own-checks``) all
+passed: floorplan targets (9 of 9, register-file region 8.2% of the core),
+SLVT share 8.7%, port-register clock skew 8.2 ps (clk, SS) and 4.1 ps (hclk,
+SS), refill bound (worst 5 cycles over 111,559 misses in the 12 top-level runs
+and 135,689 in the window bench), scan shift through all eight chains of the
+routed netlist (2,098 shifts), four-state reset on three seeds, and each
+check's bad input was rejected.

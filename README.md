@@ -20,38 +20,43 @@ recorded in [runs/](runs/index.rst), with the sign-off figures in
 
 ## Status
 
-**Signed off: SIGNOFF PASS.** The whole sign-off run on commit 6c7cdde passed every check in both modes at every corner (28 passed, 5 not applicable), and the project's own checks passed on the same layout. Figures that rest on the SRAMs' typical-only views (timing through the macros, power, IR drop) are estimates.
+**Signed off: SIGNOFF PASS.** The whole sign-off run on commit 71afa4c (RTL of 7954dda) passed every check in both modes at every corner (28 passed, 6 not applicable), and the project's own checks passed on the same layout. Figures that rest on the SRAMs' typical-only views (timing through the macros, power, IR drop) are estimates.
 
-**RTL freeze.** The RTL is frozen at commit ad1e195 (`rtl/` is unchanged
-since). From then on an RTL change needs a reason from a report, a review or a
-failing test. The outline is frozen with it at commit 6c7cdde: die 207.036 x
-148.500 um (30,745 um2), core bounding box 204.876 x 146.340 um, notch 71.712 x
-58.590 um at the northeast, L-shaped core 25,780 um2, 52.0% utilization from the
-synthesized netlist and 56.3% after routing (cells, taps and macros).
+**RTL freeze.** The RTL was frozen at commit ad1e195 and has changed once
+since, at commit 7954dda, for findings 13 and 14 of the design review, which
+directed runs showed failing ([runs/review_cases](runs/review_cases.rst)): a
+rejected descriptor now counts as a tile and returns its old words, and the
+transfer registers keep the committed set through a fabric reset. An RTL
+change needs a reason from a report, a review or a failing test. The outline
+is frozen at commit 6c7cdde and did not change: die 207.036 x 148.500 um
+(30,745 um2), core bounding box 204.876 x 146.340 um, notch 71.712 x 58.590 um
+at the northeast, L-shaped core 25,780 um2, 52.1% utilization from the
+synthesized netlist and 56.4% after routing (cells, taps and macros).
 
-Figures come from the whole sign-off run on commit 6c7cdde ([runs/signoff_run](runs/signoff_run.rst))
-unless a row says otherwise.
+Figures come from the whole sign-off run on commit 71afa4c ([runs/signoff_run](runs/signoff_run.rst))
+and the flow and own checks on the same layout, unless a row says otherwise.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
 | frame period, 256 x 256 reference frame | at most 40,960 cycles | 34,925 cycles (1.88 pixels a cycle) | sign-off bench, `+test=workload` | closed |
-| cells | about 52,000 (estimate) | 45,622 synthesized (45,415 logic cells) at `WINDOW_DEPTH` 16, the nearest depth | sign-off size; [runs/synthesis_depth](runs/synthesis_depth.rst) | closed (depth set) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | +35.4 ps func SS; +5,703 ps shift SS | sign-off slack | closed |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +23.2 ps SS, +8.1 ps FF | sign-off slack | closed |
+| cells | about 52,000 (estimate) | 45,950 synthesized (45,737 logic cells) at `WINDOW_DEPTH` 16, the nearest depth | sign-off size; [runs/synthesis_depth](runs/synthesis_depth.rst) | closed (depth set) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | +28.7 ps func SS; +5,714 ps shift SS | sign-off slack | closed |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | func +22.7 ps SS, +9.5 ps FF; shift +15.3 ps SS, +4.6 ps FF | sign-off slack | closed |
 | port budgets, skew at port registers | as the limits give | pass | sign-off sdc, clocks | closed |
-| refill address path (review finding 10) | slack >= 0 | +114.2 ps setup, +26.4 ps hold at `addr_in` | [runs/routed_layout](runs/routed_layout.rst) | closed |
-| static IR drop | within 3% per rail | 1.98% (13.8 mV) | sign-off ir | closed |
+| refill address path (review finding 10) | slack >= 0 | +144.6 ps setup (SS), +24.2 ps hold (FF) at `addr_in` | flow report of the final stage, [runs/signoff_run](runs/signoff_run.rst) | closed |
+| static IR drop | within 3% per rail | 1.73% (12.1 mV) on VDD | sign-off ir | closed |
 | power | reported | 61.1 mW, 40.0 mW of it in the SRAMs | sign-off power, workload activity | estimate (typical-only SRAM views) |
 | DRC, LVS, routing | no violation | pass (kit deck, sampled windows; SRAMs as black boxes) | sign-off drc, lvs, routing | closed |
-| utilization over the L-shaped core | 52% | 52.0% synthesized, 54.8% placed | `make check-floorplan` | closed |
+| utilization over the L-shaped core | 52% | 52.05% synthesized, 54.82% placed | `make check-floorplan` | closed |
 | outline | 1.4:1, notch 0.35 W x 0.40 H, fixed at freeze | as above | sign-off goals, `make check-floorplan` | closed |
-| register-file region | one region, at most 15% of the core | 8.1%, x 27.756 to 81.162 um, y 89.640 to 128.790 um | `make check-floorplan` | closed |
-| SLVT share | at most 28% of cells | 8.8% routed | `make check-slvt` | closed |
-| miss to refilled entries readable | at most 5 cycles | worst 5 cycles over 69,758 misses in the ten bench runs, asserted in every run | `make check-refill`, RTL assertion | closed |
+| register-file region | one region, at most 15% of the core | 8.2%, x 27.756 to 81.162 um, y 89.640 to 129.330 um | `make check-floorplan` | closed |
+| SLVT share | at most 28% of cells | 8.7% routed | `make check-slvt` | closed |
+| miss to refilled entries readable | at most 5 cycles | worst 5 cycles over 111,559 misses in the twelve bench runs, asserted in every run | `make check-refill`, RTL assertion | closed |
 | scan | 8 chains, 7 on `clk`, 1 on `hclk` | all 8 shift correctly on the routed netlist | `make scan-shift` | closed |
 | control outputs after reset, four-state | never unknown | pass, three seeds | `make reset-x` | closed |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches, no exclusion | sign-off coverage | closed |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches, no exclusion | sign-off coverage | closed |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants | closed |
+| design review findings 13 to 17 | a directed run each, fixed where it fails | 13 and 14 failed on the earlier RTL and were fixed, 15 to 17 were already handled; all pass | [runs/review_cases](runs/review_cases.rst), sign-off bench | closed |
 
 Open items stand in [signoff/pending](signoff/pending). The one row there is the project's own: the locked limits give `cells = 104000`, twice the requirements' 52,000, so the configuration tightens the size bar to 1.5 x 52,000 = 78,000 cells.
 
@@ -66,8 +71,8 @@ function checks (lock, design, bench, coverage, mutants), synthesis and the
 flow through placement with its gates (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the equivalence
 proof of the placed netlist against the RTL, the early sign-off run on the
-placed layout and the floorplan target check. It took about 11 minutes
-on a clean checkout.
+placed layout and the floorplan target check. It took 652 s on a clean
+checkout of commit d2adeee with an empty HOME.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off and then the project's own checks
