@@ -1,10 +1,6 @@
 include = "signoff/mangart_dsc.limits.toml"
 design = "design.json"
 
-# the locked cells figure is twice the specification's 52,000, so the bar is tightened to 1.5 x 52,000 = 78,000
-[limits]
-size_ratio = 0.75
-
 [vars]
 window_depth = "16"
 

@@ -60,7 +60,7 @@ and the flow and own checks on the same layout, unless a row says otherwise.
 
 Known limits, each written down where it applies: a footprint cut short by its source swallows the next descriptor as samples, so that tile is lost from the persistence streams' count until the next core reset (STATUS.SOT_IN_FOOTPRINT flags it, interface specification, section Tile count); COMMIT reads 1 for four `hclk` cycles after every fabric reset; a seeded fault that releases an acoustic buffer without waiting for its refill reads goes unseen, because the release latency alone already keeps the next footprint write off the last refill read ([runs/review_cases](runs/review_cases.rst)); the resets' crossings are listed as scheme "other" and the window controller's arrays under `[[retimed]]` ([runs/signoff_run](runs/signoff_run.rst)).
 
-Open items stand in [signoff/pending](signoff/pending). The one row there is the project's own: the locked limits give `cells = 104000`, twice the requirements' 52,000, so the configuration tightens the size bar to 1.5 x 52,000 = 78,000 cells.
+Open items would stand in [signoff/pending](signoff/pending), which is empty: the locked limits now give `cells = 52000`, the requirements' planned size, so the size bar is 1.5 x 52,000 = 78,000 cells with no project row ([runs/lock_sync](runs/lock_sync.rst)).
 
 ## Building and testing
 
