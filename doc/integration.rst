@@ -21,9 +21,10 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``hresetn`` the fabric side. Both are active
-low, may be asserted asynchronously, and are released through synchronizers
-inside the block, so the top needs no reset synchronizer for
-either. Each reset acts on its own domain alone, as the interface
+low and may change at any time. Each passes a two-flop synchronizer inside the
+block on both edges, so the top needs no reset synchronizer for either. The
+block sees a reset only while its clock runs, two or three rising edges after
+the pin falls, and a reset must span at least two rising edges of its clock. Each reset acts on its own domain alone, as the interface
 specification gives in section Resets. After a core reset the DMA restarts
 both of its jobs at tile 0 and treats an untransferred ``po_`` word as
 withdrawn, and the acoustic source restarts with the first-tile descriptor of

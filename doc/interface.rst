@@ -683,6 +683,40 @@ appears within 16 ``hclk`` cycles of the end of that hold.
 Resets
 ======
 
+Each reset pin passes two flops in its own clock domain on both edges, so the
+internal reset asserts and releases on rising edges of that clock. The raw
+pin enters only the first of the two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rule
+   * - clock during reset
+     - must run. Neither the assertion nor the release of ``rst_n`` or
+       ``hresetn`` reaches the block without rising edges of its clock.
+   * - shortest reset
+     - two rising edges of the clock while the pin is 0. A shorter pulse can
+       be missed. The internal reset then lasts at least one clock cycle.
+   * - internal reset asserted
+     - just after the second rising edge after the pin falls, or the third
+       when the first flop resolves late
+   * - internal reset released
+     - just after the second rising edge after the pin rises, or the third
+   * - power-up
+     - the block's state is unknown until the pin has been 0 for two rising
+       edges with the clock running
+   * - ``test_mode`` = 1
+     - the pins act directly as the internal resets, without the flops, for
+       scan shift
+
+Between the fall of a pin and the assertion of its internal reset the domain
+runs normally. Stream words at those two or three edges are transferred and
+count, and an AHB-Lite access completing at them takes its normal effect.
+From the assertion on, every port of the domain changes only just after a
+rising edge of its clock, like any other register output.
+
 Core reset alone
 ----------------
 
@@ -696,8 +730,9 @@ While ``rst_n`` is 0 the core is in reset, and the fabric side keeps running.
      - state after a core reset
    * - streams
      - ``ac_ready``, ``pi_ready`` and ``po_valid`` are 0 from the assertion of
-       ``rst_n`` and stay 0 through at least the first two rising edges of
-       ``clk`` after ``rst_n`` rises
+       the internal core reset, two or three rising edges of ``clk`` after
+       ``rst_n`` falls, and stay 0 through at least the first two rising
+       edges after ``rst_n`` rises
    * - acoustic stream
      - no frame open, both buffers free, out of step (section Tile count), a
        descriptor expected, words before the next ``ac_sot`` = 1 dropped as
@@ -745,10 +780,10 @@ While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
    * - item
      - state after a fabric reset
    * - AHB-Lite
-     - ``hreadyout`` 1 and ``hresp`` OKAY while ``hresetn`` is 0 and no
-       transfer is presented, once a phase left from power-up has been
-       dropped (section Transfers at reset edges), and an access in progress
-       ends at once
+     - ``hreadyout`` 1 and ``hresp`` OKAY while the internal fabric reset is
+       asserted and no transfer is presented, once a phase left from power-up
+       has been dropped (section Transfers at reset edges). An access in
+       progress when the internal reset asserts ends at once.
    * - registers
      - working set, commit state and STATUS reset to 0, FRAME_COUNT and
        DESC_ERRORS read 0 until the first snapshot. The transfer registers
@@ -771,7 +806,7 @@ collects after its last such snapshot, including those during the reset, are
 reported with the first snapshot after the fabric reset.
 
 A fabric reset withdraws a pending commit, and the core sees the withdrawal
-within three ``clk`` cycles. A copy that the core makes before then takes the
+within three ``clk`` cycles of the assertion of the internal fabric reset. A copy that the core makes before then takes the
 committed set whole, since the transfer registers have no reset and only a
 COMMIT write changes them. The core's acknowledge of such a copy can reach the
 fabric side after its reset has released. For its first four ``hclk`` cycles
@@ -789,19 +824,26 @@ Transfers at reset edges
 
    * - case
      - outcome
-   * - stream word at an edge where ``rst_n`` is already 0
-     - no transfer, because ``ac_ready``, ``pi_ready`` and ``po_valid`` are
-       forced to 0 through the synchronizer's asynchronous clear as soon as
-       ``rst_n`` falls
-   * - stream word transferred at the last edge before ``rst_n`` falls
-     - transferred, then lost with the core state
-   * - ``po_`` word pending (``po_valid`` 1, ``po_ready`` 0) when ``rst_n``
+   * - stream word at the first or second rising edge after ``rst_n``
        falls
+     - transferred as usual, then lost with the core state
+   * - stream word at the third rising edge after ``rst_n`` falls
+     - transferred only if the first synchronizer flop resolved late.
+       ``ac_ready``, ``pi_ready`` and ``po_valid`` show which, since they
+       fall just after the edge at which the internal reset asserts.
+   * - stream word at a later edge while ``rst_n`` is 0
+     - no transfer
+   * - ``po_`` word pending (``po_valid`` 1, ``po_ready`` 0) when the
+       internal core reset asserts
      - withdrawn without a transfer, and the DMA must not count it
    * - stream word presented in the first cycle after ``rst_n`` rises
      - not transferred at the first two rising edges, then transferred when
        ready rises, without loss, as long as the source holds it
-   * - AHB-Lite data phase in progress when ``hresetn`` falls
+   * - AHB-Lite data phase completing at the first or second rising edge
+       after ``hresetn`` falls
+     - completes with its normal effect and read data
+   * - AHB-Lite data phase in progress when the internal fabric reset
+       asserts
      - completes at once with OKAY and no effect, a read returns 0
    * - AHB-Lite address phase sampled at one of the last two ``hclk`` edges
        before ``hresetn`` rises or at the first edge after it
@@ -816,8 +858,7 @@ Transfers at reset edges
        the latest.
 
 The testbench changes ``rst_n`` and ``hresetn`` away from the rising edges of
-their clocks. With ``test_mode`` = 1 the synchronizers are bypassed and the
-reset pins act directly.
+their clocks, at several phases of the clock.
 
 
 Concurrent requests

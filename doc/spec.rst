@@ -798,22 +798,25 @@ Resets
 ------
 
 Each domain has its own active-low reset (``rst_n`` for ``clk``, ``hresetn``
-for ``hclk``), asserted asynchronously and released through ``dsc_reset_sync``
-in its own domain. The synchronizer has two flops with an asynchronous clear
-from the raw reset, and its output is the raw reset when ``test_mode`` is 1.
-These are the only flops with an asynchronous reset and the only unscanned
-flops, because the ASAP7 scan flop has no asynchronous reset. All other flops
-reset synchronously on the synchronized reset or have no reset, and no other
-logic sees a raw reset.
+for ``hclk``), which may change at any time and is synchronized on both edges
+by ``dsc_reset_sync`` in its own domain. The synchronizer is two plain flops
+in series, and the raw reset enters only the first. The internal reset
+therefore asserts and releases just after a rising edge of its clock, two or
+three edges after the pin changes, and the clock must run during reset. Its
+output is the raw reset when ``test_mode`` is 1, for scan shift. Every other
+flop resets synchronously on the internal reset or has no reset, and no other
+logic sees a raw reset. The synchronizer flops have no reset and stay
+outside the scan chains, so that no chain passes through a synchronizer.
 
 Each reset acts on its own domain alone. ``ac_ready``, ``pi_ready`` and
-``po_valid`` are gated by the core's synchronized reset, which asserts
-asynchronously, so no stream transfer happens at an edge where the core is in
-reset. The AHB-Lite slave captures an address phase that arrives shortly
-before its internal reset releases and extends it with wait states. Its
-capture flops have no reset, and a phase that has waited three edges in reset
-is dropped, which clears a phase left in them at power-up. The behaviour at
-each reset edge is specified in the interface specification, section Resets.
+``po_valid`` are gated by the core's internal reset, so they fall just after
+the edge at which it asserts and no stream transfer happens at an edge where
+the core is in reset. The AHB-Lite slave captures an address phase that
+arrives shortly before its internal reset releases and extends it with wait
+states. Its capture flops have no reset, and a phase that has waited three
+edges in reset is dropped, which clears a phase left in them at power-up. The
+behaviour at each reset edge is specified in the interface specification,
+section Resets.
 
 Clock-domain crossings
 ----------------------
