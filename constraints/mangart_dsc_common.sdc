@@ -44,15 +44,15 @@ set fabric_scan_in [get_ports {scan_in[7]}]
 set fabric_scan_out [get_ports {scan_out[7]}]
 
 # core reset
-# rst_n asserts asynchronously and is released through dsc_reset_sync, so its delay is only bounded to one core period
+# rst_n may change at any time and passes dsc_reset_sync on both edges, so its delay to the first stage is only bounded to one core period
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-# rst_n has no hold relation to clk, its release is resynchronized
+# rst_n has no hold relation to clk, both its edges are resynchronized
 set_false_path -hold -from [get_ports rst_n]
 
 # fabric reset
-# hresetn asserts asynchronously and is released through dsc_reset_sync, so its delay is only bounded to one fabric period
+# hresetn may change at any time and passes dsc_reset_sync on both edges, so its delay to the first stage is only bounded to one fabric period
 set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn]
-# hresetn has no hold relation to hclk, its release is resynchronized
+# hresetn has no hold relation to hclk, both its edges are resynchronized
 set_false_path -hold -from [get_ports hresetn]
 
 # clock crossings

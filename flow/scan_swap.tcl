@@ -7,7 +7,12 @@ foreach inst [$block getInsts] {
   if {![string match DFFHQN* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # reset synchronizer stages stay out of the chains, so no chain ends on a first stage
   set name [$inst getName]
+  if {[string match u_core_reset.* $name] || [string match u_fabric_reset.* $name]} {
+    continue
+  }
   set nets [dict create]
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]

@@ -8,17 +8,15 @@ module dsc_reset_sync (
   logic meta;
   logic held;
 
-  // asserts asynchronously, releases two edges after raw_rst_n rises
-  always_ff @(posedge clk or negedge raw_rst_n) begin
-    if (!raw_rst_n) begin
-      meta <= 1'b0;
-      held <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      held <= meta;
-    end
+  // both edges of raw_rst_n pass two flops, so the synchronized reset asserts
+  // and releases on clock edges: two or three edges after raw_rst_n falls or
+  // rises, and only while the clock runs. The raw reset enters only meta.
+  always_ff @(posedge clk) begin
+    meta <= raw_rst_n;
+    held <= meta;
   end
 
+  // in test mode the raw reset drives the block directly, for scan shift
   assign rst_sync_n = test_mode ? raw_rst_n : held;
 
 endmodule

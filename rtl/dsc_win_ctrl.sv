@@ -334,14 +334,14 @@ module dsc_win_ctrl #(
   logic [ENTRY_W-1:0] pc_entry0_q [2];
   logic [ENTRY_W-1:0] pc_entry1_q [2];
   logic [1:0]         pc_merge_q;
-  logic               pc_need_valid_q [2][2];
-  logic [2:0]         pc_need_pair_q [2][2];
-  logic [7:0]         pc_need_first_q [2][2];
-  logic [7:0]         pc_need_top_q [2][2];
-  logic [4:0]         pc_need_word_q [2][2];
-  logic               pc_need_two_q [2][2];
-  logic [2:0]         pc_need_offset_q [2][2];
-  logic [1:0]         pc_need_phase_q [2][2];
+  logic               pc_need_valid_q [4];
+  logic [2:0]         pc_need_pair_q [4];
+  logic [7:0]         pc_need_first_q [4];
+  logic [7:0]         pc_need_top_q [4];
+  logic [4:0]         pc_need_word_q [4];
+  logic               pc_need_two_q [4];
+  logic [2:0]         pc_need_offset_q [4];
+  logic [1:0]         pc_need_phase_q [4];
   logic               footprint_short_q;
   logic               check_pass;
 
@@ -373,14 +373,14 @@ module dsc_win_ctrl #(
       end
       for (int parity = 0; parity < 2; parity++) begin
         for (int k = 0; k < 2; k++) begin
-          pc_need_valid_q[parity][k] <= need_valid[parity][k];
-          pc_need_pair_q[parity][k] <= need_pair[parity][k];
-          pc_need_first_q[parity][k] <= need_first[parity][k];
-          pc_need_top_q[parity][k] <= need_top[parity][k];
-          pc_need_word_q[parity][k] <= need_word[parity][k];
-          pc_need_two_q[parity][k] <= need_two[parity][k];
-          pc_need_offset_q[parity][k] <= need_offset[parity][k];
-          pc_need_phase_q[parity][k] <= need_phase[parity][k];
+          pc_need_valid_q[2*parity + k] <= need_valid[parity][k];
+          pc_need_pair_q[2*parity + k] <= need_pair[parity][k];
+          pc_need_first_q[2*parity + k] <= need_first[parity][k];
+          pc_need_top_q[2*parity + k] <= need_top[parity][k];
+          pc_need_word_q[2*parity + k] <= need_word[parity][k];
+          pc_need_two_q[2*parity + k] <= need_two[parity][k];
+          pc_need_offset_q[2*parity + k] <= need_offset[parity][k];
+          pc_need_phase_q[2*parity + k] <= need_phase[parity][k];
         end
       end
     end
@@ -399,7 +399,7 @@ module dsc_win_ctrl #(
   logic [2:0]       use_q [4];
   logic [1:0]       recent_q;
   logic [1:0]       seq_left_q [2];
-  logic [WORD_W-1:0] seq_word_q [2][3];
+  logic [WORD_W-1:0] seq_word_q [6];
   logic             seq_buffer_q [2];
   logic             wb_valid_q [2];
   logic             wb_half_q [2];
@@ -444,14 +444,14 @@ module dsc_win_ctrl #(
     for (int parity = 0; parity < 2; parity++) begin
       for (int k = 0; k < 2; k++) begin
         for (int half = 0; half < 2; half++) begin
-          hit[parity][k][half] = pc_need_valid_q[parity][k]
+          hit[parity][k][half] = pc_need_valid_q[2*parity + k]
                               && tag_valid_q[parity + 2*half]
                               && (tag_buffer_q[parity + 2*half] == pc_buffer)
-                              && (tag_pair_q[parity + 2*half] == pc_need_pair_q[parity][k])
-                              && (tag_first_q[parity + 2*half] <= pc_need_first_q[parity][k])
-                              && (pc_need_top_q[parity][k] < tag_last_q[parity + 2*half]);
+                              && (tag_pair_q[parity + 2*half] == pc_need_pair_q[2*parity + k])
+                              && (tag_first_q[parity + 2*half] <= pc_need_first_q[2*parity + k])
+                              && (pc_need_top_q[2*parity + k] < tag_last_q[parity + 2*half]);
         end
-        miss[parity][k] = pc_need_valid_q[parity][k] && !hit[parity][k][0] && !hit[parity][k][1];
+        miss[parity][k] = pc_need_valid_q[2*parity + k] && !hit[parity][k][0] && !hit[parity][k][1];
       end
     end
   end
@@ -471,10 +471,10 @@ module dsc_win_ctrl #(
       recent = recent_q[parity];
       all_hit[parity] = !miss[parity][0] && !miss[parity][1];
 
-      fill_a0 = pc_need_valid_q[parity][0] && !hit[parity][0][0];
-      fill_a1 = pc_need_valid_q[parity][1] && !hit[parity][1][1];
-      fill_b1 = pc_need_valid_q[parity][0] && !hit[parity][0][1];
-      fill_b0 = pc_need_valid_q[parity][1] && !hit[parity][1][0];
+      fill_a0 = pc_need_valid_q[2*parity + 0] && !hit[parity][0][0];
+      fill_a1 = pc_need_valid_q[2*parity + 1] && !hit[parity][1][1];
+      fill_b1 = pc_need_valid_q[2*parity + 0] && !hit[parity][0][1];
+      fill_b0 = pc_need_valid_q[2*parity + 1] && !hit[parity][1][0];
       fit_a = (!fill_a0 || slot_free[parity]) && (!fill_a1 || slot_free[parity + 2]);
       fit_b = (!fill_b0 || slot_free[parity]) && (!fill_b1 || slot_free[parity + 2]);
 
@@ -519,15 +519,15 @@ module dsc_win_ctrl #(
 
       for (int k = 0; k < 2; k++) begin
         logic [7:0] low_mask;
-        low_mask = pc_need_two_q[parity][k] ? (8'hff << pc_need_offset_q[parity][k]) : 8'hff;
-        low_word[k] = make_word({pc_need_pair_q[parity][k], pc_need_word_q[parity][k]}, half_of[parity][k],
-                                low_mask, pc_need_phase_q[parity][k]);
-        high_word[k] = make_word({pc_need_pair_q[parity][k], pc_need_word_q[parity][k] + 5'd1}, half_of[parity][k],
-                                 upper_mask(pc_need_offset_q[parity][k]), next_phase(pc_need_phase_q[parity][k]));
+        low_mask = pc_need_two_q[2*parity + k] ? (8'hff << pc_need_offset_q[2*parity + k]) : 8'hff;
+        low_word[k] = make_word({pc_need_pair_q[2*parity + k], pc_need_word_q[2*parity + k]}, half_of[parity][k],
+                                low_mask, pc_need_phase_q[2*parity + k]);
+        high_word[k] = make_word({pc_need_pair_q[2*parity + k], pc_need_word_q[2*parity + k] + 5'd1}, half_of[parity][k],
+                                 upper_mask(pc_need_offset_q[2*parity + k]), next_phase(pc_need_phase_q[2*parity + k]));
       end
 
-      two0 = pc_need_two_q[parity][0];
-      two1 = pc_need_two_q[parity][1];
+      two0 = pc_need_two_q[2*parity + 0];
+      two1 = pc_need_two_q[2*parity + 1];
       word_count[parity] = (miss[parity][0] ? 3'd1 + 3'(two0) : 3'd0) + (miss[parity][1] ? 3'd1 + 3'(two1) : 3'd0);
       position[parity][0] = miss[parity][0] ? low_word[0] : low_word[1];
       position[parity][1] = miss[parity][0] ? (two0 ? high_word[0] : low_word[1]) : high_word[1];
@@ -539,7 +539,7 @@ module dsc_win_ctrl #(
       fill_pend[parity][1] = (miss[parity][0] ? 2'd1 + 2'(two0) : 2'd0) + 2'(two1);
 
       detect[parity] = check_pass && !all_hit[parity];
-      issue_word[parity] = seq_busy[parity] ? seq_word_q[parity][0] : position[parity][0];
+      issue_word[parity] = seq_busy[parity] ? seq_word_q[3*parity + 0] : position[parity][0];
 
       refill_rd_en[parity] = seq_busy[parity] || detect[parity];
       refill_buffer[parity] = seq_busy[parity] ? seq_buffer_q[parity] : pc_buffer;
@@ -569,13 +569,13 @@ module dsc_win_ctrl #(
   always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
       if (!seq_busy[parity]) begin
-        seq_word_q[parity][0] <= position[parity][1];
-        seq_word_q[parity][1] <= position[parity][2];
-        seq_word_q[parity][2] <= position[parity][3];
+        seq_word_q[3*parity + 0] <= position[parity][1];
+        seq_word_q[3*parity + 1] <= position[parity][2];
+        seq_word_q[3*parity + 2] <= position[parity][3];
         seq_buffer_q[parity] <= pc_buffer;
       end else begin
-        seq_word_q[parity][0] <= seq_word_q[parity][1];
-        seq_word_q[parity][1] <= seq_word_q[parity][2];
+        seq_word_q[3*parity + 0] <= seq_word_q[3*parity + 1];
+        seq_word_q[3*parity + 1] <= seq_word_q[3*parity + 2];
       end
       wb_half_q[parity] <= issue_word[parity][10];
       wb_buffer_q[parity] <= refill_buffer[parity];
@@ -626,7 +626,7 @@ module dsc_win_ctrl #(
     end
     for (int parity = 0; parity < 2; parity++) begin
       for (int k = 0; k < 2; k++) begin
-        if (pc_need_valid_q[parity][k]) begin
+        if (pc_need_valid_q[2*parity + k]) begin
           request_uses[parity + 2*half_of[parity][k]] = 1'b1;
         end
       end
@@ -639,9 +639,9 @@ module dsc_win_ctrl #(
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
       for (int k = 0; k < 2; k++) begin
-        window_first[parity][k] = {pc_need_word_q[parity][k], pc_need_offset_q[parity][k]};
-        window_last[parity][k] = pc_need_two_q[parity][k] ? window_first[parity][k] + 8'(DEPTH - 1)
-                                                          : {pc_need_word_q[parity][k], 3'b111};
+        window_first[parity][k] = {pc_need_word_q[2*parity + k], pc_need_offset_q[2*parity + k]};
+        window_last[parity][k] = pc_need_two_q[2*parity + k] ? window_first[parity][k] + 8'(DEPTH - 1)
+                                                          : {pc_need_word_q[2*parity + k], 3'b111};
       end
     end
   end
@@ -693,7 +693,7 @@ module dsc_win_ctrl #(
             k = (half_of[parity][1] == half[0]);
             tag_valid_q[parity + 2*half] <= 1'b1;
             tag_buffer_q[parity + 2*half] <= pc_buffer;
-            tag_pair_q[parity + 2*half] <= pc_need_pair_q[parity][k];
+            tag_pair_q[parity + 2*half] <= pc_need_pair_q[2*parity + k];
             tag_first_q[parity + 2*half] <= window_first[parity][k];
             tag_last_q[parity + 2*half] <= window_last[parity][k];
             pend_q[parity + 2*half] <= fill_pend[parity][k];
@@ -866,7 +866,7 @@ module dsc_win_ctrl #(
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         if (detect[slot % 2] && fill[slot % 2][slot / 2]) begin
-          check_words_q[slot] <= 3'd1 + 3'(pc_need_two_q[slot % 2][half_of[slot % 2][1] == slot[1]]);
+          check_words_q[slot] <= 3'd1 + 3'(pc_need_two_q[2*(slot % 2) + int'(half_of[slot % 2][1] == slot[1])]);
           check_age_q[slot] <= 3'd1;
         end else begin
           check_words_q[slot] <= check_words_q[slot] - 3'(slot_written[slot] && check_words_q[slot] != 3'd0);
@@ -892,7 +892,7 @@ module dsc_win_ctrl #(
       end
       for (int parity = 0; parity < 2; parity++) begin
         for (int k = 0; k < 2; k++) begin
-          assert (!detect[parity] || !pc_need_valid_q[parity][k] || fill[parity][half_of[parity][k]] == miss[parity][k])
+          assert (!detect[parity] || !pc_need_valid_q[2*parity + k] || fill[parity][half_of[parity][k]] == miss[parity][k])
             else $error("window refill does not match the miss of need %0d on parity %0d", k, parity);
         end
       end
