@@ -168,7 +168,7 @@ read_constraints
 
 # setup, then hold at both corners and in both modes, the SRAMs' 50 ps hold time included
 repair_timing -setup -setup_margin 5
-repair_hold 6
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

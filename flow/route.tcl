@@ -37,7 +37,7 @@ if {[catch {global_route -congestion_report_file $congestion_file -verbose} mess
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_hold 6
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -84,7 +84,7 @@ set first_violations [route_detail]
 # repaired nets routed again; that route also puts back the router's patches, which extraction drops
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 global_route -start_incremental
-repair_hold 4
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 set violations [route_detail]

@@ -27,6 +27,10 @@ set scan_master SDFHx1_ASAP7_75t_L
 set buffer_master BUFx4f_ASAP7_75t_L
 set trunk_master BUFx12f_ASAP7_75t_L
 
+# hold repair margin, on top of the constraints' 8 ps hold uncertainty: extraction took up to 10 ps from the
+# estimates at the SRAMs' write data, and hold inside a block reads 4 to 6 ps worse in flat timing at a top
+set hold_margin 15
+
 # cells kept out of repair
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
