@@ -25,13 +25,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# the window controller's two-dimensional register arrays are named by element in the netlist
-# ([p][k][bit]) and by first index and bit by the RTL reader of the rtl check, so they find no
-# partner there; the equivalence checker proves the netlist equal to the RTL (make equiv, CI)
-[[retimed]]
-registers = ["u_win_ctrl.pc_need_*", "u_win_ctrl.seq_word_q*"]
-reason = "names of two-dimensional register arrays differ between synthesis and the rtl check's reader; the equivalence checker proves these registers equal to the RTL"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -62,16 +55,16 @@ reason = "the core holds the snapshot from its acknowledge toggle until the next
 
 # resets
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each raw reset clears its dsc_reset_sync asynchronously and is released by it two edges later. Every other flop takes the synchronized reset on its data input, so only the assertion arrives unsynchronized, and the reset then holds for at least two clock edges"
+reason = "each raw reset enters only the first flop of its two-flop dsc_reset_sync, which synchronizes both edges; every other flop takes the synchronized reset"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift mode, and the tester holds both resets inactive while the chains shift"
+reason = "test_mode bypasses the reset synchronizers in shift mode, so the raw resets reach the flops directly, and the tester holds both resets inactive while the chains shift"
 
 [[allow]]
 what = "unread_input"
