@@ -30,6 +30,7 @@ module reset_x_tb;
   logic         po_ready = 1'b0;
   logic         hclk = 1'b0;
   logic         hresetn = 1'b1;
+  logic         test_mode = 1'b0;
   logic         hsel = 1'b0;
   logic [11:0]  haddr = '0;
   logic [1:0]   htrans = '0;
@@ -77,7 +78,7 @@ module reset_x_tb;
     .hresp     (hresp),
     .irq       (irq),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (8'h00),
     .scan_out  (scan_out)
   );
@@ -243,8 +244,19 @@ module reset_x_tb;
     if (!$isunknown(control))
       report($sformatf("control outputs known before any reset (%b), so flops did not start unknown", control));
 
-    // the first reset comes before any clock edge, because the RTL's assertions sit in the else
-    // branch of their reset test and fire on unknown state when the reset is still unknown
+    // power-up: the synchronizer flops have no reset, and a four-state simulation cannot settle
+    // them as real flops do, so the first reset comes through the test-mode bypass before any clock
+    // edge and test_mode falls once both synchronizers hold 0. Without this the RTL's assertions,
+    // which sit in the else branch of their reset test, fire on the unknown state.
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    fork
+      repeat (3) @(posedge clk);
+      repeat (3) @(posedge hclk);
+    join
+    #(DRIVE_DELAY);
+    test_mode = 1'b0;
     apply_reset("both", 1'b1, 1'b1, 1'b0);
     apply_reset("core", 1'b1, 1'b0, 1'b1);
     apply_reset("fabric", 1'b0, 1'b1, 1'b1);
