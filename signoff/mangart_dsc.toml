@@ -86,3 +86,23 @@ max = 207.04
 figure = "die_height_um"
 min = 148.49
 max = 148.51
+
+# seeded faults of the RTL, each a patch the bench must fail on
+# the window controller's buffer release without waiting for the refill reads has no entry, because no
+# run can tell it from the design: a miss's last refill word is sent in the third cycle after detection,
+# and the release register, the buffer state, the descriptor and the first footprint word put the first
+# footprint write in the fourth cycle at the earliest
+[[fault]]
+name = "unload_waits_for_reload"
+patch = "tests/cases/unload_waits_for_reload/dsc_persist.patch"
+fails = "bench:run/test=passthrough+dma_serial+release"
+
+[[fault]]
+name = "config_ack_not_apart"
+patch = "tests/cases/config_ack_not_apart/dsc_ahb_regs.patch"
+fails = "bench:run/test=commit_reset+config_restore"
+
+[[fault]]
+name = "rejected_tile_not_counted"
+patch = "tests/cases/rejected_tile_not_counted/dsc_tile_seq.patch"
+fails = "bench:run/test=passthrough+dma_serial+release"
