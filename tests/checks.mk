@@ -1,7 +1,7 @@
 # own checks of the layout, the clock tree and the refill bound, each with a case that it must reject
 CHECK_THREADS := 4
 
-.PHONY: check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad check-refill check-refill-bad
+.PHONY: check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad port-clocks-skew check-refill check-refill-bad
 
 # SLVT share of the standard cells of a layout, SLVT_LAYOUT=$(FINAL).def for the final one
 SLVT_LAYOUT ?= $(PLACED).def
@@ -52,11 +52,14 @@ check-port-clocks:
 SKEWED_LAYOUT := $(PORT_CLOCK_DIR)/skewed/$(notdir $(basename $(PORT_CLOCK_LAYOUT)))_skewed.odb
 SKEWED_LOG := $(PORT_CLOCK_DIR)/skewed.log
 
-check-port-clocks-bad:
-	mkdir -p $(dir $(SKEWED_LAYOUT))
+# the skewed layout alone, which with SKEWED_LAYOUT=$(PORT_CLOCK_LAYOUT) replaces the layout that check-port-clocks reads
+port-clocks-skew:
+	mkdir -p $(PORT_CLOCK_DIR) $(dir $(SKEWED_LAYOUT))
 	CLOCK_LAYOUT=$(PORT_CLOCK_LAYOUT) SKEWED_LAYOUT=$(SKEWED_LAYOUT) \
 	  $(PORT_CLOCK_RUN) scripts/skew_port_register.tcl > $(PORT_CLOCK_DIR)/skew.log 2>&1 \
 	  || { tail -n 5 $(PORT_CLOCK_DIR)/skew.log; echo "no skewed layout, see $(PORT_CLOCK_DIR)/skew.log"; exit 1; }
+
+check-port-clocks-bad: port-clocks-skew
 	if ( $(call port_clock_check,$(SKEWED_LAYOUT),$(SKEWED_LOG)) ); then \
 	  echo "check_port_clocks passed a register clocked six buffers late"; exit 1; \
 	fi
