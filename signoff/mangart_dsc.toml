@@ -87,11 +87,11 @@ figure = "die_height_um"
 min = 148.49
 max = 148.51
 
-# seeded faults of the RTL, each a patch the bench must fail on
-# the window controller's buffer release without waiting for the refill reads has no entry, because no
-# run can tell it from the design: a miss's last refill word is sent in the third cycle after detection,
+# seeded RTL faults
+# a buffer release that does not wait for the refill reads (window controller) has no entry, because no
+# run can tell it from the design. A miss's last refill word is sent in the third cycle after detection,
 # and the release register, the buffer state, the descriptor and the first footprint word put the first
-# footprint write in the fourth cycle at the earliest
+# footprint write in the fourth cycle at the earliest.
 [[fault]]
 name = "unload_waits_for_reload"
 patch = "tests/cases/unload_waits_for_reload/dsc_persist.patch"
