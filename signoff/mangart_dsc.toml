@@ -106,3 +106,46 @@ fails = "bench:run/test=commit_reset+config_restore"
 name = "rejected_tile_not_counted"
 patch = "tests/cases/rejected_tile_not_counted/dsc_tile_seq.patch"
 fails = "bench:run/test=passthrough+dma_serial+release"
+
+# own checks on planted bad inputs
+
+# the copy's files carry new times, so make takes the placed layout as it is instead of remaking it
+[[fault]]
+name = "floorplan_bank_facing_out"
+build = '''sed -i -E 's/^(    - u_acoustic_even1\.u_macro fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FS ;$/\1 FN ;/' build/flow/3_place.def && grep -qE '^    - u_acoustic_even1\.u_macro fakeram_256x128 .* FN ;$' build/flow/3_place.def'''
+command = "make -o build/flow/3_place.def check-floorplan"
+says = "FAIL macros: u_acoustic_even1.u_macro (FN) has its pins east, away from channel E"
+needs = ["build/flow/3_place.def", "build/synth/depth16/mangart_dsc.v"]
+
+[[fault]]
+name = "slvt_share_over"
+build = '''sed -i -E 's/^(    - [^ ]+ [A-Za-z0-9_]+_ASAP7_75t)_R \+/\1_SL +/' build/flow/3_place.def'''
+command = "make check-slvt"
+says = "FAIL slvt share: "
+needs = ["build/flow/3_place.def"]
+
+[[fault]]
+name = "scan_si_swapped"
+build = "tclsh tests/cases/scan_si_swapped/swap_si.tcl build/flow/6_final.v build/flow/scan_chains.txt 3 100 600 build/flow/6_final_swapped.v && mv build/flow/6_final_swapped.v build/flow/6_final.v"
+command = "make scan-shift SCAN_NETLIST=build/flow/6_final.v"
+says = "FAIL chain 3 (clk, "
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "reset_x_po_count"
+build = "patch -p1 --fuzz=0 < tests/cases/reset_x_po_count/dsc_persist.patch"
+command = "make reset-x"
+says = "reset_x: FAIL, "
+
+[[fault]]
+name = "refill_bound_cut"
+build = '''sed -i "s/check_age_q\[slot\] < 3'd5)/check_age_q[slot] < 3'd4)/" rtl/dsc_win_ctrl.sv && grep -q "check_age_q\[slot\] < 3'd4)" rtl/dsc_win_ctrl.sv'''
+command = "make check-refill"
+says = "FAIL refill runs: "
+
+[[fault]]
+name = "port_register_skewed"
+build = "make port-clocks-skew SKEWED_LAYOUT=build/flow/4_cts.odb"
+command = "make check-port-clocks"
+says = "FAIL port clock skew clk func_slow: "
+needs = ["build/flow/4_cts.odb"]
