@@ -155,37 +155,8 @@ $(FINAL).gds: $(FINAL).def flow/merge_gds.py
 	  --gds $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --black-box 'fakeram_.*' --out $@ 2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
 
-# hand-off views
-VIEW_CORNERS := slow fast
-MODEL_SDC := $(VIEWS_DIR)/model_sdc/$(notdir $(SDC_FUNC))
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-
-views: $(VIEWS)
-
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
-	mkdir -p $(dir $@)
-	cp $< $@
-
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)%: $(FINAL)%
-	mkdir -p $(dir $@)
-	cp $< $@
-
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL).odb flow/setup.tcl flow/abstract.tcl
-	mkdir -p $(dir $@) $(FLOW_DIR)/logs
-	$(FLOW_ENV) VIEWS_OUT=$(VIEWS_DIR) $(ROUTER_RUN) flow/abstract.tcl 2>&1 | tee $(FLOW_DIR)/logs/view_lef.log
-
-# the timing models are written from a copy of the functional constraints without set_driving_cell
-$(MODEL_SDC): $(SDC_FILES)
-	mkdir -p $(dir $@)
-	cp $(SDC_FUNC) $@
-	grep -q '^set_driving_cell ' constraints/mangart_dsc_common.sdc
-	sed '/^set_driving_cell /d' constraints/mangart_dsc_common.sdc > $(dir $@)mangart_dsc_common.sdc
-
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL).odb $(MODEL_SDC) flow/setup.tcl flow/model.tcl
-	mkdir -p $(dir $@) $(FLOW_DIR)/logs
-	$(FLOW_ENV) VIEWS_OUT=$(VIEWS_DIR) VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) $(ROUTER_RUN) flow/model.tcl 2>&1 \
-	  | tee $(FLOW_DIR)/logs/view_$*.log
+# hand-off views, their read-back and the port timing of the models
+include flow/views.mk
 
 # picture of the routed layout, drawn by OpenROAD from the DEF
 routed-picture: $(ROUTED_PICTURE)
