@@ -30,3 +30,7 @@ ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -exit
 SIM_RUN = poppy sim
 # a run from a file list: $(call SIM_JOB,FILE_LIST,TOP,SEED), which exits non-zero on an error
 SIM_JOB = $(SIM_RUN) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps
+
+# timing models: laypnr times the inputs of a gate that carry one signal as switching together, which
+# OpenSTA, the timer of sign-off and of the top, does not; the hook turns that off for the models
+MODEL_HOOK := tools/model_hook.tcl
