@@ -25,9 +25,14 @@ $(addprefix $(VIEWS_DIR)/,$(notdir $(SDC_FILES))): $(VIEWS_DIR)/%: constraints/%
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL).odb flow/setup.tcl flow/abstract.tcl
-	mkdir -p $(dir $@) $(VIEW_LOGS)
-	$(VIEW_ENV) $(ROUTER_RUN) flow/abstract.tcl 2>&1 | tee $(VIEW_LOGS)/abstract.log
+# abstract: the router's pins, and obstructions that follow the L-shaped outline
+ABSTRACT_WORK := $(VIEW_WORK)/abstract
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL).odb flow/setup.tcl flow/abstract.tcl flow/abstract_obs.py
+	mkdir -p $(dir $@) $(ABSTRACT_WORK) $(VIEW_LOGS)
+	$(VIEW_ENV) ABSTRACT_WORK=$(ABSTRACT_WORK) $(ROUTER_RUN) flow/abstract.tcl 2>&1 | tee $(VIEW_LOGS)/abstract.log
+	python3 flow/abstract_obs.py --lef $(ABSTRACT_WORK)/$(TOP).pins.lef --outline $(ABSTRACT_WORK)/$(TOP).outline.tsv \
+	  --layers M1 M2 M3 M4 M5 M6 M7 --out $@ 2>&1 | tee -a $(VIEW_LOGS)/abstract.log
 
 # parasitics, one extraction for each corner
 $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL).odb flow/setup.tcl flow/extract.tcl
