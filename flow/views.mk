@@ -9,10 +9,12 @@ VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(T
 VIEW_NAMES := $(TOP).gds $(TOP).lef $(TOP).v $(notdir $(SDC_FILES)) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) $(VIEW_MODELS)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
+READ_BACK_DIR := $(VIEW_WORK)/read_back
+READ_BACK_LOG := $(READ_BACK_DIR)/read_back.log
 
-.PHONY: views
+.PHONY: views views-check-bad
 
-views: $(VIEW_FILES)
+views: $(READ_BACK_LOG)
 
 # GDS and netlist as signed off; the fakeram macros have no layout and stay black boxes in the GDS
 $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP)%: $(FINAL)%
@@ -58,3 +60,48 @@ $(VIEWS_DIR)/$(TOP)_%_$(1).lib: $(FINAL).odb $(VIEWS_DIR)/$(TOP)_$(1).spef $(MOD
 	  $(ROUTER_RUN) flow/model.tcl 2>&1 | tee $(VIEW_LOGS)/model_$$*_$(1).log
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner))))
+
+# read-back of the views in folder $(1) by the tools that the top uses, logs in folder $(2): the netlist
+# with one mode's constraints, the parasitics and the abstract's pins in one OpenROAD session a mode,
+# the abstract and each model as a one-instance top in one session each, and the GDS in KLayout
+VIEW_CHECK = $(VIEW_ENV) VIEWS_IN=$(1) FLOW_OUT=$(2) openroad -no_init -no_splash -exit scripts/check_views.tcl
+
+define read_back_session
+{ $(3) > $(2)/$(4).log 2>&1 || { status=1; grep -q '^FAIL' $(2)/$(4).log \
+  || echo "FAIL read-back $(4): the session ended early: $$(grep -m 1 -E 'ERROR|Error' $(2)/$(4).log)"; }; }; \
+grep -E '^(PASS|FAIL)' $(2)/$(4).log || true
+endef
+
+define read_back
+mkdir -p $(2); \
+status=0; \
+for view in $(VIEW_NAMES); do \
+  test -s $(1)/$$view || { echo "FAIL view $$view: missing or empty"; status=1; }; \
+done; \
+$(foreach mode,$(VIEW_MODES),$(call read_back_session,$(1),$(2),VIEW_CHECK_PART=netlist VIEW_MODE=$(mode) $(VIEW_CHECK),netlist_$(mode)); ) \
+$(foreach model,$(VIEW_MODELS),$(call read_back_session,$(1),$(2),VIEW_CHECK_PART=cell VIEW_LIB=$(1)/$(model) $(VIEW_CHECK),$(basename $(model))); ) \
+$(call read_back_session,$(1),$(2),$(PYTHON_EXE) scripts/check_gds.py --gds $(1)/$(TOP).gds --top $(TOP),gds); \
+exit $$status
+endef
+
+$(READ_BACK_LOG): $(VIEW_FILES) scripts/check_views.tcl scripts/check_gds.py
+	mkdir -p $(dir $@)
+	( $(call read_back,$(VIEWS_DIR),$(READ_BACK_DIR)) ) | tee $@
+
+# the read-back must reject an abstract cut off halfway, beside the other views as built
+BAD_VIEWS := $(VIEW_WORK)/bad_views
+BAD_READ_BACK_LOG := $(VIEW_WORK)/read_back_bad.log
+
+views-check-bad: $(VIEW_FILES) scripts/check_views.tcl scripts/check_gds.py
+	rm -rf $(BAD_VIEWS)
+	mkdir -p $(BAD_VIEWS)
+	for view in $(VIEW_NAMES); do ln -s $(abspath $(VIEWS_DIR))/$$view $(BAD_VIEWS)/$$view; done
+	rm $(BAD_VIEWS)/$(TOP).lef
+	head -c $$(( $$(stat -c %s $(VIEWS_DIR)/$(TOP).lef) / 2 )) $(VIEWS_DIR)/$(TOP).lef > $(BAD_VIEWS)/$(TOP).lef
+	if ( $(call read_back,$(BAD_VIEWS),$(VIEW_WORK)/read_back_bad) ) > $(BAD_READ_BACK_LOG) 2>&1; then \
+	  cat $(BAD_READ_BACK_LOG); echo "the read-back passed an abstract cut off halfway"; exit 1; \
+	fi
+	cat $(BAD_READ_BACK_LOG)
+	grep -q '^FAIL .*$(TOP)\.lef' $(BAD_READ_BACK_LOG)
+	test $$(grep '^FAIL' $(BAD_READ_BACK_LOG) | grep -vc '$(TOP)\.lef') -eq 0
+	grep -q '^PASS gds top cell' $(BAD_READ_BACK_LOG)
