@@ -12,7 +12,7 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
 READ_BACK_DIR := $(VIEW_WORK)/read_back
 READ_BACK_LOG := $(READ_BACK_DIR)/read_back.log
 
-.PHONY: views views-check-bad
+.PHONY: views views-check-bad port-timing port-timing-bad
 
 views: $(READ_BACK_LOG)
 
@@ -105,3 +105,63 @@ views-check-bad: $(VIEW_FILES) scripts/check_views.tcl scripts/check_gds.py
 	grep -q '^FAIL .*$(TOP)\.lef' $(BAD_READ_BACK_LOG)
 	test $$(grep '^FAIL' $(BAD_READ_BACK_LOG) | grep -vc '$(TOP)\.lef') -eq 0
 	grep -q '^PASS gds top cell' $(BAD_READ_BACK_LOG)
+
+# port timing: each model in a one-instance top against the block's own timing of the routed netlist with
+# its parasitics, at the port slews of the signed-off drivers and 6 fF on the outputs
+PORT_TIMING_DIR := $(VIEW_WORK)/port_timing
+PORT_TIMING_REPORT := $(VIEWS_DIR)/port_timing.rpt
+PORT_TIMING_RUN = $(VIEW_ENV) VIEWS_IN=$(VIEWS_DIR) FLOW_OUT=$(PORT_TIMING_DIR) \
+  openroad -no_init -no_splash -exit scripts/port_timing.tcl
+PORT_TIMING_TABLES := $(foreach side,own model,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(PORT_TIMING_DIR)/$(side)_$(mode)_$(corner).tsv)))
+PORT_CLOCK_LOG := $(PORT_TIMING_DIR)/port_clocks.log
+mode_of = $(firstword $(subst _, ,$(1)))
+corner_of = $(lastword $(subst _, ,$(1)))
+
+define port_timing_session
+mkdir -p $(PORT_TIMING_DIR)
+rm -f $(PORT_TIMING_REPORT)
+$(1) $(PORT_TIMING_RUN) > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
+test -s $@
+endef
+
+$(PORT_TIMING_DIR)/slews_%.tsv: $(READ_BACK_LOG) scripts/port_timing.tcl
+	$(call port_timing_session,PORT_TIMING_SIDE=slews PORT_TIMING_CORNER=$* PORT_TIMING_OUT=$@)
+
+$(PORT_TIMING_DIR)/own_%.tsv: $(PORT_TIMING_DIR)/slews_slow.tsv $(PORT_TIMING_DIR)/slews_fast.tsv $(MODEL_SDCS)
+	$(call port_timing_session,PORT_TIMING_SIDE=own PORT_TIMING_MODE=$(call mode_of,$*) PORT_TIMING_CORNER=$(call corner_of,$*) \
+	  MODEL_SDC=$(MODEL_SDC_DIR)/$(TOP)_$(call mode_of,$*).sdc PORT_SLEWS=$(PORT_TIMING_DIR)/slews_$(call corner_of,$*).tsv \
+	  PORT_TIMING_OUT=$@)
+
+$(PORT_TIMING_DIR)/model_%.tsv: $(PORT_TIMING_DIR)/slews_slow.tsv $(PORT_TIMING_DIR)/slews_fast.tsv
+	$(call port_timing_session,PORT_TIMING_SIDE=model PORT_TIMING_MODE=$(call mode_of,$*) PORT_TIMING_CORNER=$(call corner_of,$*) \
+	  MODEL_TOP=$(READ_BACK_DIR)/$(TOP)_top.v PORT_SLEWS=$(PORT_TIMING_DIR)/slews_$(call corner_of,$*).tsv \
+	  PORT_TIMING_OUT=$@)
+
+# insertion delay and skew at the port registers, by the project's own clock check on the final layout
+$(PORT_CLOCK_LOG): $(FINAL).odb scripts/check_port_clocks.tcl
+	mkdir -p $(dir $@)
+	( $(call port_clock_check,$(FINAL).odb,$(PORT_TIMING_DIR)/port_clocks_session.log) ) > $@
+
+port-timing: $(PORT_TIMING_TABLES) $(PORT_CLOCK_LOG) scripts/port_timing.py
+	python3 scripts/port_timing.py --tables $(PORT_TIMING_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	  --port-clocks $(PORT_CLOCK_LOG) --limit 5 --out $(PORT_TIMING_REPORT)
+
+# the comparison must fail a model whose setup at ac_valid is 6 ps later than the block's own and which
+# lacks the earliest clock to output of po_valid
+BAD_PORT_TIMING := $(VIEW_WORK)/port_timing_bad
+
+port-timing-bad: $(PORT_TIMING_TABLES) $(PORT_CLOCK_LOG) scripts/port_timing.py
+	rm -rf $(BAD_PORT_TIMING)
+	mkdir -p $(BAD_PORT_TIMING)
+	cp $(PORT_TIMING_TABLES) $(BAD_PORT_TIMING)
+	awk -F '\t' -v OFS='\t' '$$2 == "ac_valid" && $$4 == "setup" { $$5 += 6 } $$2 == "po_valid" && $$4 == "output_min" { next } { print }' \
+	  $(PORT_TIMING_DIR)/model_func_slow.tsv > $(BAD_PORT_TIMING)/model_func_slow.tsv
+	if python3 scripts/port_timing.py --tables $(BAD_PORT_TIMING) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	    --port-clocks $(PORT_CLOCK_LOG) --limit 5 --out $(BAD_PORT_TIMING)/port_timing.rpt > $(BAD_PORT_TIMING)/check.log 2>&1; then \
+	  cat $(BAD_PORT_TIMING)/check.log; echo "port timing passed a model 6 ps off and a missing figure"; exit 1; \
+	fi
+	grep '^FAIL' $(BAD_PORT_TIMING)/check.log
+	grep -qE '^FAIL func slow acoustic_in ac_valid setup: model [0-9.]+ ps, own [0-9.]+ ps, \+6\.[0-9] ps$$' $(BAD_PORT_TIMING)/check.log
+	grep -qx "FAIL func slow persistence_out po_valid output_min: not in the model's table" $(BAD_PORT_TIMING)/check.log
+	test $$(grep -c '^FAIL' $(BAD_PORT_TIMING)/check.log) -eq 2
