@@ -80,19 +80,149 @@ the block for a source that switches at the clock edge.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database into build/:
+``make views`` writes the hand-off views from the final database into
+build/views/ and reads each one back in the tools that the top uses (OpenROAD
+and KLayout). It fails if a view is missing, empty or does not load.
+``make port-timing`` then times each model against the block's own timing of
+the routed layout and writes build/views/port_timing.rpt.
 
-* GDS, merged with the standard cells and the SRAM macros,
-* LEF abstract of the L-shaped outline, which leaves the notch free for the
-  display controller's macros,
-* Liberty timing models at the SS and FF corners,
-* the gate-level netlist and its SPEF,
-* the SDC of each mode (func and shift).
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - content
+   * - ``mangart_dsc.gds``
+     - layout merged with the standard cells; the fakeram macros have no
+       layout and are empty cells of their own name (black boxes)
+   * - ``mangart_dsc.lef``
+     - abstract, described below
+   * - ``mangart_dsc.v``
+     - routed netlist with the eight scan chains, without taps and fillers
+   * - ``mangart_dsc_slow.spef``, ``mangart_dsc_fast.spef``
+     - parasitics of the slow and the fast corner
+   * - ``mangart_dsc_func_slow.lib``, ``mangart_dsc_func_fast.lib``,
+       ``mangart_dsc_shift_slow.lib``, ``mangart_dsc_shift_fast.lib``
+     - timing models of each mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``mangart_dsc_func.sdc``, ``mangart_dsc_shift.sdc``,
+       ``mangart_dsc_common.sdc``
+     - the constraints of each mode as sign-off reads them
+   * - ``port_timing.rpt``
+     - port timing of the models against the block's own timing
 
 The placed register-file report (the region's bounds and area) and the
-measured frame period of the workload run are delivered with them. The SRAM
-Liberty models are typical-only and derated by 10%, so all timing and power
-figures that rest on them are estimates.
+measured frame period of the workload run are delivered with them.
+
+The ASAP7 kit has one set of extraction rules, which sign-off takes for both
+its maximum and its minimum RC, so the two SPEF files carry the same
+parasitics. The constraints count their port budgets from the mean clock
+arrival at the registers. They source the sign-off command's ``sdc.tcl`` for
+it, and need ``clock_tree_built`` set to 1 on the routed block.
+
+Abstract
+--------
+
+The abstract keeps the bounding box as its ``SIZE``, because the kit's
+technology LEF has no OVERLAP layer and OpenROAD drops every obstruction of a
+macro that names one. The L shape is given by the obstructions instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - layer
+     - contents
+   * - M1 to M7
+     - obstruction over the L-shaped footprint, cut back one track pitch around
+       each signal pin on M4 and M5 so that the top's router can reach it
+   * - M8
+     - the 14 power straps as drawn (1.6 µm), free between them
+   * - M9
+     - the supply pins, 10 VDD and 10 VSS straps of 1.6 µm, and nothing else
+   * - notch
+     - free on every layer
+
+Placers that take a block as its bounding box see a rectangle, so the display
+controller's macros must be placed into the notch as fixed macros.
+
+Timing models
+-------------
+
+Each model is written with one corner loaded and from the constraints without
+``set_driving_cell``. The clock to output, the reset arcs and the clock tree
+delay carry no OCV derate, and the top's own 5% cell derates apply to them.
+The setup and hold arcs carry the block's derates, which the top does not
+repeat on checks. The minimum period of each clock includes the block's 25 ps
+setup uncertainty. The top must time the block with propagated clocks, because
+with ideal clocks OpenSTA takes the model's clock tree delay out of every arc.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so they
+have no arcs and must be static while the clocks run. Inputs without a load
+(``haddr[1:0]``, ``htrans[0]``, ``hburst``, ``hprot``, ``hwdata[31:16]``)
+and the ``hrdata`` bits that are tied low have no arcs either. No port figure
+and no minimum period is set by a path through an SRAM. The paths into and out
+of the SRAMs alone need 739.7 ps at SS and 445.3 ps at FF. The SRAM views are
+typical-only and derated by 10%, so all timing and power figures that rest on
+them are estimates.
+
+The figures of the models at the port slews of a ``BUFx4_ASAP7_75t_L`` driver
+and 6 fF on each output, worst over each interface, measured from the clock
+edge at the clock port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 14 22
+
+   * - interface
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+     - clock to output, latest SS / FF (ps)
+     - clock to output, earliest SS / FF (ps)
+     - clock
+   * - acoustic
+     - 143.3 / 55.5
+     - 121.2 / 79.3
+     - 478.9 / 271.1
+     - 369.1 / 205.5
+     - ``clk``
+   * - persistence
+     - 243.3 / 107.5
+     - 83.1 / 67.3
+     - 495.4 / 288.6
+     - 284.6 / 167.0
+     - ``clk``
+   * - AHB-Lite and ``irq``
+     - 279.1 / 129.7
+     - 33.2 / 26.2
+     - 598.0 / 307.9
+     - 227.8 / 121.2
+     - ``hclk``
+   * - scan chains 0 to 6 (shift)
+     - 37.9 / -1.4
+     - 137.9 / 81.8
+     - 421.7 / 239.8
+     - 302.3 / 169.0
+     - ``clk``
+   * - scan chain 7 (shift)
+     - -1.6 / -6.5
+     - 58.1 / 36.9
+     - 237.7 / 128.6
+     - 200.0 / 109.9
+     - ``hclk``
+
+.. list-table:: Clocks in the models, at the clock port slew of the same driver
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - clock tree delay, earliest to latest register, SS / FF (ps)
+     - minimum period SS / FF (ps)
+   * - ``clk``
+     - 174.9 to 213.1 / 102.5 to 128.3
+     - 870.4 / 488.4
+   * - ``hclk``
+     - 76.4 to 88.7 / 44.8 to 54.6
+     - 669.2 / 339.6
 
 Outline and notch
 =================
@@ -100,10 +230,11 @@ Outline and notch
 The outline is the block's bounding box less a notch at its northeast corner,
 35% of the width by 40% of the height, which the display controller's
 line-buffer macros take. The box is 1.4 times as wide as it is high. The
-specification derives the dimensions in section Floorplan. The notch carries
-placement and routing blockages on every layer, out to the die edge, so the
-top may place and route into it freely. No pin lies on the east edge or on
-the edges of the notch.
+specification derives the dimensions in section Floorplan. In the block's
+database the notch carries placement and routing blockages on every layer, out
+to the die edge, and the abstract leaves it free on every layer, so the top
+may place and route into it. No pin lies on the east edge or on the edges of
+the notch.
 
 .. list-table:: Outline in die coordinates
    :header-rows: 1

@@ -132,3 +132,14 @@ minutes later with small edits, so they repeat only approximately.
      - 45,950 synthesized, 50,795 placed
      - 7,406 placed
      - ``signoff_run.rst``
+   * - views
+     - fa8f7fc (layout)
+     - hand-off views, read back, port timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``hand_off_views.rst``

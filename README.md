@@ -80,9 +80,14 @@ checkout of commit d2adeee with an empty HOME.
 hand-off views, runs the whole sign-off and then the project's own checks
 (`make own-checks`). Other targets: `make lint`, `make synth counts`,
 `make place`, `make layout`, `make views`, `make images`, and
-`tests/run_bench.sh` for the bench alone. The hand-off views (GDS, LEF with the
-notch blocked on every layer, slow and fast Liberty each written with one
-corner loaded, netlist, SPEF and SDC) are written to `build/views/`.
+`tests/run_bench.sh` for the bench alone. The hand-off views (GDS, an LEF
+abstract that leaves the notch free, Liberty for each mode at SS and FF, each
+written with one corner loaded, the routed netlist, SPEF of each corner and the
+constraints) are written to `build/views/` and read back by `make views`.
+`make port-timing` compares the models with the block's own timing, port by
+port, and `make views-check-bad` and `make port-timing-bad` show both checks
+failing on a bad input. The integration notes (section Hand-off views)
+describe the views.
 
 ## Tools
 
