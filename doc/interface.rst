@@ -699,6 +699,11 @@ pin enters only the first of the two flops.
    * - shortest reset
      - two rising edges of the clock while the pin is 0. A shorter pulse can
        be missed. The internal reset then lasts at least one clock cycle.
+   * - edges around the release
+     - as the tables below give, for a reset of at least three rising edges,
+       or four when the first flop resolves the assertion late. A shorter
+       reset still resets the domain, but its assertion can fall on an edge
+       that the tables count after the rise.
    * - internal reset asserted
      - just after the second rising edge after the pin falls, or the third
        when the first flop resolves late
@@ -849,7 +854,13 @@ Transfers at reset edges
        before ``hresetn`` rises or at the first edge after it
      - captured, its data phase is extended with ``hreadyout`` 0 until the
        internal reset releases at the second edge after ``hresetn`` rises,
-       and it then completes with OKAY and its normal effect
+       and it then completes with OKAY and its normal effect. When the
+       first synchronizer flop resolves the release late, a phase sampled
+       at the second-last edge is dropped instead, as one sampled earlier.
+   * - AHB-Lite address phase sampled at the first ``hclk`` edge after a
+       ``hresetn`` pulse of two edges
+     - sampled at the first edge of the internal reset, so it completes
+       with OKAY and no effect, and a read returns 0
    * - AHB-Lite address phase sampled earlier in the reset, or left in the
        capture flops at power-up
      - held with ``hreadyout`` 0 for at most three ``hclk`` edges and then

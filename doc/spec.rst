@@ -1228,6 +1228,13 @@ between them. The sign-off command takes at most twelve runs, so
 ``+test=passthrough+dma_serial+release`` and
 ``+test=commit_reset+config_restore``. ``design.json`` holds the same list.
 
+Every reset in these runs falls and rises at one of eight phases of its clock,
+from 0.5% to 99.5% of the period, so that both synchronizers see pins that
+change just after and just before their edges. At each fall the bench counts
+the edges to the internal assertion and takes words at the edges before it
+as transfers, and at each rise a source offers its next word, or the AHB
+master its next access, in the first cycle after the pin rises.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -1264,13 +1271,15 @@ between them. The sign-off command takes at most twelve runs, so
        a frame without a commit, and a commit during a frame followed by a
        second commit while pending.
    * - ``reset``
-     - ``rst_n`` alone in mid-traffic while a ``po_`` word waits with
-       ``po_ready`` low, stray words after it and the set copied again at the
-       next frame start. ``hresetn`` alone during a frame and a transfer,
-       with a write in the first cycle after release, which must see a wait
-       state and take effect, while the core keeps its set. A second core
-       reset with a descriptor and an old word waiting in the first cycle
-       after it.
+     - ``rst_n`` alone in mid-traffic at each of the eight phases, with a
+       ``po_`` word waiting with ``po_ready`` low in some trials and words at
+       the edges before the internal assertion in others, stray words after
+       it and the set copied again at the next frame start. ``hresetn``
+       alone during a frame and a transfer, every other one during a read,
+       with an access in the first cycle after release, which must see a
+       wait state and take effect, while the core keeps its set. Resets of
+       two edges, the shortest, on both pins. A last core reset with a
+       descriptor and an old word waiting in the first cycle after it.
    * - ``throttle``
      - 14 consecutive tiles outside the sector at peak rate (at most 540
        cycles a tile), then ``pi_`` and ``po_`` at 0.5 word a cycle, then
@@ -1290,14 +1299,15 @@ between them. The sign-off command takes at most twelve runs, so
        frame of three tiles whose rejected second tile lets the third close
        it. Each rejected tile must return its old words on ``po_`` in its
        place and every later tile must stay in step. Then ``rst_n`` alone
-       after about 100 old words of a tile, with the source resuming inside
-       the frame, whose descriptors must not count, and the streams
-       restarting at the next first tile. FRAME_COUNT and DESC_ERRORS are
+       three times inside the old words of a tile, at different phases, with
+       the source resuming inside the frame, whose descriptors must not
+       count, and the streams restarting at the next first tile. FRAME_COUNT and DESC_ERRORS are
        checked on both sides of the reset.
    * - ``commit_reset``
-     - a set committed while no frame starts, then ``hresetn`` low for one
-       or two ``hclk`` cycles at one offset per trial, from 10 cycles before
-       to 30 cycles after the transfer of the next first-tile descriptor.
+     - a set committed while no frame starts, then ``hresetn`` low for
+       three or four ``hclk`` edges at one offset per trial, from 10 cycles
+       before to 30 cycles after the transfer of the next first-tile
+       descriptor, with an ID read in the first cycle after each release.
        Every tile of that frame must match the new set or every tile the
        previous set. A set committed after the reset must then clear
        COMMIT[0] in time and convert the next frame. Prints how many trials
@@ -1306,7 +1316,8 @@ between them. The sign-off command takes at most twelve runs, so
      - a DMA that starts the ``pi_`` job of a frame only after the ``po_``
        job of the previous frame has completed, over six frames of three
        and four tiles, with ``pi_valid`` held at 0 after the last job. Every
-       tile must leave on ``po_`` without a deadlock.
+       tile must leave on ``po_`` without a deadlock. A core reset and a
+       fabric reset fall in mid-traffic.
    * - ``config_restore``
      - ``rst_n`` alone after a completed copy. COMMIT[0] must read 1 until
        the next frame start and a commit in that time is ignored,
@@ -1318,7 +1329,7 @@ between them. The sign-off command takes at most twelve runs, so
        parity on beams that the pair before does not hold, each straddling
        a word boundary, with the next footprint waiting for the buffer at
        full input rate. The model counts these tiles, and the run needs at
-       least one.
+       least one. A core reset and a fabric reset fall in mid-traffic.
 
 Assertions
 ----------
