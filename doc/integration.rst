@@ -140,10 +140,13 @@ macro that names one. The L shape is given by the obstructions instead.
    * - M9
      - the supply pins, 10 VDD and 10 VSS straps of 1.6 µm, and nothing else
    * - notch
-     - free on every layer
+     - obstruction on every routing layer (M1 to M9 and Pad), as the
+       block's database blocks it
 
-Placers that take a block as its bounding box see a rectangle, so the display
-controller's macros must be placed into the notch as fixed macros.
+The abstract follows the block's database, which blocks the notch on every
+layer. A top that places the display controller's macros into the notch must
+therefore open it in its own copy of the abstract, or its router finds the
+macros' pins blocked. That use of the abstract has not been tried.
 
 Timing models
 -------------
@@ -232,9 +235,8 @@ The outline is the block's bounding box less a notch at its northeast corner,
 line-buffer macros take. The box is 1.4 times as wide as it is high. The
 specification derives the dimensions in section Floorplan. In the block's
 database the notch carries placement and routing blockages on every layer, out
-to the die edge, and the abstract leaves it free on every layer, so the top
-may place and route into it. No pin lies on the east edge or on the edges of
-the notch.
+to the die edge, and the abstract blocks it on every layer too. No pin lies on
+the east edge or on the edges of the notch.
 
 .. list-table:: Outline in die coordinates
    :header-rows: 1

@@ -95,8 +95,11 @@ def main():
         obstructions += [(layer, box) for box in region(footprint, cut)]
     obstructions += straps
 
-    # the notch stays free on every layer, and no pin may lie under an obstruction of its layer
-    faults = [f"obstruction on {layer} in the notch" for layer, box in obstructions if overlaps(box, notch)]
+    # the notch is blocked on every routing layer of the technology, so the top treats it as the block's
+    obstructions += [(layer, notch) for layer in pitches]
+
+    # no pin in the notch, and no pin under an obstruction of its layer
+    faults = [f"pin {name} in the notch" for name, _, _, pin in pins if overlaps(pin, notch)]
     faults += [f"pin {name} under an obstruction on {layer}" for name, _, layer, pin in pins
                for obs_layer, box in obstructions if obs_layer == layer and overlaps(pin, box)]
     if faults:
@@ -116,7 +119,7 @@ def main():
     counts = {}
     for layer, _ in obstructions:
         counts[layer] = counts.get(layer, 0) + 1
-    print(f"{args.out}: {len(pins)} pin shapes, notch {notch[0]:.3f} {notch[1]:.3f} {notch[2]:.3f} {notch[3]:.3f} left free, "
+    print(f"{args.out}: {len(pins)} pin shapes, notch {notch[0]:.3f} {notch[1]:.3f} {notch[2]:.3f} {notch[3]:.3f} blocked on every layer, "
           + ", ".join(f"{layer} {count}" for layer, count in counts.items()) + " obstruction rectangles")
 
 

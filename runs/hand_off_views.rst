@@ -72,10 +72,11 @@ it is kept.
 Other findings
 ==============
 
-The router's abstract blocked every layer over the whole die, the notch and
-the M9 supply pins included. The abstract now blocks M1 to M7 over the L-shaped
-footprint with one pitch of clearance around the pins, and the M8 straps as
-drawn. The router's written constraints name the slow library in
+The router's abstract blocked every layer over the whole die, the M9 supply
+pins included. The abstract now blocks M1 to M7 over the L-shaped footprint
+with one pitch of clearance around the pins, the M8 straps as drawn, and every
+routing layer over the notch, as the block's database does. A first version
+left the notch free on every layer; it was changed to follow the database. The router's written constraints name the slow library in
 ``set_driving_cell`` and stop a session at the fast corner (STA-0115), so the
 views take the constraints that sign-off reads. The kit has one set of
 extraction rules, and the slow and fast SPEF files are the same byte for byte.

@@ -134,39 +134,41 @@ if {$part eq "cell"} {
   set height [expr {[$master getHeight] * $um}]
   set pins [abstract_pins $master]
 
-  # outline: the notch is the die corner that the M1 obstructions leave free
+  # outline: the notch is the one M9 obstruction, at the northeast corner, since M9 is blocked nowhere else
   set blocked [dict create]
   foreach box [$master getObstructions] {
     dict lappend blocked [[$box getTechLayer] getName] [microns $box]
   }
-  set notch_x 0.0
-  set notch_y 0.0
-  foreach box [expr {[dict exists $blocked M1] ? [dict get $blocked M1] : {}}] {
-    lassign $box x0 y0 x1 y1
-    if {abs($y1 - $height) < 1e-6} {
-      set notch_x [expr {max($notch_x, $x1)}]
-    }
-    if {abs($x1 - $width) < 1e-6} {
-      set notch_y [expr {max($notch_y, $y1)}]
-    }
+  set top_boxes [expr {[dict exists $blocked M9] ? [dict get $blocked M9] : {}}]
+  lassign [lindex $top_boxes 0] notch_x notch_y notch_x1 notch_y1
+  set corner [expr {[llength $top_boxes] == 1 && abs($notch_x1 - $width) < 1e-6 && abs($notch_y1 - $height) < 1e-6}]
+  if {!$corner} {
+    set notch_x 0.0
+    set notch_y 0.0
   }
   set notch [list $notch_x $notch_y $width $height]
-  verdict [expr {$notch_x > 0 && $notch_x < $width && $notch_y > 0 && $notch_y < $height}] \
+  verdict [expr {$corner && $notch_x > 0 && $notch_x < $width && $notch_y > 0 && $notch_y < $height}] \
     [format "abstract outline: %.3f x %.3f um, notch x %.3f to %.3f, y %.3f to %.3f um" $width $height $notch_x $width $notch_y $height]
 
+  # M1 to M7 blocked over the core, and every routing layer over the whole notch
   set layers [lsort -dictionary [dict keys $blocked]]
-  set in_notch {}
-  dict for {layer boxes} $blocked {
-    foreach box $boxes {
-      if {[boxes_overlap $box $notch]} {
-        lappend in_notch $layer
+  set routing [lmap layer [[$db getTech] getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
+  set open_notch {}
+  foreach layer $routing {
+    set covered 0
+    foreach box [expr {[dict exists $blocked $layer] ? [dict get $blocked $layer] : {}}] {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $notch_x + 1e-6 && $y0 <= $notch_y + 1e-6 && $x1 >= $width - 1e-6 && $y1 >= $height - 1e-6} {
+        set covered 1
       }
     }
+    if {!$covered} {
+      lappend open_notch $layer
+    }
   }
-  set in_notch [lsort -unique $in_notch]
   set missing [lmap layer {M1 M2 M3 M4 M5 M6 M7} { expr {[dict exists $blocked $layer] ? [continue] : $layer} }]
-  verdict [expr {[llength $missing] == 0 && [llength $in_notch] == 0 && ![dict exists $blocked M9]}] \
-    "abstract obstructions on [join $layers {, }]; in the notch on [expr {[llength $in_notch] ? [join $in_notch {, }] : "no layer"}]"
+  verdict [expr {$corner && [llength $missing] == 0 && [llength $open_notch] == 0}] \
+    "abstract obstructions on [join $layers {, }]; the notch blocked on [expr {[llength $open_notch] ? "all but [join $open_notch {, }]" : "every routing layer ([join $routing {, }])"}]"
 
   # pins: on the west edge on M4, on the north and south edges on M5, never on the east edge or the notch
   set sides [dict create]

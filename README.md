@@ -81,7 +81,7 @@ hand-off views, runs the whole sign-off and then the project's own checks
 (`make own-checks`). Other targets: `make lint`, `make synth counts`,
 `make place`, `make layout`, `make views`, `make images`, and
 `tests/run_bench.sh` for the bench alone. The hand-off views (GDS, an LEF
-abstract that leaves the notch free, Liberty for each mode at SS and FF, each
+abstract that blocks the notch on every layer, Liberty for each mode at SS and FF, each
 written with one corner loaded, the routed netlist, SPEF of each corner and the
 constraints) are written to `build/views/` and read back by `make views`.
 `make port-timing` compares the models with the block's own timing, port by
