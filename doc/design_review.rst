@@ -7,8 +7,10 @@ the first reading, before design work started, and the plan was corrected
 before the specification was written. Findings 13 to 17 came from the second,
 after the first full layout. Each of those was tried on the design as it then
 stood with a directed run, and the fix column says whether the design already
-handled the case or was changed. Every finding came with a case that fails on
-the plan. The runs are testbench runs (``+test=NAME``), the assertions are in
+handled the case or was changed. Findings 18 and 19 came from a reading of the
+sign-off configuration and reports after the first whole sign-off, and each
+has the run that shows it. Every finding came with a case that fails on the
+plan or the design. The runs are testbench runs (``+test=NAME``), the assertions are in
 the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
 
 .. list-table::
@@ -204,3 +206,25 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
      - Already handled (finding 1). The release waits until every refill
        read of the buffer has been issued and comes from a register.
      - ``release``, read-with-write assertion in ``dsc_sram_256x128``
+   * - 18
+     - minor
+     - The window controller's need and sequence registers were listed under
+       ``[[retimed]]`` as moved by synthesis, which they were not. Synthesis
+       and the rtl check's reader named the elements of their
+       two-dimensional arrays differently, and the exception kept the check
+       from comparing them, so a real fault in them would have gone unseen
+       there.
+     - Fixed (RTL 26f6788). The arrays are one-dimensional, indexed by
+       parity and need, and the exception is gone.
+     - sign-off rtl (every register partnered), equivalence proof in CI,
+       ``runs/rtl_naming.rst``
+   * - 19
+     - serious
+     - Each synchronized reset asserted asynchronously, so through gates
+       such as ``po_valid = po_valid_q && rst_n`` a core reset could drop
+       ``po_valid`` or ``pi_ready`` at any point of the DMA's clock cycle,
+       and both reset crossings stood as scheme ``other``, not verified.
+     - Fixed (RTL 26f6788). Both edges of each reset pass the two-flop
+       synchronizer, and the raw reset enters only its first flop.
+     - sign-off crossings (scheme ``reset``), ``reset`` and the review-case
+       runs with resets at eight phases, ``runs/reset_sync.rst``
