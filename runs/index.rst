@@ -143,3 +143,47 @@ minutes later with small edits, so they repeat only approximately.
      - n/a
      - n/a
      - ``hand_off_views.rst``
+   * - lock-sync
+     - fa8f7fc
+     - lock and size checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45,737 logic cells synthesized
+     - n/a
+     - ``lock_sync.rst``
+   * - rtl-naming
+     - 7f40b8e (before), 26f6788 (after)
+     - rtl check without ``[[retimed]]``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``rtl_naming.rst``
+   * - reset-sync
+     - 26f6788 (RTL), 43366f5 (bench)
+     - crossings check, testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``reset_sync.rst``
+   * - route-hold-margin
+     - d9651b8
+     - routed, GDS, timing checks
+     - +26.3 (sign-off slack check)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations
+     - 52,758 placed
+     - 7,548 placed
+     - ``closure_layout.rst``
