@@ -100,10 +100,17 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad chec
 
 .PHONY: signoff own-checks
 
+# SIGNOFF_ARGS=--release for the release bars; the own checks read only the layout, so they run beside the command
+SIGNOFF_ARGS ?=
+
 signoff: layout
+	mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=$$?; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
+	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
+	wait $$command || status=$$?; \
+	cat $(BUILD)/logs/signoff.log; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log; \
 	exit $$status
 
 own-checks:
