@@ -24,8 +24,9 @@ Resets
 low and may change at any time. Each passes a two-flop synchronizer inside the
 block on both edges, so the top needs no reset synchronizer for either. The
 block sees a reset only while its clock runs, two or three rising edges after
-the pin falls, and a reset must span at least two rising edges of its clock. Each reset acts on its own domain alone, as the interface
-specification gives in section Resets. After a core reset the DMA restarts
+the pin falls, so both clocks must run during reset, and a reset must span at
+least two rising edges of its clock. Each reset acts on its own domain alone,
+as the interface specification gives in section Resets. After a core reset the DMA restarts
 both of its jobs at tile 0 and treats an untransferred ``po_`` word as
 withdrawn, and the acoustic source restarts with the first-tile descriptor of
 a frame. No port accepts or offers a transfer while the logic behind it is in
@@ -77,41 +78,57 @@ Each input is assumed driven by a ``BUFx4_ASAP7_75t_L`` and each output
 loaded with 6 fF. The minimum external delays are 0 ps, so hold is met inside
 the block for a source that switches at the clock edge.
 
-Hand-off views
-==============
+Hand-off
+========
 
-``make views`` writes the hand-off views from the final database into
-build/views/ and reads each one back in the tools that the top uses (OpenROAD
-and KLayout). It fails if a view is missing, empty or does not load.
-``make port-timing`` then times each model against the block's own timing of
-the routed layout and writes build/views/port_timing.rpt.
+The views of release 1.0 come from the routed layout of commit 54edd72, which
+the whole sign-off run with the release bars passed in a clean checkout of that
+commit (SIGNOFF PASS, run record Whole sign-off run in runs/).
+``make views`` writes them from the final database into build/views/ and reads
+each one back in the tools that the top uses (OpenROAD and KLayout). It fails
+if a view is missing, empty or does not load. ``make port-timing`` then times
+each model against the block's own timing of the routed layout and writes
+build/views/port_timing.rpt. Both run in a clean checkout after ``make
+layout``, which ``make signoff`` includes. The views are not kept in the
+repository. The sizes below are those of the clean build of commit 54edd72.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 50 20
 
    * - file
      - content
+     - size (bytes)
    * - ``mangart_dsc.gds``
      - layout merged with the standard cells; the fakeram macros have no
        layout and are empty cells of their own name (black boxes)
+     - 92,262,014
    * - ``mangart_dsc.lef``
      - abstract, described below
+     - 60,634
    * - ``mangart_dsc.v``
      - routed netlist with the eight scan chains, without taps and fillers
+     - 9,373,041
    * - ``mangart_dsc_slow.spef``, ``mangart_dsc_fast.spef``
      - parasitics of the slow and the fast corner
-   * - ``mangart_dsc_func_slow.lib``, ``mangart_dsc_func_fast.lib``,
-       ``mangart_dsc_shift_slow.lib``, ``mangart_dsc_shift_fast.lib``
-     - timing models of each mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - 56,569,254 each
+   * - ``mangart_dsc_func_slow.lib``, ``mangart_dsc_func_fast.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+     - 911,644 and 925,212
+   * - ``mangart_dsc_shift_slow.lib``, ``mangart_dsc_shift_fast.lib``
+     - timing models of scan shift at SS and FF
+     - 752,313 and 778,222
    * - ``mangart_dsc_func.sdc``, ``mangart_dsc_shift.sdc``,
        ``mangart_dsc_common.sdc``
      - the constraints of each mode as sign-off reads them
+     - 2,057, 1,625 and 3,208
    * - ``port_timing.rpt``
      - port timing of the models against the block's own timing
+     - written by ``make port-timing``
 
-The placed register-file report (the region's bounds and area) and the
-measured frame period of the workload run are delivered with them.
+The placed register-file report and the measured frame throughput are given
+below (sections Register-file region and Frame throughput).
 
 The ASAP7 kit has one set of extraction rules, which sign-off takes for both
 its maximum and its minimum RC, so the two SPEF files carry the same
@@ -164,68 +181,204 @@ have no arcs and must be static while the clocks run. Inputs without a load
 (``haddr[1:0]``, ``htrans[0]``, ``hburst``, ``hprot``, ``hwdata[31:16]``)
 and the ``hrdata`` bits that are tied low have no arcs either. No port figure
 and no minimum period is set by a path through an SRAM. The paths into and out
-of the SRAMs alone need 739.7 ps at SS and 445.3 ps at FF. The SRAM views are
+of the SRAMs alone need 780.7 ps at SS and 455.8 ps at FF. The SRAM views are
 typical-only and derated by 10%, so all timing and power figures that rest on
 them are estimates.
 
-The figures of the models at the port slews of a ``BUFx4_ASAP7_75t_L`` driver
-and 6 fF on each output, worst over each interface, measured from the clock
-edge at the clock port:
+Port timing
+-----------
 
-.. list-table::
+``make port-timing`` reads each model as the only cell of a one-instance top
+in OpenROAD and times the routed netlist with the same corner's parasitics
+beside it. Both sides take each input at the slew of a ``BUFx4_ASAP7_75t_L``
+driver (without the driver's delay) and 6 fF on each output, propagated clocks
+and the top's 5% cell derates on the model's delay arcs. Setup and hold are
+the time before and after the clock edge at the clock port, and clock to
+output is counted from that edge. Each figure is the worst over the
+interface's ports. No figure differs by more than 1.3 ps between the model
+and the block's own timing (limit 5 ps), in either mode at either corner,
+on the layout of commit 54edd72.
+
+.. list-table:: Port timing, model and own timing (ps)
    :header-rows: 1
-   :widths: 22 14 14 14 14 22
+   :widths: 30 26 11 11 11 11
 
    * - interface
-     - setup SS / FF (ps)
-     - hold SS / FF (ps)
-     - clock to output, latest SS / FF (ps)
-     - clock to output, earliest SS / FF (ps)
-     - clock
-   * - acoustic
-     - 143.3 / 55.5
-     - 121.2 / 79.3
-     - 478.9 / 271.1
-     - 369.1 / 205.5
-     - ``clk``
-   * - persistence
-     - 243.3 / 107.5
-     - 83.1 / 67.3
-     - 495.4 / 288.6
-     - 284.6 / 167.0
-     - ``clk``
-   * - AHB-Lite and ``irq``
-     - 279.1 / 129.7
-     - 33.2 / 26.2
-     - 598.0 / 307.9
-     - 227.8 / 121.2
-     - ``hclk``
-   * - scan chains 0 to 6 (shift)
-     - 37.9 / -1.4
-     - 137.9 / 81.8
-     - 421.7 / 239.8
-     - 302.3 / 169.0
-     - ``clk``
-   * - scan chain 7 (shift)
-     - -1.6 / -6.5
-     - 58.1 / 36.9
-     - 237.7 / 128.6
-     - 200.0 / 109.9
-     - ``hclk``
+     - figure
+     - SS model
+     - SS own
+     - FF model
+     - FF own
+   * - acoustic in (``ac_valid``, ``ac_sot``, ``ac_data``)
+     - setup
+     - 184.0
+     - 183.6
+     - 83.5
+     - 83.5
+   * - 
+     - hold
+     - 118.0
+     - 118.5
+     - 81.2
+     - 81.2
+   * - acoustic out (``ac_ready``)
+     - clock to output, latest
+     - 545.7
+     - 547.8
+     - 290.5
+     - 291.8
+   * - 
+     - clock to output, earliest
+     - 358.8
+     - 359.3
+     - 198.5
+     - 198.6
+   * - persistence in (``pi_valid``, ``pi_data``, ``po_ready``)
+     - setup
+     - 171.8
+     - 171.3
+     - 73.8
+     - 73.8
+   * - 
+     - hold
+     - 97.8
+     - 98.3
+     - 74.3
+     - 74.3
+   * - persistence out (``pi_ready``, ``po_valid``, ``po_data``)
+     - clock to output, latest
+     - 547.4
+     - 548.7
+     - 304.4
+     - 305.4
+   * - 
+     - clock to output, earliest
+     - 281.3
+     - 281.9
+     - 163.1
+     - 163.2
+   * - AHB-Lite in
+     - setup
+     - 223.0
+     - 222.6
+     - 104.5
+     - 104.3
+   * - 
+     - hold
+     - 32.8
+     - 33.0
+     - 23.7
+     - 23.8
+   * - AHB-Lite out and ``irq``
+     - clock to output, latest
+     - 605.8
+     - 605.3
+     - 315.3
+     - 315.0
+   * - 
+     - clock to output, earliest
+     - 211.4
+     - 211.8
+     - 116.7
+     - 116.8
+   * - ``scan_in[6:0]`` (shift)
+     - setup
+     - 15.3
+     - 14.8
+     - -4.8
+     - -4.9
+   * - 
+     - hold
+     - 124.8
+     - 125.3
+     - 76.8
+     - 76.9
+   * - ``scan_in[7]`` (shift)
+     - setup
+     - 33.3
+     - 32.9
+     - 12.7
+     - 12.5
+   * - 
+     - hold
+     - 23.2
+     - 23.6
+     - 17.9
+     - 17.9
+   * - ``scan_out[6:0]`` (shift)
+     - clock to output, latest
+     - 440.9
+     - 441.1
+     - 249.4
+     - 249.3
+   * - 
+     - clock to output, earliest
+     - 294.3
+     - 294.8
+     - 167.1
+     - 167.2
+   * - ``scan_out[7]`` (shift)
+     - clock to output, latest
+     - 216.9
+     - 217.1
+     - 120.6
+     - 120.6
+   * - 
+     - clock to output, earliest
+     - 183.6
+     - 184.0
+     - 103.7
+     - 103.8
+   * - clocks
+     - minimum period (``clk``)
+     - 869.1
+     - 869.1
+     - 488.0
+     - 488.0
+   * - 
+     - clock tree delay, earliest register (``hclk``)
+     - 81.8
+     - 82.2
+     - 47.4
+     - 47.5
+   * - 
+     - clock tree delay, latest register (``clk``)
+     - 217.6
+     - 218.0
+     - 127.2
+     - 127.2
 
-.. list-table:: Clocks in the models, at the clock port slew of the same driver
+Clock insertion at the registers and the skew at the port registers, from the
+project's port-clock check on the same layout (signed-off drivers, no
+derates):
+
+.. list-table:: Clock insertion (ps)
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 12 36 36
 
    * - clock
-     - clock tree delay, earliest to latest register, SS / FF (ps)
-     - minimum period SS / FF (ps)
+     - corner
+     - insertion at the flops, min / mean / max
+     - port registers, arrival min / mean / max, skew
    * - ``clk``
-     - 174.9 to 213.1 / 102.5 to 128.3
-     - 870.4 / 488.4
+     - SS
+     - 209.3 / 220.7 / 236.4 (7,316 flops)
+     - 210.3 / 222.3 / 227.2, 16.9 (593 registers)
+   * - ``clk``
+     - FF
+     - 116.8 / 127.7 / 136.2
+     - 122.4 / 130.4 / 136.1, 13.7
    * - ``hclk``
-     - 76.4 to 88.7 / 44.8 to 54.6
-     - 669.2 / 339.6
+     - SS
+     - 107.2 / 109.8 / 112.5 (345 flops)
+     - 107.2 / 109.8 / 112.5, 5.3 (304 registers)
+   * - ``hclk``
+     - FF
+     - 59.7 / 61.9 / 65.7
+     - 59.8 / 62.0 / 65.7, 5.9
+
+The block's sign-off clocks check holds every port register within 44.5 ps
+(``clk``) and 100 ps (``hclk``) of the mean arrival.
 
 Outline and notch
 =================
@@ -251,28 +404,43 @@ the east edge or on the edges of the notch.
    * - notch
      - x 134.244 to 207.036 µm, y 88.830 to 148.500 µm
 
-.. list-table:: Pin edges
+.. list-table:: Pin edges, from the flow's floorplan report of the placed layout
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 22 38 10 10 20
 
    * - edge
      - ports
-     - span (µm)
+     - pins
+     - layer
+     - pin centres (µm)
    * - west
      - ``clk`` and ``rst_n`` above the acoustic banks
+     - 2
+     - M4
      - y 89.44, 92.32
    * - west
      - acoustic stream
+     - 131
+     - M4
      - y 93.47 to 105.95
    * - south
      - ``pi_`` and ``po_`` streams, under the persistence banks
-     - x 170.75 to 186.30
+     - 132
+     - M5
+     - x 171.42 to 187.07
    * - north, west of the notch
      - AHB-Lite, ``irq``, ``hclk``, ``hresetn``
-     - x 4.38 to 90.59
+     - 96
+     - M5
+     - x 4.38 to 90.88
    * - north, west of the notch
      - scan ports, ``scan_en`` and ``test_mode``
-     - x 92.70 to 129.37
+     - 18
+     - M5
+     - x 92.99 to 129.85
+
+The abstract's read-back counts 133 pins on the west edge, 114 on the north
+edge and 132 on the south edge, 379 in all, as the netlist has ports.
 
 Power
 =====
@@ -281,7 +449,11 @@ Signals use M1 to M7. M8 and M9 carry the block's power mesh, and the M9 straps
 are its supply pins (VDD and VSS), to be joined by the top-level grid. The
 block holds its static IR drop within 3% on each rail, measured from its own
 M9 pins. Drops in the top-level grid add to this, so the top's share of the
-SoC budget excludes the block's 3%.
+SoC budget excludes the block's 3%. The block's own worst drop is 2.00% (14 mV) on
+VDD, from its M9 pins at the workload's power of 61.1 mW at TT (sign-off ir and
+power checks, runs/signoff_run.rst). The power and the drop rest on the
+SRAMs' typical-only views and are estimates. The supply pins are 10 VDD and 10
+VSS straps of 1.6 µm on M9, across the L-shaped footprint.
 
 Scan
 ====
@@ -291,4 +463,46 @@ The block has eight scan chains with the ports ``scan_in[7:0]`` and
 given in the interface specification, section Ports. ``test_mode`` bypasses
 the block's reset synchronizers, so the tester controls both resets from
 ``rst_n`` and ``hresetn``. In shift mode ``scan_en`` and ``test_mode`` are 1
-and both clocks run at 10 ns. In functional mode both pins are tied to 0.
+and both clocks run at 10 ns (100 MHz). In functional mode both pins are tied
+to 0.
+
+.. list-table:: Scan chains, from the flow's scan report and the floorplan check
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 5
+     - ``clk``
+     - 1,045 each
+   * - 6
+     - ``clk``
+     - 1,044
+   * - 7
+     - ``hclk``
+     - 343
+
+The four reset-synchronizer flops are outside the chains. ``make scan-shift``
+shifts a pattern through every chain of the routed netlist and checks every
+flop's position. Capture mode is not simulated.
+
+Register-file region
+====================
+
+The window's register file is placed in one exclusive region above the
+mouths of the acoustic channels. The flow prints, for the placed layout of
+commit 54edd72::
+
+   region window_rf (EXCLUSIVE): 27.756 89.640 81.162 129.060 um, 2105.3 um2, 8.2% of the core, 6923 cells
+
+Frame throughput
+================
+
+The workload run of the bench converts the 256 x 256-pixel reference frame in
+34,925 cycles, which is 1.88 pixels a cycle and 2.11 Gpixel/s at 1.125 GHz
+(sign-off bench, ``+test=workload``, the figure ``bench_frame_cycles`` of the
+whole sign-off run). A tile without refill misses takes 512 cycles (two pixels a
+cycle, tile 7 of that run), and a tile that misses on nearly every pair up to
+615. The frame period rests on the RTL and does not depend on the SRAMs'
+views.

@@ -187,3 +187,36 @@ minutes later with small edits, so they repeat only approximately.
      - 52,758 placed
      - 7,548 placed
      - ``closure_layout.rst``
+   * - signoff-record
+     - 43366f5
+     - whole sign-off with --record, SIGNOFF FAIL (gatesim)
+     - +26.3 (SS)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 45,935 synthesized, 52,758 placed
+     - 7,548 placed
+     - ``signoff_run.rst``
+   * - drc-seeds
+     - d9651b8 (same layout as the release)
+     - drc check, seeds 11 to 14
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every draw
+     - n/a
+     - n/a
+     - ``signoff_run.rst``
+   * - release-1.0
+     - 54edd72, clean checkout
+     - make signoff with --release, SIGNOFF PASS
+     - +26.3 (SS)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 45,935 synthesized, 52,758 placed
+     - 7,548 placed
+     - ``signoff_run.rst``

@@ -10,57 +10,86 @@ outline whose northeast corner is left to the display controller.
 
 ![routed layout](doc/images/routed_small.png)
 
+**Release 1.0 is commit 54edd72.** The whole sign-off with the release bars,
+`signoff run signoff/mangart_dsc.toml --release -j 8`, ran in a clean checkout
+of that commit through `make signoff SIGNOFF_ARGS=--release THREADS=8`, which
+built the layout from synthesis to GDS and the hand-off views and ran the
+project's own checks beside the command: SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen, antenna, rebuilt, levels), with faults (9 of 9) and record (31 of 31) judged, and every own check passed
+([runs/signoff_run](runs/signoff_run.rst)). The layout picture above is of
+that layout. Commits after it change only documents and run records.
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
-[doc/design_review.rst](doc/design_review.rst) and the integration notes are
-[doc/integration.rst](doc/integration.rst). Runs that decided something are
-recorded in [runs/](runs/index.rst), with the sign-off figures in
-[runs/signoff.csv](runs/signoff.csv) and report excerpts in
-[runs/signoff_run.rst](runs/signoff_run.rst).
+[doc/design_review.rst](doc/design_review.rst) and the integration notes, with
+the hand-off, are [doc/integration.rst](doc/integration.rst). Runs that decided
+something are recorded in [runs/](runs/index.rst), with the sign-off figures in
+[runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-**Signed off: SIGNOFF PASS.** The whole sign-off run on commit 71afa4c (RTL of 7954dda) passed every check in both modes at every corner (28 passed, 6 not applicable), and the project's own checks passed on the same layout. Figures that rest on the SRAMs' typical-only views (timing through the macros, power, IR drop) are estimates.
-
-**RTL freeze.** The RTL was frozen at commit ad1e195 and has changed once
-since, at commit 7954dda, for findings 13 and 14 of the design review, which
-directed runs showed failing ([runs/review_cases](runs/review_cases.rst)): a
-rejected descriptor now counts as a tile and returns its old words, and the
-transfer registers keep the committed set through a fabric reset. An RTL
-change needs a reason from a report, a review or a failing test. The outline
-is frozen at commit 6c7cdde and did not change: die 207.036 x 148.500 um
-(30,745 um2), core bounding box 204.876 x 146.340 um, notch 71.712 x 58.590 um
-at the northeast, L-shaped core 25,780 um2, 52.1% utilization from the
-synthesized netlist and 56.4% after routing (cells, taps and macros).
-
-Figures come from the whole sign-off run on commit 71afa4c ([runs/signoff_run](runs/signoff_run.rst))
-and the flow and own checks on the same layout, unless a row says otherwise.
+Figures come from the release run on commit 54edd72 and the own checks beside
+it, unless a row says otherwise. Figures that rest on the SRAMs' typical-only
+views (timing through the macros, power, IR drop) are estimates.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| frame period, 256 x 256 reference frame | at most 40,960 cycles | 34,925 cycles (1.88 pixels a cycle) | sign-off bench, `+test=workload` | closed |
-| cells | about 52,000 (estimate) | 45,950 synthesized (45,737 logic cells) at `WINDOW_DEPTH` 16, the nearest depth | sign-off size; [runs/synthesis_depth](runs/synthesis_depth.rst) | closed (depth set) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | +28.7 ps func SS; +5,714 ps shift SS | sign-off slack | closed |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | func +22.7 ps SS, +9.5 ps FF; shift +15.3 ps SS, +4.6 ps FF | sign-off slack | closed |
-| port budgets, skew at port registers | as the limits give | pass | sign-off sdc, clocks | closed |
-| refill address path (review finding 10) | slack >= 0 | +144.6 ps setup (SS), +24.2 ps hold (FF) at `addr_in` | flow report of the final stage, [runs/signoff_run](runs/signoff_run.rst) | closed |
-| static IR drop | within 3% per rail | 1.73% (12.1 mV) on VDD | sign-off ir | closed |
-| power | reported | 61.1 mW, 40.0 mW of it in the SRAMs | sign-off power, workload activity | estimate (typical-only SRAM views) |
-| DRC, LVS, routing | no violation | pass (kit deck, sampled windows; SRAMs as black boxes) | sign-off drc, lvs, routing | closed |
-| utilization over the L-shaped core | 52% | 52.05% synthesized, 54.82% placed | `make check-floorplan` | closed |
-| outline | 1.4:1, notch 0.35 W x 0.40 H, fixed at freeze | as above | sign-off goals, `make check-floorplan` | closed |
-| register-file region | one region, at most 15% of the core | 8.2%, x 27.756 to 81.162 um, y 89.640 to 129.330 um | `make check-floorplan` | closed |
-| SLVT share | at most 28% of cells | 8.7% routed | `make check-slvt` | closed |
-| miss to refilled entries readable | at most 5 cycles | worst 5 cycles over 111,559 misses in the twelve bench runs, asserted in every run | `make check-refill`, RTL assertion | closed |
-| scan | 8 chains, 7 on `clk`, 1 on `hclk` | all 8 shift correctly on the routed netlist | `make scan-shift` | closed |
+| frame period, 256 x 256 reference frame | at most 40,960 cycles | 34,925 cycles (1.88 pixels a cycle, 2.11 Gpixel/s at 1.125 GHz) | sign-off bench, `+test=workload` | closed |
+| cells | about 52,000 (estimate) | 45,935 synthesized (45,680 logic cells) at `WINDOW_DEPTH` 16, the largest depth; 52,758 placed and routed | sign-off size; [runs/synthesis_depth](runs/synthesis_depth.rst) | closed (depth set) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | func +26.3 ps SS, +181.9 ps TT, +249.3 ps FF; shift +5,729.5 ps SS | sign-off slack | closed |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +36.2 ps SS, +24.9 ps TT, +12.4 ps FF; shift the same | sign-off slack; flow margin 15 ps ([runs/closure_layout](runs/closure_layout.rst)) | closed |
+| port budgets, skew at port registers | as the limits give | pass; port-register skew 10.7 ps (`clk`, SS), 2.7 ps (`hclk`, SS) | sign-off sdc, clocks | closed |
+| refill address path (review finding 10) | slack >= 0 | +103.6 ps setup (SS), +33.7 ps hold (FF) at `addr_in` | flow report of the final stage | closed |
+| static IR drop | within 3% per rail | 2.00% (14 mV) on VDD, 1.02% on VSS | sign-off ir | estimate (typical-only SRAM views) |
+| power | reported | 61.1 mW at TT on the workload, 40.0 mW of it in the SRAMs | sign-off power | estimate (typical-only SRAM views) |
+| DRC, LVS, routing | no violation | pass; DRC sampled on 63 of 315 windows, and on four more draws (seeds 11 to 14), all clean; SRAMs as black boxes | sign-off drc, lvs, routing | closed |
+| clock-domain and reset crossings | every crossing verified | 161 crossings in func mode, both resets under scheme `reset`, none under `other`; shift keeps `other` for the test-mode bypass | sign-off crossings; [runs/reset_sync](runs/reset_sync.rst) | closed |
+| netlist against RTL | every register partnered | 7,661 of 7,661 partnered, no `[[retimed]]` entry; 788 of 23,791 compare points on random cycles | sign-off rtl; [runs/rtl_naming](runs/rtl_naming.rst) | closed |
+| the project's own faults | each caught | 9 of 9: three seeded RTL faults fail the bench, six bad inputs fail the own checks | sign-off faults | closed |
+| utilization over the L-shaped core | 52% | 52.05% synthesized, 54.84% placed | `make check-floorplan` | closed |
+| outline | 1.4:1, notch 0.35 W x 0.40 H, fixed at freeze | die 207.036 x 148.500 um (30,745 um2), notch 71.712 x 58.590 um | sign-off goals, `make check-floorplan` | closed |
+| register-file region | one region, at most 15% of the core | 8.2%, x 27.756 to 81.162 um, y 89.640 to 129.060 um, 6,923 cells | `make check-floorplan` | closed |
+| SLVT share | at most 28% of cells | 7.4% routed | `make check-slvt` | closed |
+| miss to refilled entries readable | at most 5 cycles | worst 5 cycles, asserted in every run | `make check-refill`, RTL assertion | closed |
+| scan | 8 chains, 7 on `clk`, 1 on `hclk` | all 8 shift correctly on the routed netlist (1,045 flops on chains 0 to 5, 1,044 on 6, 343 on 7) | `make scan-shift` | closed |
 | control outputs after reset, four-state | never unknown | pass, three seeds | `make reset-x` | closed |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches, no exclusion | sign-off coverage | closed |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants | closed |
-| design review findings 13 to 17 | a directed run each, fixed where it fails | 13 and 14 failed on the earlier RTL and were fixed, 15 to 17 were already handled; all pass | [runs/review_cases](runs/review_cases.rst), sign-off bench | closed |
+| hand-off views | built, read back, port timing within 5 ps | all views load; every port figure within 1.3 ps of the block's own timing | `make views`, `make port-timing` ([runs/hand_off_views](runs/hand_off_views.rst)) | closed |
+| design review findings 13 to 19 | a directed run or check each | all pass | [doc/design_review](doc/design_review.rst) | closed |
 
-Known limits, each written down where it applies: a footprint cut short by its source swallows the next descriptor as samples, so that tile is lost from the persistence streams' count until the next core reset (STATUS.SOT_IN_FOOTPRINT flags it, interface specification, section Tile count); COMMIT reads 1 for four `hclk` cycles after every fabric reset; a seeded fault that releases an acoustic buffer without waiting for its refill reads goes unseen, because the release latency alone already keeps the next footprint write off the last refill read ([runs/review_cases](runs/review_cases.rst)); the resets' crossings are listed as scheme "other" and the window controller's arrays under `[[retimed]]` ([runs/signoff_run](runs/signoff_run.rst)).
+[signoff/pending](signoff/pending) is empty. The locked limits give
+`cells = 52000`, so the size bar is 78,000 cells ([runs/lock_sync](runs/lock_sync.rst)).
 
-Open items would stand in [signoff/pending](signoff/pending), which is empty: the locked limits now give `cells = 52000`, the requirements' planned size, so the size bar is 1.5 x 52,000 = 78,000 cells with no project row ([runs/lock_sync](runs/lock_sync.rst)).
+Known limits, each written down where it applies:
+
+* A footprint cut short by its source swallows the next descriptor as samples,
+  so that tile is lost from the persistence streams' count until the next core
+  reset (STATUS.SOT_IN_FOOTPRINT flags it; interface specification, section
+  Tile count).
+* COMMIT reads 1 for four `hclk` cycles after every fabric reset.
+* After a fabric reset of two edges, the shortest allowed, an AHB-Lite access
+  at the first edge after the rise ends with OKAY and no effect, and when the
+  reset synchronizer resolves a release late, a phase sampled at the
+  second-last edge before the rise is dropped (interface specification,
+  section Resets).
+* A seeded fault that releases an acoustic buffer without waiting for its
+  refill reads goes unseen, because the release latency alone keeps the next
+  footprint write off the last refill read ([runs/review_cases](runs/review_cases.rst)),
+  so it has no fault entry.
+* The RTL's immediate assertions are evaluated in the first edges after
+  power-up, before the internal reset acts, and can fire from a random start;
+  the sign-off bench starts from zeros, and the gate-level runs have no
+  assertions.
+* The four-state reset check starts through the test-mode bypass, because the
+  synchronizer flops have no reset and stay unknown in four states until
+  clocked.
+* The abstract blocks the notch on every layer, as the database does; a top
+  that places the display controller's macros in the notch must open it in its
+  own copy (integration notes, section Abstract).
+* Estimates: the SRAM views are typical only (timing derated by 10%, power
+  from the specification's figures), the fakeram macros are black boxes in the
+  GDS, DRC and LVS, ASAP7 has no LVS deck and no antenna rules, and the slow
+  and fast SPEF are the same because the kit has one set of extraction rules.
 
 ## Building and testing
 
@@ -73,12 +102,13 @@ function checks (lock, design, bench, coverage, mutants), synthesis and the
 flow through placement with its gates (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the equivalence
 proof of the placed netlist against the RTL, the early sign-off run on the
-placed layout and the floorplan target check. It took 652 s on a clean
-checkout of commit d2adeee with an empty HOME.
+placed layout and the floorplan target check. At the last stop it passed in
+677 s on a clean checkout of commit 7f40b8e with an empty HOME.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off and then the project's own checks
-(`make own-checks`). Other targets: `make lint`, `make synth counts`,
+hand-off views, and runs the whole sign-off with the project's own checks
+(`make own-checks`) beside it; `make signoff SIGNOFF_ARGS=--release` adds the
+release bars. Other targets: `make lint`, `make synth counts`,
 `make place`, `make layout`, `make views`, `make images`, and
 `tests/run_bench.sh` for the bench alone. The hand-off views (GDS, an LEF
 abstract that blocks the notch on every layer, Liberty for each mode at SS and FF, each
