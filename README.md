@@ -102,8 +102,10 @@ function checks (lock, design, bench, coverage, mutants), synthesis and the
 flow through placement with its gates (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the equivalence
 proof of the placed netlist against the RTL, the early sign-off run on the
-placed layout and the floorplan target check. At the last stop it passed in
-677 s on a clean checkout of commit 7f40b8e with an empty HOME.
+placed layout and the floorplan target check. It passed in 1,397 s on a clean
+checkout of commit 7cec417 with an empty HOME, above the 20-minute aim: the
+function checks took most of it, since the bench with the reset-phase runs
+takes about eleven minutes to build and run under sign-off's options.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, and runs the whole sign-off with the project's own checks
