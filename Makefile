@@ -61,27 +61,27 @@ include tests/checks.mk
 # own checks by simulation: scan shift through every chain, four-state reset
 include tests/sim_checks.mk
 
-# continuous integration, each step timed, and the first failure ends the run
+# continuous integration: the function checks in one lane, and synthesis, placement and the checks of the
+# placed layout in another, side by side with 11 and 4 threads; the first failure stops both
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan
+CI_FUNCTION_THREADS := 11
+CI_LAYOUT_THREADS := 4
+CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-function $(CI_LAYOUT_STEPS)
 
 ci:
-	first=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if ! $(MAKE) $$step; then echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
-	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "ci: every step passed in $$(( $$(date +%s) - first )) s"
+	scripts/ci_lanes.sh $(CI_DIR)/logs "ci-function" "$(CI_LAYOUT_STEPS)"
 
 # bench, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function \
+	  -j $(CI_FUNCTION_THREADS)
 
-# synthesis and the flow through global placement, then its gates
-ci-place: check-place check-place-bad
+# synthesis and the flow through global placement, then its gates; placement at 4 threads gives the same
+# DEF as at the flow's 8
+ci-place:
+	$(MAKE) check-place check-place-bad FLOW_THREADS=$(CI_LAYOUT_THREADS)
 
 # placed netlist against the RTL
 ci-equiv: $(PLACED).v
@@ -89,7 +89,7 @@ ci-equiv: $(PLACED).v
 
 # constraints and taps of the placed layout
 ci-early: $(PLACED).def
-	signoff run signoff/$(TOP).toml --early $< --out $(CI_DIR)/signoff_early -j $(THREADS)
+	signoff run signoff/$(TOP).toml --early $< --out $(CI_DIR)/signoff_early -j $(CI_LAYOUT_THREADS)
 
 ci-floorplan: check-floorplan check-floorplan-bad
 
