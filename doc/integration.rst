@@ -139,9 +139,11 @@ it, and need ``clock_tree_built`` set to 1 on the routed block.
 Abstract
 --------
 
-The abstract keeps the bounding box as its ``SIZE``, because the kit's
-technology LEF has no OVERLAP layer and OpenROAD drops every obstruction of a
-macro that names one. The L shape is given by the obstructions instead.
+The abstract's ``SIZE`` is the bounding box, and its footprint is the L, given
+as two rectangles on the OVERLAP layer. Nothing lies over the notch on any
+layer, so a top can place its own macros there. The abstract of release 1.0
+blocked the notch on every layer, as the database does. The present one is
+written from the same final database.
 
 .. list-table::
    :header-rows: 1
@@ -156,14 +158,64 @@ macro that names one. The L shape is given by the obstructions instead.
      - the 14 power straps as drawn (1.6 µm), free between them
    * - M9
      - the supply pins, 10 VDD and 10 VSS straps of 1.6 µm, and nothing else
+   * - OVERLAP
+     - the footprint: x 0 to 207.036 µm below y 88.830 µm, and x 0 to
+       134.244 µm above it
    * - notch
-     - obstruction on every routing layer (M1 to M9 and Pad), as the
-       block's database blocks it
+     - nothing on any layer
 
-The abstract follows the block's database, which blocks the notch on every
-layer. A top that places the display controller's macros into the notch must
-therefore open it in its own copy of the abstract, or its router finds the
-macros' pins blocked. That use of the abstract has not been tried.
+The kit's technology LEF has its OVERLAP layer commented out. OpenROAD skips a
+layer in a LEF read after the technology without a message, and ``read_lef
+-tech`` puts it in a second technology, so a top must create the layer in its
+database before it reads the abstract::
+
+   odb::dbTechLayer_create [[ord::get_db] getTech] OVERLAP OVERLAP
+
+Without the layer, OpenROAD warns ``ODB-0176 error: undefined layer (OVERLAP)
+referenced`` and drops the obstructions that follow in the section. The OVERLAP
+shapes come last, so such a top keeps the routing obstructions and loses only
+the footprint, which it then takes to be the bounding box.
+
+OpenROAD's placement check and detailed placement follow the OVERLAP shapes:
+a standard cell in the notch is legal, and one inside the L overlaps the block.
+The placement check lets blocks overlap each other, however, so it does not
+judge macros in the notch. The global placer counts the whole bounding box as
+taken. In a one-off run beside the check below, with 120 buffers joined only
+to the pins of two fakerams in the notch, it reported 32,155 µm² of fixed instances (the bounding box and the fakerams),
+left every buffer outside the bounding box and stopped with ``GPL-0305``,
+while without the block it put all 120 next to the fakerams. A top therefore
+places the line-buffer macros in the notch itself, as fixed instances, and does
+the same for standard cells it wants there.
+
+``make views`` checks this use in OpenROAD (``scripts/check_notch_top.tcl``).
+The abstract is placed in a top 10.8 µm larger on each side, with two
+``fakeram_256x64`` (16.72 x 42 µm) and three buffers fixed in the notch. The
+check runs ``check_placement``, compares the fakerams' outlines with the
+footprint, and routes 32 nets globally on M2 to M7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - nets
+     - pins
+   * - west
+     - 8 west-edge pins, each to a top port
+   * - south
+     - 8 south-edge pins, each to a top port
+   * - north
+     - 8 north-edge pins, each to a fakeram data pin
+   * - notch
+     - each fakeram's clock through its buffer, chip enable and write enable,
+       from top ports
+
+The check passes when the route has no overflow and every pin lies under a
+guide on its own layer. ``make notch-top-bad`` runs it on two copies of the
+abstract. In the first the notch is blocked on every routing layer (M1 to M9
+and Pad), and the check must fail on the routes into the notch alone. The
+second also lacks the OVERLAP shapes, which leaves the shapes of the release
+1.0 abstract, and must in addition fail the placement check, on the buffers in
+the notch, and the comparison of the fakerams with the footprint.
 
 Timing models
 -------------
@@ -388,8 +440,8 @@ The outline is the block's bounding box less a notch at its northeast corner,
 line-buffer macros take. The box is 1.4 times as wide as it is high. The
 specification derives the dimensions in section Floorplan. In the block's
 database the notch carries placement and routing blockages on every layer, out
-to the die edge, and the abstract blocks it on every layer too. No pin lies on
-the east edge or on the edges of the notch.
+to the die edge, while the abstract leaves it open (section Abstract). No pin
+lies on the east edge or on the edges of the notch.
 
 .. list-table:: Outline in die coordinates
    :header-rows: 1

@@ -95,13 +95,15 @@ def main():
         obstructions += [(layer, box) for box in region(footprint, cut)]
     obstructions += straps
 
-    # the notch is blocked on every routing layer of the technology, so the top treats it as the block's
-    obstructions += [(layer, notch) for layer in pitches]
+    # the L as overlap shapes, so that a top can place into the notch. They come last, because a reader
+    # without an OVERLAP layer stops at them and would lose the obstructions that followed.
+    obstructions += [("OVERLAP", box) for box in footprint]
 
-    # no pin in the notch, and no pin under an obstruction of its layer
+    # no pin in the notch, no pin under an obstruction of its layer, and the notch free on every layer
     faults = [f"pin {name} in the notch" for name, _, _, pin in pins if overlaps(pin, notch)]
     faults += [f"pin {name} under an obstruction on {layer}" for name, _, layer, pin in pins
                for obs_layer, box in obstructions if obs_layer == layer and overlaps(pin, box)]
+    faults += [f"obstruction on {layer} over the notch: {box}" for layer, box in obstructions if overlaps(box, notch)]
     if faults:
         sys.exit("\n".join(faults))
 
@@ -119,7 +121,7 @@ def main():
     counts = {}
     for layer, _ in obstructions:
         counts[layer] = counts.get(layer, 0) + 1
-    print(f"{args.out}: {len(pins)} pin shapes, notch {notch[0]:.3f} {notch[1]:.3f} {notch[2]:.3f} {notch[3]:.3f} blocked on every layer, "
+    print(f"{args.out}: {len(pins)} pin shapes, notch {notch[0]:.3f} {notch[1]:.3f} {notch[2]:.3f} {notch[3]:.3f} free on every layer, "
           + ", ".join(f"{layer} {count}" for layer, count in counts.items()) + " obstruction rectangles")
 
 

@@ -165,3 +165,53 @@ port-timing-bad: $(PORT_TIMING_TABLES) $(PORT_CLOCK_LOG) scripts/port_timing.py
 	grep -qE '^FAIL func slow acoustic_in ac_valid setup: model [0-9.]+ ps, own [0-9.]+ ps, \+6\.[0-9] ps$$' $(BAD_PORT_TIMING)/check.log
 	grep -qx "FAIL func slow persistence_out po_valid output_min: not in the model's table" $(BAD_PORT_TIMING)/check.log
 	test $$(grep -c '^FAIL' $(BAD_PORT_TIMING)/check.log) -eq 2
+
+# a top beside the block with two fakeram_256x64 in the notch, its placement checks and a global route to
+# block pins on three edges. It must fail on the abstract with the notch blocked on every layer, and on
+# that abstract without its footprint, which has the shapes of release 1.0.
+NOTCH_TOP_DIR := $(VIEW_WORK)/notch_top
+NOTCH_TOP_LOG := $(NOTCH_TOP_DIR)/check.log
+NOTCH_TOP_BAD_LOG := $(NOTCH_TOP_DIR)/check_bad.log
+NOTCH_TOP_CHECK = $(VIEW_ENV) NOTCH_TOP_OUT=$(NOTCH_TOP_DIR)/$(1) NOTCH_ABSTRACT=$(2) \
+  openroad -no_init -no_splash -exit scripts/check_notch_top.tcl > $(NOTCH_TOP_DIR)/$(1).log 2>&1
+BAD_NOTCH := tests/cases/abstract_notch_blocked
+BAD_NOTCH_MAKE = python3 $(BAD_NOTCH)/block_notch.py --lef $(VIEWS_DIR)/$(TOP).lef --outline $(ABSTRACT_WORK)/$(TOP).outline.tsv
+
+.PHONY: notch-top notch-top-bad
+
+views: $(NOTCH_TOP_LOG) $(NOTCH_TOP_BAD_LOG)
+notch-top: $(NOTCH_TOP_LOG)
+notch-top-bad: $(NOTCH_TOP_BAD_LOG)
+
+$(NOTCH_TOP_LOG): $(VIEWS_DIR)/$(TOP).lef scripts/check_notch_top.tcl
+	mkdir -p $(NOTCH_TOP_DIR)
+	$(call NOTCH_TOP_CHECK,abstract,$<) || { grep -E '^(PASS|FAIL)' $(NOTCH_TOP_DIR)/abstract.log; \
+	  grep -q '^FAIL' $(NOTCH_TOP_DIR)/abstract.log \
+	    || echo "FAIL notch top: the session ended early: $$(grep -m 1 -E 'ERROR|Error' $(NOTCH_TOP_DIR)/abstract.log)"; exit 1; }
+	grep -E '^(PASS|FAIL)' $(NOTCH_TOP_DIR)/abstract.log > $@
+	cat $@
+	test $$(grep -c '^PASS' $@) -eq 10
+
+$(NOTCH_TOP_BAD_LOG): $(VIEWS_DIR)/$(TOP).lef scripts/check_notch_top.tcl $(BAD_NOTCH)/block_notch.py
+	mkdir -p $(NOTCH_TOP_DIR)
+	$(BAD_NOTCH_MAKE) --out $(NOTCH_TOP_DIR)/notch_blocked.lef
+	$(BAD_NOTCH_MAKE) --drop-footprint --out $(NOTCH_TOP_DIR)/bounding_box.lef
+	for case in notch_blocked bounding_box; do \
+	  if $(call NOTCH_TOP_CHECK,$$case,$(NOTCH_TOP_DIR)/$$case.lef); then echo "the top check passed $$case.lef"; exit 1; fi; \
+	  grep -E '^(PASS|FAIL)' $(NOTCH_TOP_DIR)/$$case.log | sed "s/^/$$case: /"; \
+	done > $@.tmp || { cat $@.tmp; exit 1; }
+	cat $@.tmp
+	grep -qx 'notch_blocked: FAIL abstract notch: obstructions over it on M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad' $@.tmp
+	grep -qE '^notch_blocked: FAIL global route: ([0-9]+) of \1 nets routed, total overflow [1-9][0-9]*$$' $@.tmp
+	grep -qE '^notch_blocked: FAIL route north: .*, [0-9]+ nets in overflowing gcells: north_' $@.tmp
+	grep -qE '^notch_blocked: FAIL route notch: .*, [0-9]+ nets in overflowing gcells: u_line_buffer' $@.tmp
+	test $$(grep -c '^notch_blocked: FAIL' $@.tmp) -eq 4
+	grep -q '^notch_blocked: PASS placement check: ' $@.tmp
+	grep -q '^notch_blocked: PASS route west: ' $@.tmp
+	grep -q '^notch_blocked: PASS route south: ' $@.tmp
+	grep -q '^bounding_box: FAIL abstract footprint: 0 overlap rectangles' $@.tmp
+	grep -qF 'bounding_box: FAIL placement check: ' $@.tmp
+	grep -qF 'u_notch_corner (BUFx4f_ASAP7_75t_L) overlaps u_block ($(TOP))' $@.tmp
+	grep -qE '^bounding_box: FAIL line buffers apart .*, overlapping: u_line_buffer0, u_line_buffer1$$' $@.tmp
+	grep -qE '^bounding_box: FAIL route notch: ' $@.tmp
+	mv $@.tmp $@

@@ -18,6 +18,9 @@ proc boxes_overlap {a b} {
 
 read_lef $tech_lef
 set db [ord::get_db]
+
+# the abstract gives its footprint on the OVERLAP layer, which the kit's technology LEF leaves out
+odb::dbTechLayer_create [$db getTech] OVERLAP OVERLAP
 set um [expr {1.0 / [[$db getTech] getDbUnitsPerMicron]}]
 proc microns {box} {
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value * $::um} }
@@ -134,41 +137,51 @@ if {$part eq "cell"} {
   set height [expr {[$master getHeight] * $um}]
   set pins [abstract_pins $master]
 
-  # outline: the notch is the one M9 obstruction, at the northeast corner, since M9 is blocked nowhere else
+  # outline: the overlap shapes tile the block less one notch at its northeast corner
   set blocked [dict create]
   foreach box [$master getObstructions] {
     dict lappend blocked [[$box getTechLayer] getName] [microns $box]
   }
-  set top_boxes [expr {[dict exists $blocked M9] ? [dict get $blocked M9] : {}}]
-  lassign [lindex $top_boxes 0] notch_x notch_y notch_x1 notch_y1
-  set corner [expr {[llength $top_boxes] == 1 && abs($notch_x1 - $width) < 1e-6 && abs($notch_y1 - $height) < 1e-6}]
-  if {!$corner} {
-    set notch_x 0.0
-    set notch_y 0.0
+  set footprint [expr {[dict exists $blocked OVERLAP] ? [dict get $blocked OVERLAP] : {}}]
+  set notch_x 0.0
+  set notch_y 0.0
+  set area 0.0
+  foreach box $footprint {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    if {abs($y1 - $height) < 1e-6} {
+      set notch_x [expr {max($notch_x, $x1)}]
+    }
+    if {abs($x1 - $width) < 1e-6} {
+      set notch_y [expr {max($notch_y, $y1)}]
+    }
   }
   set notch [list $notch_x $notch_y $width $height]
-  verdict [expr {$corner && $notch_x > 0 && $notch_x < $width && $notch_y > 0 && $notch_y < $height}] \
-    [format "abstract outline: %.3f x %.3f um, notch x %.3f to %.3f, y %.3f to %.3f um" $width $height $notch_x $width $notch_y $height]
-
-  # M1 to M7 blocked over the core, and every routing layer over the whole notch
-  set layers [lsort -dictionary [dict keys $blocked]]
-  set routing [lmap layer [[$db getTech] getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
-  set open_notch {}
-  foreach layer $routing {
-    set covered 0
-    foreach box [expr {[dict exists $blocked $layer] ? [dict get $blocked $layer] : {}}] {
-      lassign $box x0 y0 x1 y1
-      if {$x0 <= $notch_x + 1e-6 && $y0 <= $notch_y + 1e-6 && $x1 >= $width - 1e-6 && $y1 >= $height - 1e-6} {
-        set covered 1
-      }
-    }
-    if {!$covered} {
-      lappend open_notch $layer
+  set corner [expr {[llength $footprint] > 0 && $notch_x < $width - 1e-6 && $notch_y < $height - 1e-6
+    && abs($area - ($width * $height - ($width - $notch_x) * ($height - $notch_y))) < 1e-3}]
+  foreach box $footprint {
+    if {[boxes_overlap $box $notch]} {
+      set corner 0
     }
   }
+  verdict [expr {$corner && $notch_x > 0 && $notch_y > 0}] \
+    [format "abstract outline: %.3f x %.3f um, %d overlap rectangles, notch x %.3f to %.3f, y %.3f to %.3f um" \
+      $width $height [llength $footprint] $notch_x $width $notch_y $height]
+
+  # M1 to M7 blocked over the L, and nothing on any layer over the notch
+  set layers [lsort -dictionary [dict keys $blocked]]
+  set over_notch {}
+  dict for {layer boxes} $blocked {
+    foreach box $boxes {
+      if {[boxes_overlap $box $notch]} {
+        lappend over_notch $layer
+      }
+    }
+  }
+  set over_notch [lsort -unique $over_notch]
   set missing [lmap layer {M1 M2 M3 M4 M5 M6 M7} { expr {[dict exists $blocked $layer] ? [continue] : $layer} }]
-  verdict [expr {$corner && [llength $missing] == 0 && [llength $open_notch] == 0}] \
-    "abstract obstructions on [join $layers {, }]; the notch blocked on [expr {[llength $open_notch] ? "all but [join $open_notch {, }]" : "every routing layer ([join $routing {, }])"}]"
+  verdict [expr {$corner && [llength $missing] == 0 && [llength $over_notch] == 0}] \
+    "abstract obstructions on [join $layers {, }]; [expr {[llength $over_notch] ? "over the notch on [join $over_notch {, }]" : "none over the notch"}]"
 
   # pins: on the west edge on M4, on the north and south edges on M5, never on the east edge or the notch
   set sides [dict create]

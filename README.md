@@ -83,9 +83,11 @@ Known limits, each written down where it applies:
 * The four-state reset check starts through the test-mode bypass, because the
   synchronizer flops have no reset and stay unknown in four states until
   clocked.
-* The abstract blocks the notch on every layer, as the database does; a top
-  that places the display controller's macros in the notch must open it in its
-  own copy (integration notes, section Abstract).
+* The abstract gives the L-shaped footprint on the OVERLAP layer, which the
+  kit's technology LEF leaves out, so a top must create that layer in its
+  database before it reads the abstract. OpenROAD's global placer still counts
+  the whole bounding box as taken, so the top places what goes into the notch
+  itself (integration notes, section Abstract).
 * Estimates: the SRAM views are typical only (timing derated by 10%, power
   from the specification's figures), the fakeram macros are black boxes in the
   GDS, DRC and LVS, ASAP7 has no LVS deck and no antenna rules, and the slow
@@ -113,12 +115,14 @@ hand-off views, and runs the whole sign-off with the project's own checks
 release bars. Other targets: `make lint`, `make synth counts`,
 `make place`, `make layout`, `make views`, `make images`, and
 `tests/run_bench.sh` for the bench alone. The hand-off views (GDS, an LEF
-abstract that blocks the notch on every layer, Liberty for each mode at SS and FF, each
+abstract with the L-shaped footprint and the notch open, Liberty for each mode at SS and FF, each
 written with one corner loaded, the routed netlist, SPEF of each corner and the
-constraints) are written to `build/views/` and read back by `make views`.
+constraints) are written to `build/views/` and read back by `make views`, which
+also places the abstract in a small top with two SRAM macros in the notch and
+routes to it (`make notch-top`).
 `make port-timing` compares the models with the block's own timing, port by
-port, and `make views-check-bad` and `make port-timing-bad` show both checks
-failing on a bad input. The integration notes (section Hand-off views)
+port, and `make views-check-bad`, `make notch-top-bad` and `make port-timing-bad`
+show the checks failing on a bad input. The integration notes (section Hand-off views)
 describe the views.
 
 ## Tools
