@@ -36,10 +36,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL).odb flow/setup.tcl flow/abstract.tcl flow/abst
 	python3 flow/abstract_obs.py --lef $(ABSTRACT_WORK)/$(TOP).pins.lef --outline $(ABSTRACT_WORK)/$(TOP).outline.tsv \
 	  --layers M1 M2 M3 M4 M5 M6 M7 --out $@ 2>&1 | tee -a $(VIEW_LOGS)/abstract.log
 
-# parasitics, one extraction for each corner
-$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL).odb flow/setup.tcl flow/extract.tcl
+# parasitics, one extraction for each corner by the open extractor, which sign-off's timing also reads
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL).def flow/setup.tcl flow/extract.tcl
 	mkdir -p $(dir $@) $(VIEW_LOGS)
-	$(VIEW_ENV) VIEW_CORNER=$* $(ROUTER_RUN) flow/extract.tcl 2>&1 | tee $(VIEW_LOGS)/extract_$*.log
+	$(VIEW_ENV) VIEW_CORNER=$* openroad -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(VIEW_LOGS)/extract_$*.log
 
 # the timing models are written from copies of both modes' constraints without set_driving_cell
 MODEL_SDC_DIR := $(VIEW_WORK)/model_sdc
