@@ -119,10 +119,10 @@ repository. The sizes below are those of the clean build of commit 54edd72.
    * - ``mangart_dsc_shift_slow.lib``, ``mangart_dsc_shift_fast.lib``
      - timing models of scan shift at SS and FF
      - 752,313 and 778,222
-   * - ``mangart_dsc_func.sdc``, ``mangart_dsc_shift.sdc``,
-       ``mangart_dsc_common.sdc``
-     - the constraints of each mode as sign-off reads them
-     - 2,057, 1,625 and 3,208
+   * - ``mangart_dsc_func.sdc``, ``mangart_dsc_shift.sdc``
+     - the constraints of each mode in one self-contained file, described
+       below
+     - written by ``make views``
    * - ``port_timing.rpt``
      - port timing of the models against the block's own timing
      - written by ``make port-timing``
@@ -132,9 +132,95 @@ below (sections Register-file region and Frame throughput).
 
 The ASAP7 kit has one set of extraction rules, which sign-off takes for both
 its maximum and its minimum RC, so the two SPEF files carry the same
-parasitics. The constraints count their port budgets from the mean clock
-arrival at the registers. They source the sign-off command's ``sdc.tcl`` for
-it, and need ``clock_tree_built`` set to 1 on the routed block.
+parasitics.
+
+Constraints
+-----------
+
+The committed constraints count their port budgets from the mean clock arrival
+at the registers. They source the sign-off command's ``sdc.tcl`` for it, which
+refers the port delays to the register clock pin nearest the mean at the one
+corner that each sign-off session loads. A top cannot read them, so ``make
+views`` writes one file for each mode with every variable, query and sourced
+file resolved, the clocks propagated and the comments on the exceptions kept.
+Its port delays refer to one register clock pin per clock at both corners. The
+timer counts a port path from the early or the late arrival at that pin, so
+the pin is the one whose early and late arrivals come nearest those of the
+pins that sign-off refers to at SS and FF. No register matches at both
+corners, and port paths therefore time up to the gap below apart from sign-off,
+while all other paths time the same. Each file names its pins with their
+arrivals, the mean and the gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - clock
+     - reference pin
+     - gap at SS (ps)
+     - gap at FF (ps)
+   * - ``clk``
+     - ``u_map_lane0.recip_line[8][22]$_DFF_P_/CLK``
+     - 0.43
+     - 0.44
+   * - ``hclk``
+     - ``u_ahb_regs.transfer_set[110]$_DFFE_PP_/CLK``
+     - 0.18
+     - 0.13
+
+``make views`` reads each file alone in an empty folder, in a session whose
+mounts hide the sign-off command's folder, and compares the block's worst
+setup and hold, of all paths, of the paths from inputs and of the paths to
+outputs, with those of the committed constraints read as sign-off reads them.
+Both read the hand-off netlist and SPEF with one corner loaded. The figures
+must agree to 0.1 ps, and within the stated gap where a port path sets them.
+The constraints that the timer holds must be the same but for the reference
+pins. ``make views-sdc-bad`` shows the check failing on a file in which
+``ac_valid`` alone has a budget of 350 ps in place of 400.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 26 25 25
+
+   * - mode
+     - corner
+     - worst setup, committed and hand-off (ps)
+     - worst hold, committed and hand-off (ps)
+     - path that sets the setup figure
+   * - func
+     - SS
+     - 19.91, 19.91
+     - 36.44, 36.44
+     - register to register
+   * - func
+     - FF
+     - 238.73, 239.17
+     - 14.84, 14.84
+     - to ``pi_ready``
+   * - shift
+     - SS
+     - 5731.32, 5731.75
+     - 36.44, 36.44
+     - from ``scan_in[3]``
+   * - shift
+     - FF
+     - 5847.53, 5847.10
+     - 14.84, 14.84
+     - from ``scan_in[0]``
+
+The hand-off SPEF comes from the router's extraction and not from sign-off's,
+and the worst setup in func at SS reads 19.91 ps with it against 26.33 ps at
+sign-off. A run of the same sessions on sign-off's own SPEF of release 1.0
+gave sign-off's worst setup and hold exactly with the committed constraints,
+and the hand-off files agreed with them within 0.12 ps at SS and 0.50 ps at FF.
+
+In the shift mode ``scan_en`` holds the SE pin of every clock gate at 1, which
+makes the condition of the kit's falling CLK to GCLK arc true, and OpenSTA then
+passes no rising clock edge through the gate. With the kit's libraries 3,690 of
+the 7,316 registers on ``clk`` had no clock arrival in that mode. The timing
+sessions of ``make views`` read copies of the kit's sequential libraries
+without that condition, as sign-off's copies are. A top that times the shift
+mode needs the same.
 
 Abstract
 --------

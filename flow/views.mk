@@ -6,7 +6,8 @@ VIEW_LOGS := $(VIEW_WORK)/logs
 VIEW_ENV = $(FLOW_ENV) THREADS=$(VIEW_THREADS) VIEWS_OUT=$(VIEWS_DIR)
 
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(TOP)_$(mode)_$(corner).lib))
-VIEW_NAMES := $(TOP).gds $(TOP).lef $(TOP).v $(notdir $(SDC_FILES)) \
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+VIEW_NAMES := $(TOP).gds $(TOP).lef $(TOP).v $(VIEW_SDCS) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) $(VIEW_MODELS)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
 READ_BACK_DIR := $(VIEW_WORK)/read_back
@@ -18,12 +19,6 @@ views: $(READ_BACK_LOG)
 
 # GDS and netlist as signed off; the fakeram macros have no layout and stay black boxes in the GDS
 $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP)%: $(FINAL)%
-	mkdir -p $(dir $@)
-	cp $< $@
-
-# the constraints that sign-off reads, both modes and their common file; the router's written copies name
-# the slow library in set_driving_cell and cannot be read at the fast corner
-$(addprefix $(VIEWS_DIR)/,$(notdir $(SDC_FILES))): $(VIEWS_DIR)/%: constraints/%
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -165,3 +160,133 @@ port-timing-bad: $(PORT_TIMING_TABLES) $(PORT_CLOCK_LOG) scripts/port_timing.py
 	grep -qE '^FAIL func slow acoustic_in ac_valid setup: model [0-9.]+ ps, own [0-9.]+ ps, \+6\.[0-9] ps$$' $(BAD_PORT_TIMING)/check.log
 	grep -qx "FAIL func slow persistence_out po_valid output_min: not in the model's table" $(BAD_PORT_TIMING)/check.log
 	test $$(grep -c '^FAIL' $(BAD_PORT_TIMING)/check.log) -eq 2
+
+# self-contained constraints, one file a mode, written from the committed ones with every variable and
+# query resolved; the router's written copies name the slow library in set_driving_cell and cannot be read
+# at the fast corner
+VIEW_SDC_WORK := $(VIEW_WORK)/sdc
+VIEW_SDC_CHECK := $(VIEW_SDC_WORK)/check
+VIEW_SDC_LOG := $(VIEW_SDC_WORK)/check.log
+VIEW_LIBERTY := $(VIEW_SDC_WORK)/liberty
+VIEW_SDC_THREADS := 1
+VIEW_SDC_ENV = $(FLOW_ENV) FLOW_OUT=$(VIEW_SDC_WORK) THREADS=$(VIEW_SDC_THREADS) VIEWS_IN=$(VIEWS_DIR) \
+  VIEW_LIBERTY=$(VIEW_LIBERTY)
+VIEW_SDC_RUN = openroad -no_init -no_splash -exit
+SEQ_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach process,SS FF,asap7sc7p5t_SEQ_$(flavour)_$(process)_nldm_220123.lib))
+VIEW_SEQ_LIBS := $(addprefix $(VIEW_LIBERTY)/,$(SEQ_LIBS))
+VIEW_SDC_INPUTS := $(VIEWS_DIR)/$(TOP).v $(VIEW_SEQ_LIBS) flow/setup.tcl
+
+# the kit's clock gates time the falling GCLK under a condition on ENA and SE, and once scan_en makes it
+# true the timer passes no rising edge through the gate, so every gated register would lose its clock in
+# the shift mode; the timing sessions read copies without that condition, one line in each of the ten
+# clock-gate cells of a library, as sign-off's copies are
+$(VIEW_SEQ_LIBS): $(VIEW_LIBERTY)/%: $(PLATFORM_DIR)/lib/NLDM/%
+	mkdir -p $(dir $@)
+	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational_fall;/ { previous = $$0; next } \
+	  { previous = $$0; print }' $< > $@.part
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@.part) )) -eq 10
+	mv $@.part $@
+
+# a draft with the port delays counted from the clock edge, for the arrival measurement
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEW_SDC_WORK)/draft_$(mode).sdc)
+
+$(VIEW_SDC_WORK)/draft_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES) flow/view_sdc.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/view_sdc.tcl -sdc $< -out $@
+
+# register clock arrivals, one mode and one corner in each session
+define view_arrivals
+$(VIEW_SDC_WORK)/arrivals_%_$(1).tsv: $(VIEW_SDC_WORK)/draft_%.sdc $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEW_SDC_INPUTS) \
+    flow/clock_arrival.tcl
+	$(VIEW_SDC_ENV) VIEW_CORNER=$(1) VIEW_SDC_DRAFT=$$< ARRIVAL_TABLE=$$@ $(VIEW_SDC_RUN) flow/clock_arrival.tcl \
+	  > $$(basename $$@).log 2>&1 || { tail -n 5 $$(basename $$@).log; echo "FAIL arrivals $$*: see $$(basename $$@).log"; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_arrivals,$(corner))))
+
+$(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS)): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SDC_WORK)/arrivals_%_slow.tsv \
+    $(VIEW_SDC_WORK)/arrivals_%_fast.tsv flow/view_sdc.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/view_sdc.tcl -sdc constraints/$(TOP)_$*.sdc -slow $(word 1,$^) -fast $(word 2,$^) \
+	  -netlist $(VIEWS_DIR)/$(TOP).v -parasitics '$(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef' -out $@
+
+# timing with the committed constraints, read as sign-off reads them, and with each hand-off file alone in an
+# empty folder, in a session whose mounts hide the folder that the committed constraints source from
+HIDDEN_DIR := $(patsubst %/,%,$(dir $(shell sed -n 's|^source \(/[^ ]*\)$$|\1|p' $(COMMON_SDC))))
+
+# $(call view_sdc_session,SIDE,MODE,CORNER,SDC,OUTPUT BASE)
+define view_sdc_session
+mkdir -p $(dir $(5))
+export CHECK_SIDE=$(1) VIEW_CORNER=$(3) CHECK_OUT=$(5).tsv; \
+if [ $(1) = reference ]; then \
+  CHECK_SDC=$(4) $(VIEW_SDC_ENV) $(VIEW_SDC_RUN) scripts/check_view_sdc.tcl > $(5).log 2>&1; \
+else \
+  test -n "$(HIDDEN_DIR)" && alone=$$(mktemp -d) && cp $(4) $$alone/ && export CHECK_SDC=$$alone/$(notdir $(4)) && \
+  { unshare -m sh -c 'mount -t tmpfs -o size=1m,mode=0555 none $(HIDDEN_DIR) && test -z "$$(ls -A $(HIDDEN_DIR))" && \
+      exec env $(VIEW_SDC_ENV) $(VIEW_SDC_RUN) scripts/check_view_sdc.tcl' > $(5).log 2>&1; \
+    status=$$?; rm -rf $$alone; test $$status -eq 0; }; \
+fi || { tail -n 5 $(5).log; echo "FAIL $(1) session $(2) $(3): see $(5).log"; exit 1; }
+endef
+
+define view_sdc_sessions
+$(VIEW_SDC_CHECK)/reference_%_$(1).log: constraints/$(TOP)_%.sdc $(SDC_FILES) $(VIEWS_DIR)/$(TOP)_$(1).spef \
+    $(VIEW_SDC_INPUTS) scripts/check_view_sdc.tcl
+	$$(call view_sdc_session,reference,$$*,$(1),$$<,$$(basename $$@))
+
+$(VIEW_SDC_CHECK)/handoff_%_$(1).log: $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEW_SDC_INPUTS) \
+    scripts/check_view_sdc.tcl
+	$$(call view_sdc_session,handoff,$$*,$(1),$$<,$$(basename $$@))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_sessions,$(corner))))
+
+VIEW_SDC_SESSIONS := $(foreach side,reference handoff,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(VIEW_SDC_CHECK)/$(side)_$(mode)_$(corner).log)))
+
+# worst setup and hold of the block, of the paths from inputs and of those to outputs, equal to 0.1 ps, and
+# where a port path sets them within the gap of the reference registers, which is held to 1 ps; SIGNOFF_TIMING
+# names the timing folder of a sign-off run on the same layout, whose worst slacks are listed beside
+VIEW_SDC_LIMIT := 0.1
+VIEW_SDC_GAP_LIMIT := 1
+VIEW_SDC_COMPARE = python3 scripts/check_view_sdc.py --top $(TOP) --corners $(VIEW_CORNERS) --limit $(VIEW_SDC_LIMIT) \
+  --gap-limit $(VIEW_SDC_GAP_LIMIT)
+SIGNOFF_TIMING ?=
+
+$(VIEW_SDC_LOG): $(VIEW_SDC_SESSIONS) scripts/check_view_sdc.py
+	$(VIEW_SDC_COMPARE) --sessions $(VIEW_SDC_CHECK) --sdc $(VIEWS_DIR) --modes $(VIEW_MODES) \
+	  $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) | tee $@
+
+# the check must reject a functional file in which ac_valid alone has a budget of 350 ps in place of 400
+VIEW_SDC_BAD := $(VIEW_SDC_WORK)/bad
+VIEW_SDC_BAD_LOG := $(VIEW_SDC_WORK)/bad.log
+
+.PHONY: views-sdc-bad
+
+$(VIEW_SDC_BAD)/$(TOP)_func.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	mkdir -p $(dir $@)
+	awk '{ print } /^set_input_delay .* -max 400 \[get_ports \{ac_valid ac_sot ac_data\*\}\]$$/ { \
+	  sub(/-max 400 .*$$/, "-max 350 [get_ports ac_valid]"); print; added++ } END { exit added != 1 }' $< > $@.part
+	mv $@.part $@
+
+$(VIEW_SDC_BAD)/handoff_func_%.log: $(VIEW_SDC_BAD)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_SDC_INPUTS) \
+    scripts/check_view_sdc.tcl
+	$(call view_sdc_session,handoff,func,$*,$<,$(basename $@))
+
+$(VIEW_SDC_BAD_LOG): $(foreach corner,$(VIEW_CORNERS),$(VIEW_SDC_BAD)/handoff_func_$(corner).log) $(VIEW_SDC_LOG) \
+    scripts/check_view_sdc.py
+	cp $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEW_SDC_CHECK)/reference_func_$(corner),.log .tsv .tsv.sdc)) $(VIEW_SDC_BAD)
+	if $(VIEW_SDC_COMPARE) --sessions $(VIEW_SDC_BAD) --sdc $(VIEW_SDC_BAD) --modes func > $@.part 2>&1; then \
+	  cat $@.part; echo "the check passed a budget of ac_valid 50 ps short"; exit 1; \
+	fi
+	cat $@.part
+	grep -q '^FAIL func SS input_setup: .*, ac_valid -> ' $@.part
+	grep -q '^FAIL func FF input_setup: .*, ac_valid -> ' $@.part
+	grep -q "^FAIL func SS constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay 350" $@.part
+	grep -q "^FAIL func FF constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay 350" $@.part
+	test $$(grep -c '^FAIL' $@.part) -eq 4
+	grep -q '^PASS func SS setup: ' $@.part
+	mv $@.part $@
+
+views-sdc-bad:
+	rm -rf $(VIEW_SDC_BAD) $(VIEW_SDC_BAD_LOG)
+	$(MAKE) $(VIEW_SDC_BAD_LOG)
+
+views: $(VIEW_SDC_LOG) $(VIEW_SDC_BAD_LOG)

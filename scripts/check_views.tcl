@@ -83,12 +83,13 @@ if {$part eq "netlist"} {
     verdict [expr {$pins eq $ports}] "abstract $design.lef: [llength $pins] signal pins, the netlist [llength $ports] ports"
   }
 
-  # the mode's constraints on the netlist
+  # the mode's self-contained constraints on the netlist, with the clocks propagated by the file itself
   set mode $::env(VIEW_MODE)
-  set ::clock_tree_built 1
   read_sdc $views/${design}_$mode.sdc
   set periods [lmap clock [all_clocks] { format "%s %g" [get_name $clock] [get_property $clock period] }]
-  verdict [expr {[llength $periods] == 2}] "constraints ${design}_$mode.sdc: clocks [join $periods {, }] ps"
+  set ideal [lmap clock [all_clocks] { expr {[get_property $clock is_propagated] ? [continue] : [get_name $clock]} }]
+  verdict [expr {[llength $periods] == 2 && [llength $ideal] == 0}] \
+    "constraints ${design}_$mode.sdc: clocks [join $periods {, }] ps, [expr {[llength $ideal] ? "ideal [join $ideal {, }]" : "propagated"}]"
 
   # parasitics: every driver annotated but those whose net has no load; the slow file serves the
   # timing below, the fast one is read beside it under its own name

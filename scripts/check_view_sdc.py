@@ -1,0 +1,179 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FIGURES = ["setup", "hold", "input_setup", "input_hold", "output_setup", "output_hold"]
+PROCESS = {"slow": "SS", "fast": "FF"}
+ALLOWED_WARNINGS = {"STA-1010"}
+
+
+class Verdicts:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def __call__(self, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'} {text}")
+        if passed:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+# figures and reference pins of one session, or None where it left no complete table
+def read_session(base, verdict, label):
+    log = base.with_suffix(".log")
+    table = base.with_suffix(".tsv")
+    if not log.exists():
+        verdict(False, f"{label}: no log {log}")
+        return None
+    problems = []
+    for line in log.read_text(errors="replace").splitlines():
+        if re.match(r"^(Error|\[ERROR)", line):
+            problems.append(line)
+        warning = re.match(r"^\[WARNING (\S+)\]", line)
+        if warning and warning.group(1) not in ALLOWED_WARNINGS:
+            problems.append(line)
+    verdict(not problems, f"{label} log: " + (problems[0] if problems else "no error and no warning but " + ", ".join(sorted(ALLOWED_WARNINGS))))
+    if not table.exists():
+        verdict(False, f"{label}: no table {table}")
+        return None
+    figures, references, unparsed = {}, {}, []
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        try:
+            if fields[0] == "figure" and len(fields) == 5 and fields[1] in FIGURES and fields[3] in ("port", "internal"):
+                figures[fields[1]] = (float(fields[2]), fields[3], fields[4])
+            elif fields[0] == "reference" and len(fields) == 5:
+                references.setdefault(fields[1], []).append((fields[2], float(fields[3]), float(fields[4])))
+            else:
+                unparsed.append(line)
+        except ValueError:
+            unparsed.append(line)
+    missing = [name for name in FIGURES if name not in figures]
+    verdict(not unparsed and not missing, f"{label} table: " + (f"unparsed line '{unparsed[0]}'" if unparsed else f"missing {', '.join(missing)}" if missing else f"{len(figures)} figures, reference pins of {', '.join(sorted(references))}"))
+    if unparsed or missing:
+        return None
+    return figures, references
+
+
+# the reference pin of each clock and its gap at each corner, as the hand-off file states them
+def stated_gaps(sdc, verdict, mode):
+    text = sdc.read_text()
+    pins = dict(re.findall(r"^# (\S+) refers to (\S+)$", text, re.M))
+    gaps = {}
+    for clock, corner, gap in re.findall(r"^# (\S+) (SS|FF): .*, gap ([0-9.]+) ps$", text, re.M):
+        gaps[(clock, corner)] = float(gap)
+    complete = pins and all((clock, corner) in gaps for clock in pins for corner in PROCESS.values())
+    verdict(bool(complete), f"{mode} {sdc.name}: " + (", ".join(f"{clock} from {pin}" for clock, pin in sorted(pins.items())) if complete else "no stated reference pins and gaps"))
+    return pins, gaps
+
+
+# the constraints as the timer wrote them, sorted, since derates on lib cells come out in no fixed order
+def constraints(path):
+    lines = Path(path).read_text().splitlines()
+    return sorted(re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin PIN", line) for line in lines if not line.startswith("#"))
+
+
+def signoff_worst(folder, mode, corner):
+    table = Path(folder) / mode / corner / "sta.tsv"
+    worst = {}
+    if table.exists():
+        with table.open() as lines:
+            for line in lines:
+                if line.startswith("worst\t"):
+                    fields = line.rstrip("\n").split("\t")
+                    worst["setup" if fields[1] == "max" else "hold"] = float(fields[2]) * 1000.0
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sessions", required=True, help="folder of the session tables and logs")
+    parser.add_argument("--sdc", required=True, help="folder of the hand-off constraints")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--limit", type=float, required=True, help="ps")
+    parser.add_argument("--gap-limit", type=float, required=True, help="ps")
+    parser.add_argument("--signoff", help="timing folder of a sign-off run, for its worst slacks")
+    arguments = parser.parse_args()
+    verdict = Verdicts()
+    sessions = Path(arguments.sessions)
+    rows = []
+
+    for mode in arguments.modes:
+        sdc = Path(arguments.sdc) / f"{arguments.top}_{mode}.sdc"
+        if not sdc.exists():
+            verdict(False, f"{mode}: no file {sdc}")
+            continue
+        pins, gaps = stated_gaps(sdc, verdict, mode)
+        for corner in arguments.corners:
+            name = PROCESS[corner]
+            label = f"{mode} {name}"
+            reference = read_session(sessions / f"reference_{mode}_{corner}", verdict, f"{label} reference session")
+            handoff = read_session(sessions / f"handoff_{mode}_{corner}", verdict, f"{label} hand-off session")
+            if reference is None or handoff is None:
+                continue
+
+            # reference pins: the hand-off file's own, at most its stated gap from those of the committed constraints,
+            # and that gap within the limit
+            allowance = 0.0
+            for clock in sorted(set(reference[1]) | set(handoff[1])):
+                theirs = reference[1].get(clock, [])
+                own = handoff[1].get(clock, [])
+                if len(theirs) != 1 or len(own) != 1 or (clock, name) not in gaps:
+                    verdict(False, f"{label} reference {clock}: {len(own)} hand-off pins, {len(theirs)} committed")
+                    continue
+                (own_pin, own_early, own_late), (their_pin, their_early, their_late) = own[0], theirs[0]
+                gap = max(abs(own_early - their_early), abs(own_late - their_late))
+                stated = gaps[(clock, name)]
+                allowance = max(allowance, stated)
+                verdict(own_pin == pins.get(clock) and gap <= stated + 0.005 and stated <= arguments.gap_limit,
+                        f"{label} reference {clock}: hand-off {own_pin} {own_early:.2f} to {own_late:.2f} ps, "
+                        f"committed {their_pin} {their_early:.2f} to {their_late:.2f} ps, gap {gap:.2f} ps (stated {stated:.2f}, limit {arguments.gap_limit:.2f})")
+
+            # everything else the timer holds is the same
+            try:
+                theirs, own = constraints(sessions / f"reference_{mode}_{corner}.tsv.sdc"), constraints(sessions / f"handoff_{mode}_{corner}.tsv.sdc")
+                extra = sorted(set(own) - set(theirs))
+                lacking = sorted(set(theirs) - set(own))
+                same = own == theirs
+                verdict(same, f"{label} constraints: " + (f"the timer holds the same {len(own)} lines, the reference pins aside" if same else
+                        f"lines differ, {len(extra)} only in the hand-off, {len(lacking)} only in the committed ones, first '{(extra or lacking)[0]}'"))
+            except OSError as error:
+                verdict(False, f"{label} constraints: {error}")
+
+            # worst slacks: a figure that a port path sets may move by the gap of the reference pins
+            for figure in FIGURES:
+                value, kind, ends = handoff[0][figure]
+                their_value, their_kind, their_ends = reference[0][figure]
+                difference = value - their_value
+                port = "port" in (kind, their_kind)
+                limit = arguments.limit + (allowance if port else 0.0)
+                verdict(abs(difference) <= limit,
+                        f"{label} {figure}: hand-off {value:.2f} ps, committed {their_value:.2f} ps, {difference:+.2f} ps "
+                        f"({'port path' if port else 'inside'}, limit {limit:.2f}), {ends}")
+                rows.append([mode, name, figure, their_value, value, difference])
+
+            if arguments.signoff:
+                worst = signoff_worst(arguments.signoff, mode, name)
+                verdict(set(worst) == {"setup", "hold"}, f"{label} sign-off run: " + (f"worst setup {worst['setup']:.2f} ps, hold {worst['hold']:.2f} ps" if set(worst) == {"setup", "hold"} else f"no worst slacks in {arguments.signoff}"))
+                for row in rows:
+                    if row[0] == mode and row[1] == name and row[2] in worst:
+                        row.append(worst[row[2]])
+
+    print()
+    print(f"{'mode':6} {'corner':6} {'figure':13} {'committed':>10} {'hand-off':>10} {'diff':>6}" + (f" {'sign-off':>10} {'diff':>6}" if arguments.signoff else ""))
+    for row in rows:
+        line = f"{row[0]:6} {row[1]:6} {row[2]:13} {row[3]:10.2f} {row[4]:10.2f} {row[5]:+6.2f}"
+        if len(row) > 6:
+            line += f" {row[6]:10.2f} {row[4] - row[6]:+6.2f}"
+        print(line)
+    print(f"\n{verdict.passed} passed, {verdict.failed} failed")
+    return 1 if verdict.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -114,12 +114,14 @@ release bars. Other targets: `make lint`, `make synth counts`,
 `make place`, `make layout`, `make views`, `make images`, and
 `tests/run_bench.sh` for the bench alone. The hand-off views (GDS, an LEF
 abstract that blocks the notch on every layer, Liberty for each mode at SS and FF, each
-written with one corner loaded, the routed netlist, SPEF of each corner and the
-constraints) are written to `build/views/` and read back by `make views`.
+written with one corner loaded, the routed netlist, SPEF of each corner and
+one self-contained constraints file for each mode) are written to
+`build/views/` and read back by `make views`, which also times the block with
+each constraints file against the committed constraints.
 `make port-timing` compares the models with the block's own timing, port by
-port, and `make views-check-bad` and `make port-timing-bad` show both checks
-failing on a bad input. The integration notes (section Hand-off views)
-describe the views.
+port, and `make views-check-bad`, `make views-sdc-bad` and
+`make port-timing-bad` show the checks failing on a bad input. The integration
+notes (section Hand-off views) describe the views.
 
 ## Tools
 
