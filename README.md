@@ -115,15 +115,16 @@ hand-off views, and runs the whole sign-off with the project's own checks
 release bars. Other targets: `make lint`, `make synth counts`,
 `make place`, `make layout`, `make views`, `make images`, and
 `tests/run_bench.sh` for the bench alone. The hand-off views (GDS, an LEF
-abstract with the L-shaped footprint and the notch open, Liberty for each mode at SS and FF, each
-written with one corner loaded, the routed netlist, SPEF of each corner and the
-constraints) are written to `build/views/` and read back by `make views`, which
-also places the abstract in a small top with two SRAM macros in the notch and
-routes to it (`make notch-top`).
-`make port-timing` compares the models with the block's own timing, port by
-port, and `make views-check-bad`, `make notch-top-bad` and `make port-timing-bad`
-show the checks failing on a bad input. The integration notes (section Hand-off views)
-describe the views.
+abstract with the L-shaped footprint and the notch open, Liberty for each mode
+at SS and FF, each written with one corner loaded, the routed netlist, SPEF of
+each corner and one self-contained constraints file for each mode) are written
+to `build/views/` and read back by `make views`, which also places the abstract
+in a small top with two SRAM macros in the notch and routes to it
+(`make notch-top`), and times the block with each constraints file against the
+committed constraints. `make port-timing` compares the models with the block's
+own timing, port by port, and `make views-check-bad`, `make notch-top-bad`,
+`make views-sdc-bad` and `make port-timing-bad` show the checks failing on a
+bad input. The integration notes (section Hand-off) describe the views.
 
 ## Tools
 
