@@ -100,7 +100,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad chec
 
 .PHONY: signoff own-checks
 
-# SIGNOFF_ARGS=--release for the release bars; the own checks read only the layout, so they run beside the command
+# SIGNOFF_ARGS=--release for the release bars; the own checks read only the layout, so they run beside the
+# command, and the hand-off constraints are held to its worst slacks after it
 SIGNOFF_ARGS ?=
 
 signoff: layout
@@ -109,8 +110,9 @@ signoff: layout
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
+	$(MAKE) views-sdc-signoff > $(BUILD)/logs/views_sdc_signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/logs/signoff.log; \
-	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log $(BUILD)/logs/views_sdc_signoff.log; \
 	exit $$status
 
 own-checks:

@@ -35,10 +35,8 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# at sign-off each corner refers the ports to the register nearest that corner's mean arrival (midway between
-# early and late), while the timer counts from that register's early or late arrival; one register has to
-# serve both corners here, so it is the one whose early and late arrivals come nearest those of the sign-off
-# registers, and the largest of the four differences is its gap
+# at each corner the register nearest the mean arrival (midway between early and late), ties by name:
+# {slow {pin P early E late L mean M} fast {...}}
 proc choose_reference {clock} {
   global arrivals
   set figures [dict create]
@@ -52,35 +50,9 @@ proc choose_reference {clock} {
     }
     set mean [mean [dict values $middles]]
     set ranked [lmap {pin middle} $middles { list [expr {abs($middle - $mean)}] $pin }]
-    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-    dict set figures $corner [dict create mean $mean nearest $nearest]
-  }
-  set ranked {}
-  dict for {pin times} [dict get $arrivals slow $clock] {
-    set gap 0.0
-    foreach corner {slow fast} {
-      if {![dict exists $arrivals $corner $clock $pin]} {
-        set gap Inf
-        continue
-      }
-      set nearest [dict get $figures $corner nearest]
-      foreach own [dict get $arrivals $corner $clock $pin] theirs [dict get $arrivals $corner $clock $nearest] {
-        set gap [expr {max($gap, abs($own - $theirs))}]
-      }
-    }
-    lappend ranked [list $gap $pin]
-  }
-  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-  dict set figures pin $pin
-  foreach corner {slow fast} {
-    set nearest [dict get $figures $corner nearest]
-    set gap 0.0
-    foreach own [dict get $arrivals $corner $clock $pin] theirs [dict get $arrivals $corner $clock $nearest] {
-      set gap [expr {max($gap, abs($own - $theirs))}]
-    }
-    dict set figures $corner own [dict get $arrivals $corner $clock $pin]
-    dict set figures $corner theirs [dict get $arrivals $corner $clock $nearest]
-    dict set figures $corner gap $gap
+    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    lassign [dict get $arrivals $corner $clock $pin] early late
+    dict set figures $corner [dict create pin $pin early $early late $late mean $mean]
   }
   return $figures
 }
@@ -122,6 +94,9 @@ proc render_objects {value} {
     return "\[$kind\]"
   }
   set joined [join $patterns " "]
+  if {$kind eq "reference"} {
+    return "\$::mangart_dsc_reference($joined)"
+  }
   if {[llength $patterns] == 1 && [regexp {^[\w*]+$} $joined]} {
     return "\[get_$kind $joined\]"
   }
@@ -166,16 +141,14 @@ $sandbox eval {
 }
 $sandbox eval [list set ::clock_tree_built 1]
 
-# at_mean_arrival and the file that defines it come from the sign-off command; the pin chosen here stands in
+# at_mean_arrival and the file that defines it come from the sign-off command; the file names the
+# register of each corner instead, in a variable that its head sets
 proc arrival_reference {clock} {
-  global final references
+  global final
   if {!$final} {
     return [list -clock $clock]
   }
-  if {![dict exists $references $clock]} {
-    dict set references $clock [choose_reference $clock]
-  }
-  return [list -clock $clock -reference_pin @pins@[dict get $references $clock pin]]
+  return [list -clock $clock -reference_pin @reference@$clock]
 }
 interp alias $sandbox at_mean_arrival {} arrival_reference
 
@@ -185,25 +158,26 @@ proc reference_comment {} {
     emit "# draft for the arrival measurement: the port delays count from the clock edge"
     return
   }
-  emit "# here one register per clock serves both corners, the one whose early and late arrivals come nearest"
-  emit "# those of the register nearest the mean at each corner, to which sign-off refers; port paths differ from"
-  emit "# sign-off by the gap at most. arrivals in ps, measured by flow/clock_arrival.tcl under make views, one"
-  emit "# corner in each session, on these files:"
+  emit "# sign-off counts the port delays from the register nearest the mean clock arrival at each corner, so"
+  emit "# the file holds that register for both corners and takes the slow one unless mangart_dsc_corner is set"
+  emit "# to fast before it is read. arrivals of the rising edge in ps, measured by flow/clock_arrival.tcl"
+  emit "# under make views, one corner in each session, on these files:"
   foreach file [concat [list [dict get $options -netlist]] [dict get $options -parasitics]] {
     emit "#   [file tail $file], md5 [lindex [exec md5sum $file] 0]"
   }
+  emit "if {!\[info exists ::mangart_dsc_corner\]} {"
+  emit "  set ::mangart_dsc_corner slow"
+  emit "}"
   foreach clock [lsort [dict keys [dict get $arrivals slow]]] {
     set figures [choose_reference $clock]
-    emit "# $clock refers to [dict get $figures pin]"
+    set choice {}
     foreach corner {slow fast} label {SS FF} {
       dict with figures $corner {
-        lassign $own early late
-        set middle [expr {($early + $late) / 2.0}]
-        emit [format "# %s %s: early %.2f late %.2f mid %.2f, mean %.2f (%.2f off), gap %.2f ps" \
-          $clock $label $early $late $middle $mean [expr {abs($middle - $mean)}] $gap]
-        emit [format "#   sign-off's %s, early %.2f late %.2f" $nearest {*}$theirs]
+        emit [format "# %s %s: %s early %.2f late %.2f, mean %.2f" $clock $label $pin $early $late $mean]
+        lappend choice $corner $pin
       }
     }
+    emit "set ::mangart_dsc_reference($clock) \[get_pins \[dict get [list $choice] \$::mangart_dsc_corner\]\]"
   }
 }
 

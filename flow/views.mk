@@ -291,13 +291,11 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_sessions,$(corner))))
 VIEW_SDC_SESSIONS := $(foreach side,reference handoff,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(VIEW_SDC_CHECK)/$(side)_$(mode)_$(corner).log)))
 
-# worst setup and hold of the block, of the paths from inputs and of those to outputs, equal to 0.1 ps, and
-# where a port path sets them within the gap of the reference registers, which is held to 1 ps; SIGNOFF_TIMING
-# names the timing folder of a sign-off run on the same layout, whose worst slacks are listed beside
+# worst setup and hold of the block, of the paths from inputs and of those to outputs, equal to 0.1 ps;
+# SIGNOFF_TIMING names the timing folder of a sign-off run on the same layout, whose worst slacks must
+# agree to 0.1 ps as well
 VIEW_SDC_LIMIT := 0.1
-VIEW_SDC_GAP_LIMIT := 1
-VIEW_SDC_COMPARE = python3 scripts/check_view_sdc.py --top $(TOP) --corners $(VIEW_CORNERS) --limit $(VIEW_SDC_LIMIT) \
-  --gap-limit $(VIEW_SDC_GAP_LIMIT)
+VIEW_SDC_COMPARE = python3 scripts/check_view_sdc.py --top $(TOP) --corners $(VIEW_CORNERS) --limit $(VIEW_SDC_LIMIT)
 SIGNOFF_TIMING ?=
 
 $(VIEW_SDC_LOG): $(VIEW_SDC_SESSIONS) scripts/check_view_sdc.py
@@ -340,3 +338,13 @@ views-sdc-bad:
 	$(MAKE) $(VIEW_SDC_BAD_LOG)
 
 views: $(VIEW_SDC_LOG) $(VIEW_SDC_BAD_LOG)
+
+# the same comparison against the worst slacks of the sign-off run on this layout, after that run
+VIEW_SDC_SIGNOFF_LOG := $(VIEW_SDC_WORK)/signoff.log
+
+.PHONY: views-sdc-signoff
+
+views-sdc-signoff: $(VIEW_SDC_SESSIONS) scripts/check_view_sdc.py
+	$(VIEW_SDC_COMPARE) --sessions $(VIEW_SDC_CHECK) --sdc $(VIEWS_DIR) --modes $(VIEW_MODES) \
+	  --signoff $(BUILD)/signoff/$(TOP)/timing > $(VIEW_SDC_SIGNOFF_LOG) || { cat $(VIEW_SDC_SIGNOFF_LOG); exit 1; }
+	grep -E '^FAIL|against sign-off' $(VIEW_SDC_SIGNOFF_LOG)

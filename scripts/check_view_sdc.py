@@ -58,22 +58,22 @@ def read_session(base, verdict, label):
     return figures, references
 
 
-# the reference pin of each clock and its gap at each corner, as the hand-off file states them
-def stated_gaps(sdc, verdict, mode):
+# the register that the hand-off file names for each clock and corner
+def stated_pins(sdc, verdict, mode):
     text = sdc.read_text()
-    pins = dict(re.findall(r"^# (\S+) refers to (\S+)$", text, re.M))
-    gaps = {}
-    for clock, corner, gap in re.findall(r"^# (\S+) (SS|FF): .*, gap ([0-9.]+) ps$", text, re.M):
-        gaps[(clock, corner)] = float(gap)
-    complete = pins and all((clock, corner) in gaps for clock in pins for corner in PROCESS.values())
-    verdict(bool(complete), f"{mode} {sdc.name}: " + (", ".join(f"{clock} from {pin}" for clock, pin in sorted(pins.items())) if complete else "no stated reference pins and gaps"))
-    return pins, gaps
+    pins = {}
+    for clock, corner, pin in re.findall(r"^# (\S+) (SS|FF): (\S+) early [0-9.]+ late [0-9.]+, mean [0-9.]+$", text, re.M):
+        pins[(clock, corner)] = pin
+    clocks = sorted({clock for clock, _ in pins})
+    complete = clocks and all((clock, corner) in pins for clock in clocks for corner in PROCESS.values())
+    verdict(bool(complete), f"{mode} {sdc.name}: " + ("; ".join(f"{clock} from {pins[(clock, 'SS')]} at SS, {pins[(clock, 'FF')]} at FF" for clock in clocks) if complete else "no stated reference pins"))
+    return pins
 
 
 # the constraints as the timer wrote them, sorted, since derates on lib cells come out in no fixed order
 def constraints(path):
     lines = Path(path).read_text().splitlines()
-    return sorted(re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin PIN", line) for line in lines if not line.startswith("#"))
+    return sorted(line for line in lines if not line.startswith("#"))
 
 
 def signoff_worst(folder, mode, corner):
@@ -96,7 +96,6 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--limit", type=float, required=True, help="ps")
-    parser.add_argument("--gap-limit", type=float, required=True, help="ps")
     parser.add_argument("--signoff", help="timing folder of a sign-off run, for its worst slacks")
     arguments = parser.parse_args()
     verdict = Verdicts()
@@ -108,7 +107,7 @@ def main():
         if not sdc.exists():
             verdict(False, f"{mode}: no file {sdc}")
             continue
-        pins, gaps = stated_gaps(sdc, verdict, mode)
+        pins = stated_pins(sdc, verdict, mode)
         for corner in arguments.corners:
             name = PROCESS[corner]
             label = f"{mode} {name}"
@@ -117,22 +116,19 @@ def main():
             if reference is None or handoff is None:
                 continue
 
-            # reference pins: the hand-off file's own, at most its stated gap from those of the committed constraints,
-            # and that gap within the limit
-            allowance = 0.0
+            # reference pins: the register that the file states for the corner, the one that the committed
+            # constraints chose, with the same arrivals
             for clock in sorted(set(reference[1]) | set(handoff[1])):
                 theirs = reference[1].get(clock, [])
                 own = handoff[1].get(clock, [])
-                if len(theirs) != 1 or len(own) != 1 or (clock, name) not in gaps:
+                if len(theirs) != 1 or len(own) != 1:
                     verdict(False, f"{label} reference {clock}: {len(own)} hand-off pins, {len(theirs)} committed")
                     continue
                 (own_pin, own_early, own_late), (their_pin, their_early, their_late) = own[0], theirs[0]
                 gap = max(abs(own_early - their_early), abs(own_late - their_late))
-                stated = gaps[(clock, name)]
-                allowance = max(allowance, stated)
-                verdict(own_pin == pins.get(clock) and gap <= stated + 0.005 and stated <= arguments.gap_limit,
+                verdict(own_pin == their_pin == pins.get((clock, name)) and gap <= arguments.limit,
                         f"{label} reference {clock}: hand-off {own_pin} {own_early:.2f} to {own_late:.2f} ps, "
-                        f"committed {their_pin} {their_early:.2f} to {their_late:.2f} ps, gap {gap:.2f} ps (stated {stated:.2f}, limit {arguments.gap_limit:.2f})")
+                        f"committed {their_pin} {their_early:.2f} to {their_late:.2f} ps, stated {pins.get((clock, name), 'none')}")
 
             # everything else the timer holds is the same
             try:
@@ -140,29 +136,30 @@ def main():
                 extra = sorted(set(own) - set(theirs))
                 lacking = sorted(set(theirs) - set(own))
                 same = own == theirs
-                verdict(same, f"{label} constraints: " + (f"the timer holds the same {len(own)} lines, the reference pins aside" if same else
+                verdict(same, f"{label} constraints: " + (f"the timer holds the same {len(own)} lines" if same else
                         f"lines differ, {len(extra)} only in the hand-off, {len(lacking)} only in the committed ones, first '{(extra or lacking)[0]}'"))
             except OSError as error:
                 verdict(False, f"{label} constraints: {error}")
 
-            # worst slacks: a figure that a port path sets may move by the gap of the reference pins
+            # worst slacks, and those of the sign-off run where one is named
             for figure in FIGURES:
                 value, kind, ends = handoff[0][figure]
                 their_value, their_kind, their_ends = reference[0][figure]
                 difference = value - their_value
-                port = "port" in (kind, their_kind)
-                limit = arguments.limit + (allowance if port else 0.0)
-                verdict(abs(difference) <= limit,
+                verdict(abs(difference) <= arguments.limit,
                         f"{label} {figure}: hand-off {value:.2f} ps, committed {their_value:.2f} ps, {difference:+.2f} ps "
-                        f"({'port path' if port else 'inside'}, limit {limit:.2f}), {ends}")
+                        f"(limit {arguments.limit:.2f}), {ends}, {kind} path")
                 rows.append([mode, name, figure, their_value, value, difference])
 
             if arguments.signoff:
                 worst = signoff_worst(arguments.signoff, mode, name)
-                verdict(set(worst) == {"setup", "hold"}, f"{label} sign-off run: " + (f"worst setup {worst['setup']:.2f} ps, hold {worst['hold']:.2f} ps" if set(worst) == {"setup", "hold"} else f"no worst slacks in {arguments.signoff}"))
+                found = set(worst) == {"setup", "hold"}
+                verdict(found, f"{label} sign-off run: " + (f"worst setup {worst['setup']:.2f} ps, hold {worst['hold']:.2f} ps" if found else f"no worst slacks in {arguments.signoff}"))
                 for row in rows:
-                    if row[0] == mode and row[1] == name and row[2] in worst:
+                    if found and row[0] == mode and row[1] == name and row[2] in worst:
                         row.append(worst[row[2]])
+                        verdict(abs(row[4] - worst[row[2]]) <= arguments.limit,
+                                f"{label} {row[2]} against sign-off: hand-off {row[4]:.2f} ps, sign-off {worst[row[2]]:.2f} ps, {row[4] - worst[row[2]]:+.2f} ps (limit {arguments.limit:.2f})")
 
     print()
     print(f"{'mode':6} {'corner':6} {'figure':13} {'committed':>10} {'hand-off':>10} {'diff':>6}" + (f" {'sign-off':>10} {'diff':>6}" if arguments.signoff else ""))

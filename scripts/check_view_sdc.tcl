@@ -29,6 +29,7 @@ if {$side eq "reference"} {
   source $::env(CHECK_SDC)
   read_spef $spef
 } else {
+  set ::mangart_dsc_corner $corner
   read_sdc $::env(CHECK_SDC)
 }
 foreach clock [all_clocks] {

@@ -106,8 +106,11 @@ if {$part eq "netlist"} {
       if {[string match "Found*" $pin]} {
         continue
       }
-      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-      if {$net ne "NULL" && [llength [lmap term [$net getITerms] { expr {[$term getIoType] eq "INPUT" ? $term : [continue]} }]]} {
+      # a driver is a cell pin or an input port, the latter unread where its net carries no wire
+      set port [get_ports -quiet $pin]
+      set net [expr {[llength $port] ? [get_nets -quiet $pin] : [get_nets -quiet -of_objects [get_pins $pin]]}]
+      set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
+      if {[llength $loads] || ![llength [concat $port [get_pins -quiet $pin]]]} {
         lappend loaded $pin
       }
     }
