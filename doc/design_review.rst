@@ -9,7 +9,8 @@ after the first full layout. Each of those was tried on the design as it then
 stood with a directed run, and the fix column says whether the design already
 handled the case or was changed. Findings 18 and 19 came from a reading of the
 sign-off configuration and reports after the first whole sign-off, and each
-has the run that shows it. Every finding came with a case that fails on the
+has the run that shows it. Findings 20 to 22 came from using the views of
+release 1.0 as a top level would, and each has the check that now covers it. Every finding came with a case that fails on the
 plan or the design. The runs are testbench runs (``+test=NAME``), the assertions are in
 the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
 
@@ -228,3 +229,39 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
        synchronizer, and the raw reset enters only its first flop.
      - sign-off crossings (scheme ``reset``), ``reset`` and the review-case
        runs with resets at eight phases, ``runs/reset_sync.rst``
+   * - 20
+     - serious
+     - The abstract of release 1.0 blocked the notch on every layer, M1 to
+       M9, as the block's database does, so a top could neither place the
+       display controller's line-buffer macros in the notch nor route to
+       their pins there.
+     - Fixed (11787bf). The footprint is the L, given as OVERLAP shapes,
+       and nothing lies over the notch on any layer. The block's database
+       keeps its notch blockages.
+     - ``make notch-top`` (a top with two ``fakeram_256x64`` in the notch,
+       placement check and global route to pins on three edges) and
+       ``make notch-top-bad`` (fails on the 1.0 obstructions); read-back in
+       ``make views``
+   * - 21
+     - serious
+     - The constraint views of release 1.0 sourced the sign-off command's
+       ``sdc.tcl`` from a path of this machine, and so did not load at a top.
+     - Fixed (5d18737). One self-contained file for each mode, with the port
+       delays as numbers referred to the register that sign-off refers to at
+       each corner.
+     - ``make views`` (the block's worst setup and hold at SS and FF with each
+       file, read with the helper hidden, equal to the committed constraints'
+       to 0.1 ps), ``make views-sdc-bad``, and after ``make signoff`` the same
+       figures against the sign-off run
+   * - 22
+     - minor
+     - The SPEF views of release 1.0 came from the router's own extraction,
+       on which the block read 6.4 ps less setup slack at SS than at sign-off
+       (19.9 against 26.3 ps), so a top would have timed it on other
+       parasitics than it was signed off with.
+     - Fixed (060a53c). The views' SPEF comes from the open extractor with
+       the kit's rules and cut resistances, as sign-off's does, and equals
+       the sign-off run's parasitics but for the date line.
+     - the comparison with the sign-off run in ``make signoff`` (finding 21),
+       whose sessions read the views' SPEF; on the router's SPEF its func SS
+       setup stood 6.4 ps from the sign-off run's

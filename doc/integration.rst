@@ -130,9 +130,10 @@ repository. The sizes below are those of the clean build of commit 54edd72.
 The placed register-file report and the measured frame throughput are given
 below (sections Register-file region and Frame throughput).
 
-The ASAP7 kit has one set of extraction rules, which sign-off takes for both
-its maximum and its minimum RC, so the two SPEF files carry the same
-parasitics.
+The SPEF files come from OpenROAD's extractor with the kit's rules and cut
+resistances, and hold the parasitics that sign-off times. The ASAP7 kit has
+one set of extraction rules, which sign-off takes for both its maximum and its
+minimum RC, so the two files carry the same parasitics.
 
 Constraints
 -----------
@@ -140,79 +141,88 @@ Constraints
 The committed constraints count their port budgets from the mean clock arrival
 at the registers. They source the sign-off command's ``sdc.tcl`` for it, which
 refers the port delays to the register clock pin nearest the mean at the one
-corner that each sign-off session loads. A top cannot read them, so ``make
-views`` writes one file for each mode with every variable, query and sourced
-file resolved, the clocks propagated and the comments on the exceptions kept.
-Its port delays refer to one register clock pin per clock at both corners. The
-timer counts a port path from the early or the late arrival at that pin, so
-the pin is the one whose early and late arrivals come nearest those of the
-pins that sign-off refers to at SS and FF. No register matches at both
-corners, and port paths therefore time up to the gap below apart from sign-off,
-while all other paths time the same. Each file names its pins with their
-arrivals, the mean and the gap.
+corner that each sign-off session loads, so the pin differs between SS and FF.
+A top cannot read them, so ``make views`` writes one file for each mode with
+every variable, query and sourced file resolved, the clocks propagated and the
+comments on the exceptions kept. The port delays are numbers, and refer to the
+register that the file names for each clock and corner. These are the
+registers nearest the mean arrival of the rising edge, measured with one corner
+loaded on the hand-off netlist and SPEF, the same registers that the sign-off
+run chose. The file takes the SS registers unless ``mangart_dsc_corner`` is
+set to ``fast`` before it is read::
 
-.. list-table::
+   set mangart_dsc_corner fast
+   read_sdc mangart_dsc_func.sdc
+
+.. list-table:: Reference registers (arrival of the rising edge, early to late)
    :header-rows: 1
-   :widths: 10 50 20 20
+   :widths: 10 10 55 25
 
    * - clock
-     - reference pin
-     - gap at SS (ps)
-     - gap at FF (ps)
+     - corner
+     - register clock pin
+     - arrival (ps)
    * - ``clk``
-     - ``u_map_lane0.recip_line[8][22]$_DFF_P_/CLK``
-     - 0.43
-     - 0.44
+     - SS
+     - ``u_map_lane1.dx_high_square[2]$_DFF_P_/CLK``
+     - 202.76 to 241.49
+   * - ``clk``
+     - FF
+     - ``u_map_lane0.ratio_high[18]$_DFF_P_/CLK``
+     - 118.45 to 138.97
    * - ``hclk``
-     - ``u_ahb_regs.transfer_set[110]$_DFFE_PP_/CLK``
-     - 0.18
-     - 0.13
+     - SS
+     - ``u_ahb_regs.work_alpha[7]$_DFFE_PP_/CLK``
+     - 101.56 to 119.53
+   * - ``hclk``
+     - FF
+     - ``u_ahb_regs.work_sample_scale[6]$_DFFE_PP_/CLK``
+     - 57.79 to 67.22
+
+A session that loads both corners at once can hold only one reference pin per
+port. With the SS registers, fast-corner port paths then move by the
+difference of the two registers' arrivals at FF, under 1 ps.
 
 ``make views`` reads each file alone in an empty folder, in a session whose
 mounts hide the sign-off command's folder, and compares the block's worst
 setup and hold, of all paths, of the paths from inputs and of the paths to
 outputs, with those of the committed constraints read as sign-off reads them.
 Both read the hand-off netlist and SPEF with one corner loaded. The figures
-must agree to 0.1 ps, and within the stated gap where a port path sets them.
-The constraints that the timer holds must be the same but for the reference
-pins. ``make views-sdc-bad`` shows the check failing on a file in which
-``ac_valid`` alone has a budget of 350 ps in place of 400.
+must agree to 0.1 ps, the reference registers must be the same, and so must
+every constraint that the timer holds. ``make signoff`` then holds the same
+figures to the worst slacks of its sign-off run, to 0.1 ps.
+``make views-sdc-bad`` shows the check failing on a file in which ``ac_valid``
+alone has a budget of 350 ps in place of 400.
 
-.. list-table::
+.. list-table:: Worst slack with the hand-off constraints (ps)
    :header-rows: 1
-   :widths: 12 12 26 25 25
+   :widths: 12 12 20 20 36
 
    * - mode
      - corner
-     - worst setup, committed and hand-off (ps)
-     - worst hold, committed and hand-off (ps)
+     - setup
+     - hold
      - path that sets the setup figure
    * - func
      - SS
-     - 19.91, 19.91
-     - 36.44, 36.44
+     - 26.33
+     - 36.18
      - register to register
    * - func
      - FF
-     - 238.73, 239.17
-     - 14.84, 14.84
+     - 240.70
+     - 12.37
      - to ``pi_ready``
    * - shift
      - SS
-     - 5731.32, 5731.75
-     - 36.44, 36.44
+     - 5729.50
+     - 36.18
      - from ``scan_in[3]``
    * - shift
      - FF
-     - 5847.53, 5847.10
-     - 14.84, 14.84
+     - 5847.59
+     - 12.37
      - from ``scan_in[0]``
-
-The hand-off SPEF comes from the router's extraction and not from sign-off's,
-and the worst setup in func at SS reads 19.91 ps with it against 26.33 ps at
-sign-off. A run of the same sessions on sign-off's own SPEF of release 1.0
-gave sign-off's worst setup and hold exactly with the committed constraints,
-and the hand-off files agreed with them within 0.12 ps at SS and 0.50 ps at FF.
 
 In the shift mode ``scan_en`` holds the SE pin of every clock gate at 1, which
 makes the condition of the kit's falling CLK to GCLK arc true, and OpenSTA then

@@ -54,7 +54,7 @@ views (timing through the macros, power, IR drop) are estimates.
 | control outputs after reset, four-state | never unknown | pass, three seeds | `make reset-x` | closed |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches, no exclusion | sign-off coverage | closed |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants | closed |
-| hand-off views | built, read back, port timing within 5 ps | all views load; every port figure within 1.3 ps of the block's own timing | `make views`, `make port-timing` ([runs/hand_off_views](runs/hand_off_views.rst)) | closed |
+| hand-off views | built, read back, port timing within 5 ps, usable at a top | all views load; every port figure within 2.3 ps of the block's own timing; a top with two SRAM macros in the notch places legally and routes globally without overflow; each self-contained SDC gives the signed-off worst setup and hold at SS and FF to 0.01 ps | `make views`, `make port-timing` ([runs/hand_off_views](runs/hand_off_views.rst)) | closed |
 | design review findings 13 to 19 | a directed run or check each | all pass | [doc/design_review](doc/design_review.rst) | closed |
 
 [signoff/pending](signoff/pending) is empty. The locked limits give
@@ -86,8 +86,16 @@ Known limits, each written down where it applies:
 * The abstract gives the L-shaped footprint on the OVERLAP layer, which the
   kit's technology LEF leaves out, so a top must create that layer in its
   database before it reads the abstract. OpenROAD's global placer still counts
-  the whole bounding box as taken, so the top places what goes into the notch
-  itself (integration notes, section Abstract).
+  the whole bounding box as taken, and its placement check lets macros overlap
+  a block, so the top places what goes into the notch itself, and the
+  project's check compares the macros with the footprint on its own
+  (integration notes, section Abstract).
+* The hand-off SDC names the reference register of each corner and takes the
+  SS one unless `mangart_dsc_corner` is set to `fast`; a session that loads
+  both corners at once times fast-corner port paths up to 1 ps apart from
+  sign-off. Timing the shift mode needs the kit's clock-gate cells without the
+  condition on their falling GCLK arc, as sign-off reads them (integration
+  notes, section Constraints). The files were read in OpenROAD only.
 * Estimates: the SRAM views are typical only (timing derated by 10%, power
   from the specification's figures), the fakeram macros are black boxes in the
   GDS, DRC and LVS, ASAP7 has no LVS deck and no antenna rules, and the slow
