@@ -250,7 +250,7 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
        delays as numbers referred to the register that sign-off refers to at
        each corner.
      - ``make views`` (the block's worst setup and hold at SS and FF with each
-       file, read with the helper hidden, equal to the committed constraints'
+       file, read with the sign-off command's folder hidden, equal to the committed constraints'
        to 0.1 ps), ``make views-sdc-bad``, and after ``make signoff`` the same
        figures against the sign-off run
    * - 22
