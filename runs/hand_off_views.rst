@@ -2,6 +2,10 @@
 Hand-off views and port timing
 ==============================
 
+The views of release 1.0 are described first, as they were written and
+checked. Release 1.1 changed three of them; section Release 1.1 gives why and
+what the new checks found.
+
 The views were written by ``make views`` from the final database of the
 routed layout of commit fa8f7fc, which was not rebuilt, and compared by
 ``make port-timing``, 4 threads (2.5 and 7 minutes from an empty views
@@ -99,3 +103,106 @@ access from the top's router is untested. ``scan_en`` and ``test_mode`` are
 held by case analysis in both signed-off modes and have no arcs. The worst
 setup slack that the read-back prints (18.7 ps at SS with the slow SPEF) was
 not compared with sign-off's figure.
+
+Release 1.1
+===========
+
+Three of the 1.0 views could not serve a top level as delivered, and were
+changed without touching the layout. The figures below are from ``make
+views`` on the layout of commit 54edd72, which the release 1.1 build repeats
+byte for byte in its DEF.
+
+Abstract
+--------
+
+The 1.0 abstract blocked the notch on every layer. It now gives the L as two
+rectangles on the OVERLAP layer and leaves the notch open on every layer. The
+kit's technology LEF has OVERLAP commented out, so a session must create the
+layer (``odb::dbTechLayer_create``) before it reads the abstract. Without
+it, OpenROAD warns ``ODB-0176 error: undefined layer (OVERLAP) referenced`` and
+drops the rest of the OBS section, so the OVERLAP shapes come last.
+
+``scripts/check_notch_top.tcl`` builds a top 10.8 µm larger than the block on
+each side, fixes the abstract, two ``fakeram_256x64`` and three buffers in the
+notch, runs ``check_placement -verbose`` and routes 32 nets globally, to 8 pins
+each on the block's west, south and north edges and to the fakerams. On the
+new abstract every line passed, with a total overflow of 0. On the abstract
+with the 1.0 obstructions the global route overflowed (970), and the nets into
+the notch failed::
+
+   notch_blocked: FAIL abstract notch: obstructions over it on M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad
+   notch_blocked: FAIL global route: 32 of 32 nets routed, total overflow 970
+   notch_blocked: PASS placement check: 6 instances, ...
+
+``check_placement`` allows blocks to overlap each other, so it passed the
+fakerams even over the 1.0 obstructions. The check therefore compares the
+fakerams with the footprint itself, and the buffers in the notch let
+``check_placement`` judge standard cells against the L: with the footprint
+removed they overlap the block (``DPL-0005``). In a one-off trial, not in the
+make files, the global placer took the whole bounding box as fixed area
+(``GPL-0017``, 32,155 µm²), ended with ``GPL-0305`` and left 120 buffers tied
+to the fakerams outside the box, while detailed placement followed the L.
+
+Constraints
+-----------
+
+The 1.0 constraint views sourced the sign-off command's ``sdc.tcl`` from a
+path of this machine. ``flow/view_sdc.tcl`` now writes one file for each
+mode. A first version referred the port delays to one register per clock for
+both corners, the one nearest the sign-off registers at both. The timer counts
+a port path from the register's early or late arrival, and the best register
+was still 0.43 ps (SS) and 0.44 ps (FF) from those that sign-off chose, so
+the three worst setup figures that a port path sets (func FF, shift SS and FF)
+missed the 0.1 ps bar. Each file now names the register of each corner and
+picks one by the variable ``mangart_dsc_corner``.
+
+The first comparison also read 19.91 ps of worst setup at SS in func against
+26.33 ps at sign-off, with both constraint sets. The views' SPEF came from the
+router's own extraction. The views now take the SPEF of OpenROAD's extractor
+with the kit's cut resistances, which equals the sign-off run's parasitics but
+for the date line, and both constraint sets then gave sign-off's worst slacks:
+
+.. list-table:: Worst slack, committed constraints against the hand-off file (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, router's SPEF
+     - setup, open extractor
+     - hold, open extractor
+     - sign-off run
+   * - func, SS
+     - 19.91 / 19.91
+     - 26.33 / 26.33
+     - 36.18 / 36.18
+     - 26.33, 36.18
+   * - func, FF
+     - 238.73 / 239.17
+     - 240.70 / 240.70
+     - 12.37 / 12.37
+     - 240.70, 12.37
+   * - shift, SS
+     - 5,731.32 / 5,731.75
+     - 5,729.50 / 5,729.50
+     - 36.18 / 36.18
+     - 5,729.50, 36.18
+   * - shift, FF
+     - 5,847.53 / 5,847.10
+     - 5,847.59 / 5,847.59
+     - 12.37 / 12.37
+     - 5,847.59, 12.37
+
+The router's SPEF column used the single-register files. A file with
+``ac_valid`` alone at ``-max 350`` failed the check on the constraints that
+the timer holds and on the input setup of both corners (+50.00 ps), while the
+worst setup and hold did not move.
+
+With the new SPEF the models moved too. ``make port-timing`` still passed,
+with every port figure within 2.3 ps of the block's own timing (the clock to
+``ac_ready`` at SS, -2.3 ps), against 1.4 ps before.
+
+Not checked in release 1.1
+--------------------------
+
+The top check routes globally only, with 32 nets, and places nothing by the
+placer. The constraint files were read in OpenROAD only; another timer's
+handling of ``-reference_pin`` and of the corner variable was not tried.
