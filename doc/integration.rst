@@ -81,16 +81,19 @@ the block for a source that switches at the clock edge.
 Hand-off
 ========
 
-The views of release 1.0 come from the routed layout of commit 54edd72, which
-the whole sign-off run with the release bars passed in a clean checkout of that
-commit (SIGNOFF PASS, run record Whole sign-off run in runs/).
-``make views`` writes them from the final database into build/views/ and reads
-each one back in the tools that the top uses (OpenROAD and KLayout). It fails
-if a view is missing, empty or does not load. ``make port-timing`` then times
-each model against the block's own timing of the routed layout and writes
+The views of release 1.1 come from the routed layout of commit d45c9b8, which
+the whole sign-off run with the release bars passed in a new clone of that
+commit (SIGNOFF PASS, run record Release 1.1 in runs/). The layout is that of
+release 1.0 byte for byte in its DEF. ``make views`` writes the views from
+the final database into build/views/ and reads each one back in the tools
+that the top uses (OpenROAD and KLayout). It fails if a view is missing, empty
+or does not load, if the abstract does not serve a top with macros in the
+notch (section Abstract), or if the constraints do not reproduce the block's
+signed-off timing (section Constraints). ``make port-timing`` then times each
+model against the block's own timing of the routed layout and writes
 build/views/port_timing.rpt. Both run in a clean checkout after ``make
 layout``, which ``make signoff`` includes. The views are not kept in the
-repository. The sizes below are those of the clean build of commit 54edd72.
+repository. The sizes below are those of the clean build of commit d45c9b8.
 
 .. list-table::
    :header-rows: 1
@@ -105,24 +108,24 @@ repository. The sizes below are those of the clean build of commit 54edd72.
      - 92,262,014
    * - ``mangart_dsc.lef``
      - abstract, described below
-     - 60,634
+     - 60,265
    * - ``mangart_dsc.v``
      - routed netlist with the eight scan chains, without taps and fillers
      - 9,373,041
    * - ``mangart_dsc_slow.spef``, ``mangart_dsc_fast.spef``
      - parasitics of the slow and the fast corner
-     - 56,569,254 each
+     - 91,089,825 each
    * - ``mangart_dsc_func_slow.lib``, ``mangart_dsc_func_fast.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF
        (0.77 V, 0 C)
-     - 911,644 and 925,212
+     - 912,068 and 924,327
    * - ``mangart_dsc_shift_slow.lib``, ``mangart_dsc_shift_fast.lib``
      - timing models of scan shift at SS and FF
-     - 752,313 and 778,222
+     - 751,843 and 776,320
    * - ``mangart_dsc_func.sdc``, ``mangart_dsc_shift.sdc``
      - the constraints of each mode in one self-contained file, described
        below
-     - written by ``make views``
+     - 6,846 and 6,098
    * - ``port_timing.rpt``
      - port timing of the models against the block's own timing
      - written by ``make port-timing``
@@ -181,7 +184,8 @@ set to ``fast`` before it is read::
 
 A session that loads both corners at once can hold only one reference pin per
 port. With the SS registers, fast-corner port paths then move by the
-difference of the two registers' arrivals at FF, under 1 ps.
+difference of the two registers' arrivals at FF: 1.9 ps on ``clk`` (the SS
+register arrives at 120.23 to 140.82 ps there) and 0.6 ps on ``hclk``.
 
 ``make views`` reads each file alone in an empty folder, in a session whose
 mounts hide the sign-off command's folder, and compares the block's worst
@@ -329,7 +333,7 @@ have no arcs and must be static while the clocks run. Inputs without a load
 (``haddr[1:0]``, ``htrans[0]``, ``hburst``, ``hprot``, ``hwdata[31:16]``)
 and the ``hrdata`` bits that are tied low have no arcs either. No port figure
 and no minimum period is set by a path through an SRAM. The paths into and out
-of the SRAMs alone need 780.7 ps at SS and 455.8 ps at FF. The SRAM views are
+of the SRAMs alone need 770.0 ps at SS and 451.1 ps at FF. The SRAM views are
 typical-only and derated by 10%, so all timing and power figures that rest on
 them are estimates.
 
@@ -343,9 +347,10 @@ driver (without the driver's delay) and 6 fF on each output, propagated clocks
 and the top's 5% cell derates on the model's delay arcs. Setup and hold are
 the time before and after the clock edge at the clock port, and clock to
 output is counted from that edge. Each figure is the worst over the
-interface's ports. No figure differs by more than 1.3 ps between the model
+interface's ports. No figure differs by more than 2.3 ps between the model
 and the block's own timing (limit 5 ps), in either mode at either corner,
-on the layout of commit 54edd72.
+on the layout of commit d45c9b8 (the clock to ``ac_ready`` at SS, with the
+SPEF of the open extractor; 1.3 ps with the router's SPEF of release 1.0).
 
 .. list-table:: Port timing, model and own timing (ps)
    :header-rows: 1
@@ -359,142 +364,142 @@ on the layout of commit 54edd72.
      - FF own
    * - acoustic in (``ac_valid``, ``ac_sot``, ``ac_data``)
      - setup
-     - 184.0
-     - 183.6
-     - 83.5
-     - 83.5
+     - 180.6
+     - 180.2
+     - 81.5
+     - 81.5
    * - 
      - hold
-     - 118.0
-     - 118.5
-     - 81.2
-     - 81.2
+     - 119.0
+     - 119.4
+     - 81.9
+     - 81.9
    * - acoustic out (``ac_ready``)
      - clock to output, latest
-     - 545.7
-     - 547.8
-     - 290.5
-     - 291.8
+     - 540.4
+     - 542.7
+     - 288.6
+     - 289.9
    * - 
      - clock to output, earliest
-     - 358.8
-     - 359.3
-     - 198.5
-     - 198.6
+     - 357.3
+     - 357.8
+     - 198.0
+     - 198.1
    * - persistence in (``pi_valid``, ``pi_data``, ``po_ready``)
      - setup
-     - 171.8
-     - 171.3
-     - 73.8
-     - 73.8
+     - 168.4
+     - 168.0
+     - 71.9
+     - 71.9
    * - 
      - hold
-     - 97.8
-     - 98.3
-     - 74.3
-     - 74.3
+     - 99.7
+     - 100.1
+     - 75.7
+     - 75.7
    * - persistence out (``pi_ready``, ``po_valid``, ``po_data``)
      - clock to output, latest
-     - 547.4
-     - 548.7
-     - 304.4
-     - 305.4
+     - 543.5
+     - 545.0
+     - 303.2
+     - 304.3
    * - 
      - clock to output, earliest
-     - 281.3
-     - 281.9
-     - 163.1
-     - 163.2
+     - 282.1
+     - 282.6
+     - 164.0
+     - 164.0
    * - AHB-Lite in
      - setup
-     - 223.0
-     - 222.6
-     - 104.5
-     - 104.3
+     - 219.2
+     - 218.8
+     - 102.6
+     - 102.4
    * - 
      - hold
-     - 32.8
-     - 33.0
-     - 23.7
-     - 23.8
+     - 33.8
+     - 34.1
+     - 24.5
+     - 24.6
    * - AHB-Lite out and ``irq``
      - clock to output, latest
-     - 605.8
-     - 605.3
-     - 315.3
-     - 315.0
+     - 598.9
+     - 598.5
+     - 312.4
+     - 312.1
    * - 
      - clock to output, earliest
-     - 211.4
-     - 211.8
-     - 116.7
+     - 210.6
+     - 211.0
      - 116.8
+     - 116.9
    * - ``scan_in[6:0]`` (shift)
      - setup
-     - 15.3
-     - 14.8
-     - -4.8
-     - -4.9
+     - 16.2
+     - 15.9
+     - -5.8
+     - -5.9
    * - 
      - hold
-     - 124.8
+     - 125.0
      - 125.3
-     - 76.8
-     - 76.9
+     - 76.4
+     - 76.4
    * - ``scan_in[7]`` (shift)
      - setup
-     - 33.3
-     - 32.9
-     - 12.7
-     - 12.5
+     - 36.2
+     - 35.8
+     - 15.8
+     - 15.7
    * - 
      - hold
-     - 23.2
-     - 23.6
-     - 17.9
-     - 17.9
+     - 20.2
+     - 20.7
+     - 15.2
+     - 15.3
    * - ``scan_out[6:0]`` (shift)
      - clock to output, latest
-     - 440.9
-     - 441.1
-     - 249.4
-     - 249.3
+     - 438.1
+     - 437.9
+     - 253.3
+     - 253.2
    * - 
      - clock to output, earliest
      - 294.3
-     - 294.8
-     - 167.1
-     - 167.2
+     - 294.7
+     - 167.6
+     - 167.7
    * - ``scan_out[7]`` (shift)
      - clock to output, latest
-     - 216.9
-     - 217.1
-     - 120.6
-     - 120.6
+     - 217.8
+     - 218.0
+     - 121.3
+     - 121.4
    * - 
      - clock to output, earliest
-     - 183.6
-     - 184.0
-     - 103.7
-     - 103.8
+     - 184.3
+     - 184.7
+     - 104.4
+     - 104.5
    * - clocks
      - minimum period (``clk``)
-     - 869.1
-     - 869.1
-     - 488.0
-     - 488.0
+     - 862.6
+     - 862.7
+     - 485.0
+     - 485.1
    * - 
      - clock tree delay, earliest register (``hclk``)
-     - 81.8
-     - 82.2
-     - 47.4
-     - 47.5
+     - 82.3
+     - 82.7
+     - 47.6
+     - 47.7
    * - 
      - clock tree delay, latest register (``clk``)
      - 217.6
      - 218.0
-     - 127.2
-     - 127.2
+     - 127.9
+     - 127.9
 
 Clock insertion at the registers and the skew at the port registers, from the
 project's port-clock check on the same layout (signed-off drivers, no

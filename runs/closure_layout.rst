@@ -88,7 +88,7 @@ passed (slack 36 of 36 items)::
      - +24.9
      - register file scan input
    * - func FF
-     - +249.3
+     - +240.7 (first given as +249.3, the worst input setup)
      - +12.4
      - ``u_tile_seq.head_data[69]`` to ``u_acoustic_odd1.u_macro/wd_in[69]``
    * - shift SS

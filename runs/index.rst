@@ -220,3 +220,14 @@ minutes later with small edits, so they repeat only approximately.
      - 45,935 synthesized, 52,758 placed
      - 7,548 placed
      - ``signoff_run.rst``
+   * - release-1.1
+     - d45c9b8, new clone
+     - make signoff with --release, SIGNOFF PASS, views and their checks
+     - +26.3 (SS)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 45,935 synthesized, 52,758 placed
+     - 7,548 placed
+     - ``release_1_1.rst``

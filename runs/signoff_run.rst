@@ -81,7 +81,8 @@ Main figures of the record run, which the release run repeats:
    * - figure
      - value
    * - setup slack, func, SS / TT / FF
-     - +26.3 / +181.9 / +249.3 ps
+     - +26.3 / +181.9 / +240.7 ps (first given here as +249.3 ps, the worst
+       input setup at FF, read in place of the worst setup)
    * - hold slack, func and shift, SS / TT / FF
      - +36.2 / +24.9 / +12.4 ps
    * - setup slack, shift, SS

@@ -10,13 +10,21 @@ outline whose northeast corner is left to the display controller.
 
 ![routed layout](doc/images/routed_small.png)
 
-**Release 1.0 is commit 54edd72.** The whole sign-off with the release bars,
-`signoff run signoff/mangart_dsc.toml --release -j 8`, ran in a clean checkout
-of that commit through `make signoff SIGNOFF_ARGS=--release THREADS=8`, which
-built the layout from synthesis to GDS and the hand-off views and ran the
-project's own checks beside the command: SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen, antenna, rebuilt, levels), with faults (9 of 9) and record (31 of 31) judged, and every own check passed
-([runs/signoff_run](runs/signoff_run.rst)). The layout picture above is of
-that layout. Commits after it change only documents and run records.
+**Release 1.1 is commit d45c9b8.** In a new clone of that commit with an
+empty build folder, `make signoff SIGNOFF_ARGS=--release THREADS=8` built the
+layout from synthesis to GDS and the hand-off views, read the views back with
+their checks, ran the whole sign-off with the release bars,
+`signoff run signoff/mangart_dsc.toml --release -j 8`, with the project's own
+checks beside it, and held the hand-off constraints to the run's worst slacks:
+SIGNOFF PASS, 30 checks passed and 4 not applicable (frozen, antenna, rebuilt,
+levels), with faults (9 of 9) and record (31 of 31) judged, and every own
+check passed ([runs/release_1_1](runs/release_1_1.rst)). The layout is that of
+release 1.0 (commit 54edd72, [runs/signoff_run](runs/signoff_run.rst)) byte
+for byte in its DEF. Release 1.1 gives the abstract the L-shaped footprint
+with the notch open, writes self-contained constraints and the signed-off
+parasitics into the views, and runs CI's steps side by side. The layout
+picture above is of that layout. Commits after it change only documents and
+run records.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
@@ -27,7 +35,7 @@ something are recorded in [runs/](runs/index.rst), with the sign-off figures in
 
 ## Status
 
-Figures come from the release run on commit 54edd72 and the own checks beside
+Figures come from the release run on commit d45c9b8 and the own checks beside
 it, unless a row says otherwise. Figures that rest on the SRAMs' typical-only
 views (timing through the macros, power, IR drop) are estimates.
 
@@ -35,7 +43,7 @@ views (timing through the macros, power, IR drop) are estimates.
 |---|---|---|---|---|
 | frame period, 256 x 256 reference frame | at most 40,960 cycles | 34,925 cycles (1.88 pixels a cycle, 2.11 Gpixel/s at 1.125 GHz) | sign-off bench, `+test=workload` | closed |
 | cells | about 52,000 (estimate) | 45,935 synthesized (45,680 logic cells) at `WINDOW_DEPTH` 16, the largest depth; 52,758 placed and routed | sign-off size; [runs/synthesis_depth](runs/synthesis_depth.rst) | closed (depth set) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | func +26.3 ps SS, +181.9 ps TT, +249.3 ps FF; shift +5,729.5 ps SS | sign-off slack | closed |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | func +26.3 ps SS, +181.9 ps TT, +240.7 ps FF; shift +5,729.5 ps SS | sign-off slack | closed |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +36.2 ps SS, +24.9 ps TT, +12.4 ps FF; shift the same | sign-off slack; flow margin 15 ps ([runs/closure_layout](runs/closure_layout.rst)) | closed |
 | port budgets, skew at port registers | as the limits give | pass; port-register skew 10.7 ps (`clk`, SS), 2.7 ps (`hclk`, SS) | sign-off sdc, clocks | closed |
 | refill address path (review finding 10) | slack >= 0 | +103.6 ps setup (SS), +33.7 ps hold (FF) at `addr_in` | flow report of the final stage | closed |
@@ -92,8 +100,9 @@ Known limits, each written down where it applies:
   (integration notes, section Abstract).
 * The hand-off SDC names the reference register of each corner and takes the
   SS one unless `mangart_dsc_corner` is set to `fast`; a session that loads
-  both corners at once times fast-corner port paths up to 1 ps apart from
-  sign-off. Timing the shift mode needs the kit's clock-gate cells without the
+  both corners at once times fast-corner port paths up to 1.9 ps (`clk`) and
+  0.6 ps (`hclk`) apart from sign-off, the gap between the two registers'
+  arrivals at FF. Timing the shift mode needs the kit's clock-gate cells without the
   condition on their falling GCLK arc, as sign-off reads them (integration
   notes, section Constraints). The files were read in OpenROAD only.
 * Estimates: the SRAM views are typical only (timing derated by 10%, power
@@ -112,10 +121,12 @@ function checks (lock, design, bench, coverage, mutants), synthesis and the
 flow through placement with its gates (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the equivalence
 proof of the placed netlist against the RTL, the early sign-off run on the
-placed layout and the floorplan target check. It passed in 1,397 s on a clean
-checkout of commit 7cec417 with an empty HOME, above the 20-minute aim: the
-function checks took most of it, since the bench with the reset-phase runs
-takes about eleven minutes to build and run under sign-off's options.
+placed layout and the floorplan target check. The function checks run in one
+lane with 11 threads, and synthesis, placement and the checks of the placed
+layout in another with 4, side by side; the first failing step stops both
+and is named. It passed in 664 s on a clean checkout of commit b06dbf8 with an
+empty HOME, while the release run shared the machine, and in 606 s alone on
+commit 1e1e8ec ([runs/release_1_1](runs/release_1_1.rst), section CI).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, and runs the whole sign-off with the project's own checks
