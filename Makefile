@@ -61,6 +61,9 @@ include tests/checks.mk
 # own checks by simulation: scan shift through every chain, four-state reset
 include tests/sim_checks.mk
 
+# functional ECO on the routed layout: patched sources, resynthesis, the stage and its checks
+include eco/eco.mk
+
 # continuous integration: the function checks in one lane, and synthesis, placement and the checks of the
 # placed layout in another, side by side with 11 and 4 threads; the first failure stops both
 CI_DIR := $(BUILD)/ci

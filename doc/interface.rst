@@ -446,9 +446,11 @@ AHB-Lite requires for a word size.
    * - ``hsize`` other than 3'b010
      - ERROR in two cycles (``hreadyout`` 0 then 1, ``hresp`` 1 in both), no
        effect, ``hrdata`` to be ignored
-   * - first address phase after ``hresetn`` rises
-     - wait states until the slave's internal reset has released, then OKAY
-       (section Resets)
+   * - address phase taken while the slave's internal reset is asserted
+     - wait states until that reset releases, then the response above
+       (section Transfers at reset edges)
+   * - any edge at which ``hresetn`` is 0
+     - ``hreadyout`` 1 and ``hresp`` OKAY (section Resets)
 
 A read returns the value that the register holds in the read's data phase.
 Bits that a register does not define read 0 and ignore writes. Writes to
@@ -715,12 +717,32 @@ pin enters only the first of the two flops.
    * - ``test_mode`` = 1
      - the pins act directly as the internal resets, without the flops, for
        scan shift
+   * - fabric during a fabric reset
+     - ``htrans`` IDLE from every manager and ``hready`` 1 at every rising
+       edge of ``hclk`` at which ``hresetn`` is 0, as the AMBA AHB protocol
+       specification requires (section Reset, in its chapter on clock and
+       reset)
 
 Between the fall of a pin and the assertion of its internal reset the domain
 runs normally. Stream words at those two or three edges are transferred and
 count, and an AHB-Lite access completing at them takes its normal effect.
 From the assertion on, every port of the domain changes only just after a
 rising edge of its clock, like any other register output.
+
+``hreadyout`` and ``hresp`` are the exception. The raw ``hresetn`` drives
+them to 1 and OKAY through gates alone, so they hold those values at every
+rising edge of ``hclk`` at which ``hresetn`` is 0, from power-up and from the
+first edge after the fall, whatever the synchronizer and the capture flops
+hold. A wait state or an ERROR response in progress when ``hresetn`` falls
+therefore ends at once. When ``hresetn`` rises, the two ports return to the
+slave's own response. That response is 1 and OKAY unless the manager broke
+the reset rule above (section Transfers at reset edges), so they change only
+at an edge, as usual. This is the only path from a reset pin to a port.
+
+The protocol also releases ``hresetn`` just after a rising edge of
+``hclk``. The slave does not rely on that. A rise close to an edge is taken
+early or late by the first synchronizer flop, and the tables below hold for
+either.
 
 Core reset alone
 ----------------
@@ -785,10 +807,10 @@ While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
    * - item
      - state after a fabric reset
    * - AHB-Lite
-     - ``hreadyout`` 1 and ``hresp`` OKAY while the internal fabric reset is
-       asserted and no transfer is presented, once a phase left from power-up
-       has been dropped (section Transfers at reset edges). An access in
-       progress when the internal reset asserts ends at once.
+     - ``hreadyout`` 1 and ``hresp`` OKAY at every rising edge of ``hclk`` at
+       which ``hresetn`` is 0 (section Resets). After the rise, wait states
+       hold each address phase taken while the internal fabric reset is
+       still asserted, and the phase then completes with its normal effect.
    * - registers
      - working set, commit state and STATUS reset to 0, FRAME_COUNT and
        DESC_ERRORS read 0 until the first snapshot. The transfer registers
@@ -846,27 +868,32 @@ Transfers at reset edges
        ready rises, without loss, as long as the source holds it
    * - AHB-Lite data phase completing at the first or second rising edge
        after ``hresetn`` falls
-     - completes with its normal effect and read data
-   * - AHB-Lite data phase in progress when the internal fabric reset
-       asserts
-     - completes at once with OKAY and no effect, a read returns 0
-   * - AHB-Lite address phase sampled at one of the last two ``hclk`` edges
-       before ``hresetn`` rises or at the first edge after it
-     - captured, its data phase is extended with ``hreadyout`` 0 until the
-       internal reset releases at the second edge after ``hresetn`` rises,
-       and it then completes with OKAY and its normal effect. When the
-       first synchronizer flop resolves the release late, a phase sampled
-       at the second-last edge is dropped instead, as one sampled earlier.
-   * - AHB-Lite address phase sampled at the first ``hclk`` edge after a
-       ``hresetn`` pulse of two edges
-     - sampled at the first edge of the internal reset, so it completes
-       with OKAY and no effect, and a read returns 0
-   * - AHB-Lite address phase sampled earlier in the reset, or left in the
-       capture flops at power-up
-     - held with ``hreadyout`` 0 for at most three ``hclk`` edges and then
-       dropped, without effect. The capture flops have no reset, so a phase
-       left at power-up is gone by the fourth ``hclk`` edge of the reset at
-       the latest.
+     - completes at that edge, since ``hreadyout`` is 1. A read or write
+       takes its normal effect and returns its read data. A transfer of a
+       bad size ends with OKAY and no effect, since ``hresp`` is OKAY.
+   * - AHB-Lite address phase presented while ``hresetn`` is 1, after a
+       fabric reset of two rising edges or more
+     - captured, and completes with its normal effect. If the internal
+       fabric reset is asserted at its sampling edge or asserts after it,
+       ``hreadyout`` is 0 until the internal reset releases, at the second
+       edge after ``hresetn`` rises or the third when the first flop
+       resolves the rise late, and the phase completes at the next edge.
+       After a reset of two edges the assertion can fall after the rise, at
+       the third edge after the fall, and the phase then waits in the same
+       way. Counted from the rise, the phase completes at the third or fourth
+       edge.
+   * - AHB-Lite address phase presented while ``hresetn`` is 0
+     - outside the protocol, which requires IDLE. It is replaced at the next
+       edge, since ``hready`` is 1 there, and so has no effect, unless it
+       was sampled at the last edge before ``hresetn`` rises. That phase is
+       treated as one sampled at the first edge after the rise, and
+       ``hreadyout`` falls when ``hresetn`` rises if the internal reset is
+       asserted then. A data phase of such a phase in progress when the
+       internal reset asserts returns 0 and has no effect.
+   * - phase left in the capture flops at power-up
+     - replaced at the first rising edge of ``hclk`` while ``hresetn`` is 0,
+       since ``hready`` is 1 there. No register changes after a fabric
+       reset of two edges or more until a manager presents a transfer.
 
 The testbench changes ``rst_n`` and ``hresetn`` away from the rising edges of
 their clocks, at several phases of the clock.

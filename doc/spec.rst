@@ -804,17 +804,19 @@ in series, and the raw reset enters only the first. The internal reset
 therefore asserts and releases just after a rising edge of its clock, two or
 three edges after the pin changes, and the clock must run during reset. Its
 output is the raw reset when ``test_mode`` is 1, for scan shift. Every other
-flop resets synchronously on the internal reset or has no reset, and no other
-logic sees a raw reset. The synchronizer flops have no reset and stay
+flop resets synchronously on the internal reset or has no reset. The only
+other logic that sees a raw reset is the pair of gates that force
+``hreadyout`` to 1 and ``hresp`` to OKAY while ``hresetn`` is 0. The synchronizer flops have no reset and stay
 outside the scan chains, so that no chain passes through a synchronizer.
 
 Each reset acts on its own domain alone. ``ac_ready``, ``pi_ready`` and
 ``po_valid`` are gated by the core's internal reset, so they fall just after
 the edge at which it asserts and no stream transfer happens at an edge where
-the core is in reset. The AHB-Lite slave captures an address phase that
-arrives shortly before its internal reset releases and extends it with wait
-states. Its capture flops have no reset, and a phase that has waited three
-edges in reset is dropped, which clears a phase left in them at power-up. The
+the core is in reset. The AHB-Lite slave captures every address phase that
+a manager presents once ``hresetn`` has risen, and extends it with wait states
+until its internal reset releases. Its capture flops have no reset. The fabric
+holds ``hready`` at 1 during the reset, as the protocol requires, so a phase
+left in them at power-up is replaced at the first edge of the reset. The
 behaviour at each reset edge is specified in the interface specification,
 section Resets.
 
