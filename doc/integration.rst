@@ -29,9 +29,22 @@ least two rising edges of its clock. Each reset acts on its own domain alone,
 as the interface specification gives in section Resets. After a core reset the DMA restarts
 both of its jobs at tile 0 and treats an untransferred ``po_`` word as
 withdrawn, and the acoustic source restarts with the first-tile descriptor of
-a frame. No port accepts or offers a transfer while the logic behind it is in
-reset. After a fabric reset, software commits its set again if a commit was
-pending at the reset.
+a frame. No port completes a transfer while the logic behind it is in reset.
+The AHB-Lite slave holds an address phase that it samples while its internal
+reset is still asserted with wait states until the reset releases. After a
+fabric reset, software commits its set again if a commit was pending at the
+reset.
+
+The AHB-Lite fabric must keep the protocol's reset rules. While ``hresetn`` is
+0 every manager drives ``htrans`` IDLE and ``hready`` is 1. The pin must be
+free of glitches, and at power-up ``rst_n`` stays 0 until ``hclk`` has run
+three rising edges with ``hresetn`` at 0. ``hresetn`` also reaches
+``hreadyout`` and ``hresp`` through gates, which force 1 and OKAY while it is
+0. This arc is timed in the block as a bounded delay from an asynchronous
+input, and the timing views carry it. A top that asserts ``hresetn`` from an
+``hclk`` register should time that register through the arc to the fabric's
+``hready`` and ``hresp`` sinks as a single-cycle path, so that the forced
+response is there at the first edge after the fall.
 
 DMA and acoustic source
 =======================

@@ -713,7 +713,12 @@ pin enters only the first of the two flops.
      - just after the second rising edge after the pin rises, or the third
    * - power-up
      - the block's state is unknown until the pin has been 0 for two rising
-       edges with the clock running
+       edges with the clock running, or three when the first flop resolves
+       late. ``rst_n`` must stay 0 until ``hclk`` has run three rising edges
+       with ``hresetn`` at 0, because a phase left in the AHB-Lite capture
+       flops can complete at the first of them if the synchronizer powers up
+       released, and a COMMIT write among them would otherwise reach a
+       running core
    * - ``test_mode`` = 1
      - the pins act directly as the internal resets, without the flops, for
        scan shift
@@ -725,19 +730,34 @@ pin enters only the first of the two flops.
 
 Between the fall of a pin and the assertion of its internal reset the domain
 runs normally. Stream words at those two or three edges are transferred and
-count, and an AHB-Lite access completing at them takes its normal effect.
+count, and an AHB-Lite read or write completing at them takes its normal
+effect (a transfer of a bad size excepted, below).
 From the assertion on, every port of the domain changes only just after a
 rising edge of its clock, like any other register output.
 
 ``hreadyout`` and ``hresp`` are the exception. The raw ``hresetn`` drives
 them to 1 and OKAY through gates alone, so they hold those values at every
-rising edge of ``hclk`` at which ``hresetn`` is 0, from power-up and from the
-first edge after the fall, whatever the synchronizer and the capture flops
-hold. A wait state or an ERROR response in progress when ``hresetn`` falls
-therefore ends at once. When ``hresetn`` rises, the two ports return to the
-slave's own response. That response is 1 and OKAY unless the manager broke
-the reset rule above (section Transfers at reset edges), so they change only
-at an edge, as usual. This is the only path from a reset pin to a port.
+rising edge of ``hclk`` at which ``hresetn`` is 0, from power-up on, whatever
+the synchronizer and the capture flops hold. The fall must reach the ports
+before the edge: ``hresetn`` must fall at least the delay of this arc (given
+in the timing views) plus the fabric's own delay to its ``hready`` and
+``hresp`` sinks before the first edge at which it is taken as 0. A fall that
+arrives later is seen at the next edge. A wait state or an ERROR response in
+progress when ``hresetn`` falls therefore ends at once, and a transfer of a bad
+size that ends at an edge at which ``hresetn`` is 0 ends with OKAY and no
+effect, since the manager is in reset. When ``hresetn`` rises, the two ports
+return to the slave's own response. That response is 1 and OKAY unless the
+manager broke the reset rule above (section Transfers at reset edges), so
+they change only at an edge, as usual. In functional mode this is the only
+path from a reset pin to a port. The pin must be free of glitches, since a
+pulse shorter than two edges can end an ERROR response early without
+resetting the domain.
+
+The slave's capture flops take a new address phase only when ``hready`` is 1
+and the slave's own response, which comes from flops alone, is ready too. A
+fall of ``hresetn`` in one of the slave's wait states raises ``hready`` close
+to an edge, and this keeps the capture from splitting between the old and the
+new phase.
 
 The protocol also releases ``hresetn`` just after a rising edge of
 ``hclk``. The slave does not rely on that. A rise close to an edge is taken
@@ -823,7 +843,8 @@ While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
    * - commits
      - none requested until the next COMMIT write. COMMIT[0] reads 1 for the
        first four ``hclk`` cycles after the internal reset releases, and a
-       COMMIT write in them is ignored.
+       COMMIT write in them waits with ``hreadyout`` 0 until they have passed
+       and is then taken.
 
 A fabric reset returns the request toggle to 0, to which the core can answer
 with a snapshot. The fabric side never takes a snapshot that the core makes
@@ -838,7 +859,9 @@ committed set whole, since the transfer registers have no reset and only a
 COMMIT write changes them. The core's acknowledge of such a copy can reach the
 fabric side after its reset has released. For its first four ``hclk`` cycles
 the fabric side therefore follows the acknowledge and takes no commit, so the
-acknowledge of a withdrawn request cannot be taken for that of a new one.
+acknowledge of a withdrawn request cannot be taken for that of a new one. A
+COMMIT write that arrives in those cycles is held with wait states, so that no
+transfer after a fabric reset ends OKAY without its effect.
 Software commits again after a fabric reset if it needs a set that was
 pending at the reset.
 
@@ -874,26 +897,29 @@ Transfers at reset edges
    * - AHB-Lite address phase presented while ``hresetn`` is 1, after a
        fabric reset of two rising edges or more
      - captured, and completes with its normal effect. If the internal
-       fabric reset is asserted at its sampling edge or asserts after it,
-       ``hreadyout`` is 0 until the internal reset releases, at the second
-       edge after ``hresetn`` rises or the third when the first flop
-       resolves the rise late, and the phase completes at the next edge.
-       After a reset of two edges the assertion can fall after the rise, at
-       the third edge after the fall, and the phase then waits in the same
-       way. Counted from the rise, the phase completes at the third or fourth
-       edge.
+       fabric reset is asserted at its sampling edge, or asserts at the next
+       edge (after a reset of two edges with a late assertion), ``hreadyout``
+       is 0 until the internal reset releases, at the second edge after
+       ``hresetn`` rises or the third when the first flop resolves the rise
+       late, and the phase completes at the next edge. Counted from the
+       rise, a phase sampled at the first edge after it completes at the
+       third or fourth edge. A COMMIT write then waits further, until the
+       four settling cycles have passed (section Fabric reset alone).
    * - AHB-Lite address phase presented while ``hresetn`` is 0
-     - outside the protocol, which requires IDLE. It is replaced at the next
-       edge, since ``hready`` is 1 there, and so has no effect, unless it
-       was sampled at the last edge before ``hresetn`` rises. That phase is
-       treated as one sampled at the first edge after the rise, and
-       ``hreadyout`` falls when ``hresetn`` rises if the internal reset is
-       asserted then. A data phase of such a phase in progress when the
-       internal reset asserts returns 0 and has no effect.
+     - outside the protocol, which requires IDLE. Its data phase completes
+       at the next edge, with its normal effect if the internal reset has
+       not asserted by then, and otherwise with OKAY and no effect (a read
+       returns 0). A phase sampled at the last edge before ``hresetn`` rises
+       is treated as one sampled at the first edge after the rise, and
+       ``hreadyout`` then falls when ``hresetn`` rises.
    * - phase left in the capture flops at power-up
-     - replaced at the first rising edge of ``hclk`` while ``hresetn`` is 0,
-       since ``hready`` is 1 there. No register changes after a fabric
-       reset of two edges or more until a manager presents a transfer.
+     - replaced at a rising edge of ``hclk`` while ``hresetn`` is 0, since
+       ``hready`` is 1 there, by the edge at which the internal reset
+       asserts at the latest. If the synchronizer powers up released, the
+       phase can complete at the first edge with its effect, before the
+       registers are reset (section Resets, power-up). After a fabric reset
+       of two edges or more no register changes until a manager presents a
+       transfer.
 
 The testbench changes ``rst_n`` and ``hresetn`` away from the rising edges of
 their clocks, at several phases of the clock.

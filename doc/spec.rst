@@ -804,9 +804,10 @@ in series, and the raw reset enters only the first. The internal reset
 therefore asserts and releases just after a rising edge of its clock, two or
 three edges after the pin changes, and the clock must run during reset. Its
 output is the raw reset when ``test_mode`` is 1, for scan shift. Every other
-flop resets synchronously on the internal reset or has no reset. The only
-other logic that sees a raw reset is the pair of gates that force
-``hreadyout`` to 1 and ``hresp`` to OKAY while ``hresetn`` is 0. The synchronizer flops have no reset and stay
+flop resets synchronously on the internal reset or has no reset. In
+functional mode the only other logic that sees a raw reset is the pair of
+gates that force ``hreadyout`` to 1 and ``hresp`` to OKAY while ``hresetn`` is
+0. The synchronizer flops have no reset and stay
 outside the scan chains, so that no chain passes through a synchronizer.
 
 Each reset acts on its own domain alone. ``ac_ready``, ``pi_ready`` and
@@ -816,7 +817,10 @@ the core is in reset. The AHB-Lite slave captures every address phase that
 a manager presents once ``hresetn`` has risen, and extends it with wait states
 until its internal reset releases. Its capture flops have no reset. The fabric
 holds ``hready`` at 1 during the reset, as the protocol requires, so a phase
-left in them at power-up is replaced at the first edge of the reset. The
+left in them at power-up is replaced by the time the internal reset asserts.
+The capture waits for the slave's own ready as well as ``hready``, so that a
+fall of ``hresetn`` in a wait state cannot split it. A COMMIT write in the
+four settling cycles after a fabric reset waits for them to pass. The
 behaviour at each reset edge is specified in the interface specification,
 section Resets.
 

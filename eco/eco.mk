@@ -14,3 +14,81 @@ $(ECO_STAMP): $(ECO_PATCHES) $(RTL_FILES) tb/mangart_dsc_tb.sv model/dsc_model_p
 	cp -r rtl tb model constraints $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
 	touch $@
+
+# the patched RTL, synthesized as the frozen RTL was
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SDC_FUNC := $(ECO_SRC)/$(SDC_FUNC)
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_STAMP) tools/synth.tcl tools/tools.mk
+	mkdir -p $(ECO_SYNTH_DIR)
+	RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(ECO_SDC_FUNC) SYNTH_DIR=$(ECO_SYNTH_DIR) $(SYNTH_RUN) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+# the change: endpoints whose function differs between the two netlists, and the patched cones behind them
+ECO_CHANGE := $(ECO_DIR)/change.tcl
+ECO_LIBERTY := $(foreach group,AO OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(group)_LVT_SS_nldm_211120.lib.gz) \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+
+.PHONY: eco-change eco eco-layout
+
+eco-change: $(ECO_CHANGE)
+
+$(ECO_CHANGE): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/netlist_diff.py
+	python3 eco/netlist_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	  --out $(ECO_DIR)/change.json --tcl $@ | tee $(ECO_DIR)/change.log
+
+# the stage on the routed database of the frozen flow
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_FINAL := $(ECO_FLOW_DIR)/6_final
+ECO_FINAL_FILES := $(addprefix $(ECO_FINAL),.odb .def .v _func.sdc _shift.sdc .spef)
+ECO_STAGE_ENV = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(ECO_FLOW_DIR) THREADS=$(FLOW_THREADS) \
+  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) ECO_START_DIR=$(FLOW_DIR) ECO_CHANGE=$(ECO_CHANGE)
+
+eco-layout: $(ECO_FINAL).odb
+
+$(ECO_FINAL_FILES) &: $(FINAL).odb $(ECO_CHANGE) $(ECO_STAMP) eco/eco.tcl $(STAGE_SCRIPTS)
+	mkdir -p $(ECO_FLOW_DIR)/logs
+	$(ECO_STAGE_ENV) $(ROUTER_RUN) eco/eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/6_eco.log
+
+# GDS of the ECO layout, merged as the frozen flow merges its own
+$(ECO_FINAL).gds: $(ECO_FINAL).def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top $(TOP) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --gds $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --black-box 'fakeram_.*' --out $@ 2>&1 | tee $(ECO_FLOW_DIR)/logs/6_gds.log
+
+# picture of the ECO layout with its new cells
+ECO_PICTURE := $(ECO_FLOW_DIR)/images/routed.png
+
+$(ECO_PICTURE): $(ECO_FINAL).def flow/picture.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/routed_picture.log
+	test -s $@
+
+eco: $(ECO_FINAL).gds $(ECO_PICTURE)
+
+# the own checks on the ECO layout, each in folders of its own; the floorplan check reads the final layout,
+# since the ECO places no cell outside the free sites of the routed one
+ECO_CHECK_VARS = SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) \
+  SLVT_LAYOUT=$(ECO_FINAL).def SLVT_BAD_LOG=$(ECO_DIR)/slvt_check/bad.log \
+  PORT_CLOCK_LAYOUT=$(ECO_FINAL).odb PORT_CLOCK_DIR=$(ECO_DIR)/port_clocks \
+  SCAN_NETLIST=$(ECO_FINAL).v SCAN_REPORT=$(ECO_FLOW_DIR)/reports/scan_chains.rpt SCAN_ORDER=$(ECO_FLOW_DIR)/scan_chains.txt \
+  SCAN_DIR=$(ECO_DIR)/scan RTL_FILES="$(ECO_RTL_FILES)" RESET_X_DIR=$(ECO_DIR)/reset_x REFILL_DIR=$(ECO_DIR)/refill_check \
+  REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design eco/design.json"
+ECO_OWN_CHECKS := check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad check-refill check-refill-bad \
+  scan-shift scan-shift-bad reset-x reset-x-bad
+
+.PHONY: eco-own-checks eco-check-floorplan
+
+eco-check-floorplan: $(ECO_FINAL).def $(ECO_SYNTH_NETLIST)
+	$(FLOORPLAN_CHECK) --def $(ECO_FINAL).def --netlist $(ECO_SYNTH_NETLIST)
+
+eco-own-checks: eco-check-floorplan
+	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)

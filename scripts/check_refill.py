@@ -121,10 +121,11 @@ def main():
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--depth", type=int, default=16, help="WINDOW_DEPTH of the window bench")
     parser.add_argument("--jobs", type=int, default=4, help="build jobs and parallel runs")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL and bench run")
     arguments = parser.parse_args()
 
     try:
-        with open("design.json") as handle:
+        with open(arguments.design) as handle:
             design = json.load(handle)
         line, bound = find_bound(arguments.window_control)
     except (OSError, ValueError, KeyError, CheckError) as error:
