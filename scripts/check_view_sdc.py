@@ -58,15 +58,15 @@ def read_session(base, verdict, label):
     return figures, references
 
 
-# the register that the hand-off file names for each clock and corner
-def stated_pins(sdc, verdict, mode):
+# the register that the hand-off file names for each clock and corner, at every corner that it serves
+def stated_pins(sdc, verdict, mode, served):
     text = sdc.read_text()
     pins = {}
     for clock, corner, pin in re.findall(r"^# (\S+) (SS|FF): (\S+) early [0-9.]+ late [0-9.]+, mean [0-9.]+$", text, re.M):
         pins[(clock, corner)] = pin
     clocks = sorted({clock for clock, _ in pins})
-    complete = clocks and all((clock, corner) in pins for clock in clocks for corner in PROCESS.values())
-    verdict(bool(complete), f"{mode} {sdc.name}: " + ("; ".join(f"{clock} from {pins[(clock, 'SS')]} at SS, {pins[(clock, 'FF')]} at FF" for clock in clocks) if complete else "no stated reference pins"))
+    complete = clocks and all((clock, corner) in pins for clock in clocks for corner in served)
+    verdict(bool(complete), f"{mode} {sdc.name}: " + ("; ".join(f"{clock} from " + ", ".join(f"{pins[(clock, corner)]} at {corner}" for corner in served) for clock in clocks) if complete else "no stated reference pins"))
     return pins
 
 
@@ -97,20 +97,28 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--limit", type=float, required=True, help="ps")
     parser.add_argument("--signoff", help="timing folder of a sign-off run, for its worst slacks")
+    parser.add_argument("--per-corner", action="store_true", help="one hand-off file for each mode and corner, TOP_MODE_CORNER.sdc")
     arguments = parser.parse_args()
     verdict = Verdicts()
     sessions = Path(arguments.sessions)
     rows = []
 
     for mode in arguments.modes:
-        sdc = Path(arguments.sdc) / f"{arguments.top}_{mode}.sdc"
-        if not sdc.exists():
-            verdict(False, f"{mode}: no file {sdc}")
-            continue
-        pins = stated_pins(sdc, verdict, mode)
+        if not arguments.per_corner:
+            sdc = Path(arguments.sdc) / f"{arguments.top}_{mode}.sdc"
+            if not sdc.exists():
+                verdict(False, f"{mode}: no file {sdc}")
+                continue
+            pins = stated_pins(sdc, verdict, mode, list(PROCESS.values()))
         for corner in arguments.corners:
             name = PROCESS[corner]
             label = f"{mode} {name}"
+            if arguments.per_corner:
+                sdc = Path(arguments.sdc) / f"{arguments.top}_{mode}_{corner}.sdc"
+                if not sdc.exists():
+                    verdict(False, f"{label}: no file {sdc}")
+                    continue
+                pins = stated_pins(sdc, verdict, mode, [name])
             reference = read_session(sessions / f"reference_{mode}_{corner}", verdict, f"{label} reference session")
             handoff = read_session(sessions / f"handoff_{mode}_{corner}", verdict, f"{label} hand-off session")
             if reference is None or handoff is None:
