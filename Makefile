@@ -55,6 +55,9 @@ equiv: $(EQUIV_NETLIST)
 # physical flow: floorplan to GDS, written against SYNTH_NETLIST, SDC_FUNC, SDC_SHIFT and WINDOW_DEPTH
 -include flow/flow.mk
 
+# plain constraints of each mode and corner for the hand-off, written and checked by make views
+include handoff/handoff.mk
+
 # own checks of the layout, the clock tree and the refill bound
 include tests/checks.mk
 
