@@ -136,14 +136,16 @@ release bars. Other targets: `make lint`, `make synth counts`,
 `tests/run_bench.sh` for the bench alone. The hand-off views (GDS, an LEF
 abstract with the L-shaped footprint and the notch open, Liberty for each mode
 at SS and FF, each written with one corner loaded, the routed netlist, SPEF of
-each corner and one self-contained constraints file for each mode) are written
+each corner, one self-contained constraints file for each mode and a plain SDC
+file for each mode and corner) are written
 to `build/views/` and read back by `make views`, which also places the abstract
 in a small top with two SRAM macros in the notch and routes to it
 (`make notch-top`), and times the block with each constraints file against the
-committed constraints. `make port-timing` compares the models with the block's
+committed constraints (`make handoff-sdc` for the plain files alone).
+`make port-timing` compares the models with the block's
 own timing, port by port, and `make views-check-bad`, `make notch-top-bad`,
-`make views-sdc-bad` and `make port-timing-bad` show the checks failing on a
-bad input. The integration notes (section Hand-off) describe the views.
+`make views-sdc-bad`, `make handoff-sdc-bad` and `make port-timing-bad` show
+the checks failing on a bad input. The integration notes (section Hand-off) describe the views.
 
 ## Tools
 
@@ -164,6 +166,7 @@ team's in-house tools, described with their versions in
 | tb/ | top-level testbench, unit benches, scan and four-state benches, own simulation models of the macros and the clock-gate cell |
 | constraints/ | SDC by mode (func, shift), in ps and fF |
 | flow/ | floorplan, power grid, placement, scan, clock tree, routing, GDS and view scripts, one a stage |
+| handoff/ | writer, make file and plainness check of the plain hand-off constraints, one file for each mode and corner |
 | tools/ | synthesis script, equivalence job, tool variables |
 | scripts/ | generators and the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
