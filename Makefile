@@ -72,7 +72,7 @@ include eco/eco.mk
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_THREADS := 11
 CI_LAYOUT_THREADS := 4
-CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan
+CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan ci-eco-function
 
 .PHONY: ci ci-function $(CI_LAYOUT_STEPS)
 
@@ -99,6 +99,12 @@ ci-early: $(PLACED).def
 
 ci-floorplan: check-floorplan check-floorplan-bad
 
+# the ECO configuration's lock, design and bench on the patched copy, in the layout lane once that is free;
+# its coverage and mutants run in make signoff
+ci-eco-function: eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_function \
+	  -j $(CI_LAYOUT_THREADS)
+
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command on it,
 # then the project's own checks of what the command does not measure; outside CI
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad \
@@ -107,18 +113,24 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad chec
 .PHONY: signoff own-checks
 
 # SIGNOFF_ARGS=--release for the release bars; the own checks read only the layout, so they run beside the
-# command, and the hand-off constraints are held to its worst slacks after it
+# command, and the hand-off constraints are held to its worst slacks after it. The ECO configuration follows
+# on the ECO layout, one whole sign-off at a time.
 SIGNOFF_ARGS ?=
 
-signoff: layout
+signoff: layout eco-views
 	mkdir -p $(BUILD)/logs
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
 	$(MAKE) views-sdc-signoff > $(BUILD)/logs/views_sdc_signoff.log 2>&1 || status=1; \
-	cat $(BUILD)/logs/signoff.log; \
-	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log $(BUILD)/logs/views_sdc_signoff.log; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_eco.log 2>&1 & command=$$!; \
+	$(MAKE) -k eco-own-checks > $(BUILD)/logs/eco_own_checks.log 2>&1 || status=1; \
+	wait $$command || status=$$?; \
+	$(MAKE) eco-views-signoff > $(BUILD)/logs/eco_views_signoff.log 2>&1 || status=1; \
+	cat $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_eco.log; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log $(BUILD)/logs/views_sdc_signoff.log \
+	  $(BUILD)/logs/eco_own_checks.log $(BUILD)/logs/eco_views_signoff.log; \
 	exit $$status
 
 own-checks:

@@ -8,15 +8,21 @@ ECO_STAMP := $(ECO_SRC)/.patched
 # patched copy of the frozen sources
 eco-src: $(ECO_STAMP)
 
+# the copy is made aside and only files whose content changed are replaced, so that a bench patch does not
+# remake the ECO layout
 $(ECO_STAMP): $(ECO_PATCHES) $(RTL_FILES) tb/mangart_dsc_tb.sv model/dsc_model_pkg.sv $(SDC_FILES)
-	rm -rf $(ECO_SRC)
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb model constraints $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch < $$patch; done
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model constraints $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	rsync -r --checksum --delete --exclude .patched $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
 	touch $@
 
 # the patched RTL, synthesized as the frozen RTL was
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_SOURCES := eco/rtl.patch eco/constraints.patch $(RTL_FILES) $(SDC_FILES)
 ECO_SDC_FUNC := $(ECO_SRC)/$(SDC_FUNC)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
@@ -25,7 +31,7 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): $(ECO_STAMP) tools/synth.tcl tools/tools.mk
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_SOURCES) tools/synth.tcl tools/tools.mk | $(ECO_STAMP)
 	mkdir -p $(ECO_SYNTH_DIR)
 	RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(ECO_SDC_FUNC) SYNTH_DIR=$(ECO_SYNTH_DIR) $(SYNTH_RUN) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 
@@ -38,9 +44,12 @@ ECO_LIBERTY := $(foreach group,AO OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(group)_LVT
 
 eco-change: $(ECO_CHANGE)
 
+# rewritten only when its content changes, so that a synthesis run that gives the same change keeps the layout;
+# the comparison then runs again at each call
 $(ECO_CHANGE): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/netlist_diff.py
 	python3 eco/netlist_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --out $(ECO_DIR)/change.json --tcl $@ | tee $(ECO_DIR)/change.log
+	  --out $(ECO_DIR)/change.json --tcl $@.new | tee $(ECO_DIR)/change.log
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the stage on the routed database of the frozen flow
 ECO_FLOW_DIR := $(ECO_DIR)/flow
@@ -51,7 +60,9 @@ ECO_STAGE_ENV = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(ECO_FLOW_DIR)
 
 eco-layout: $(ECO_FINAL).odb
 
-$(ECO_FINAL_FILES) &: $(FINAL).odb $(ECO_CHANGE) $(ECO_STAMP) eco/eco.tcl $(STAGE_SCRIPTS)
+# a sub-make with FLOW_DIR set to the ECO folder, for the views and checks, sees the ECO layout as the final one
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR)))
+$(ECO_FINAL_FILES) &: $(FINAL).odb $(ECO_CHANGE) eco/constraints.patch $(SDC_FILES) eco/eco.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(ECO_FLOW_DIR)/logs
 	$(ECO_STAGE_ENV) $(ROUTER_RUN) eco/eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/6_eco.log
 
@@ -71,6 +82,8 @@ $(ECO_PICTURE): $(ECO_FINAL).def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/routed_picture.log
 	test -s $@
+
+endif
 
 eco: $(ECO_FINAL).gds $(ECO_PICTURE)
 
@@ -92,3 +105,35 @@ eco-check-floorplan: $(ECO_FINAL).def $(ECO_SYNTH_NETLIST)
 
 eco-own-checks: eco-check-floorplan
 	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)
+
+# hand-off views of the ECO layout: the targets of the frozen flow's views with the ECO folders, and the patched
+# constraints in the drafts and the mode files
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEW_WORK := $(ECO_DIR)/view_work
+ECO_SDC_FILES := $(addprefix $(ECO_SRC)/,$(SDC_FILES))
+ECO_SIGNOFF_TIMING := $(BUILD)/signoff/$(TOP)_eco/timing
+ECO_VIEW_VARS = FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS) VIEW_WORK=$(ECO_VIEW_WORK) HANDOFF_WORK=$(ECO_DIR)/handoff \
+  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) SDC_FILES="$(ECO_SDC_FILES)" \
+  HANDOFF_SIGNOFF_TIMING=$(ECO_SIGNOFF_TIMING) $(addprefix -o ,$(ECO_FINAL_FILES) $(ECO_FINAL).gds)
+
+.PHONY: eco-views eco-views-signoff
+
+eco-views: eco
+	$(MAKE) views port-timing port-timing-bad views-check-bad $(ECO_VIEW_VARS)
+
+eco-views-signoff:
+	$(MAKE) handoff-sdc-signoff $(ECO_VIEW_VARS)
+
+ifeq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR)))
+define eco_view_sdc
+$(VIEW_SDC_WORK)/draft_$(1).sdc: $(ECO_SRC)/constraints/$(TOP)_$(1).sdc $(SDC_FILES) flow/view_sdc.tcl
+	mkdir -p $$(dir $$@)
+	tclsh flow/view_sdc.tcl -sdc $$< -out $$@
+
+$(VIEWS_DIR)/$(TOP)_$(1).sdc: $(VIEW_SDC_WORK)/arrivals_$(1)_slow.tsv $(VIEW_SDC_WORK)/arrivals_$(1)_fast.tsv flow/view_sdc.tcl
+	mkdir -p $$(dir $$@)
+	tclsh flow/view_sdc.tcl -sdc $(ECO_SRC)/constraints/$(TOP)_$(1).sdc -slow $$(word 1,$$^) -fast $$(word 2,$$^) \
+	  -netlist $(VIEWS_DIR)/$(TOP).v -parasitics '$(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef' -out $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call eco_view_sdc,$(mode))))
+endif
