@@ -112,19 +112,24 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad chec
 
 .PHONY: signoff own-checks
 
-# SIGNOFF_ARGS=--release for the release bars; the own checks read only the layout, so they run beside the
-# command, and the hand-off constraints are held to its worst slacks after it. The ECO configuration follows
-# on the ECO layout, one whole sign-off at a time.
+# SIGNOFF_ARGS=--release for the release bars. The command runs on the routed layout while the own checks,
+# the views and the ECO layout with its views are made beside it, since they read only the layout; the
+# hand-off constraints are then held to its worst slacks. The ECO configuration follows on the ECO layout with
+# its own checks beside it, one whole sign-off at a time. SIGNOFF_THREADS sets the command's jobs alone, so
+# that synthesis and the layout keep the thread count that they repeat at.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: layout eco-views
+signoff: $(FINAL).gds $(ROUTED_PICTURE)
 	mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
+	$(MAKE) views > $(BUILD)/logs/views.log 2>&1 || status=1; \
+	$(MAKE) eco-views > $(BUILD)/logs/eco_views.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
 	$(MAKE) views-sdc-signoff > $(BUILD)/logs/views_sdc_signoff.log 2>&1 || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_eco.log 2>&1 & command=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_eco.log 2>&1 & command=$$!; \
 	$(MAKE) -k eco-own-checks > $(BUILD)/logs/eco_own_checks.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
 	$(MAKE) eco-views-signoff > $(BUILD)/logs/eco_views_signoff.log 2>&1 || status=1; \

@@ -10,7 +10,13 @@ stood with a directed run, and the fix column says whether the design already
 handled the case or was changed. Findings 18 and 19 came from a reading of the
 sign-off configuration and reports after the first whole sign-off, and each
 has the run that shows it. Findings 20 to 22 came from using the views of
-release 1.0 as a top level would, and each has the check that now covers it. Every finding came with a case that fails on the
+release 1.0 as a top level would, and each has the check that now covers it.
+Findings 23 to 25 came from reading the fabric reset of release 1.1 against
+the AMBA AHB protocol specification (section Reset). They are fixed by the
+functional ECO of release 1.2, and each was shown failing on the frozen RTL
+first. Findings 26 to 31 came from the review of that ECO's planned change,
+in which its reset cases were worked through cycle by cycle and simulated
+around the AHB-Lite slave. Every finding came with a case that fails on the
 plan or the design. The runs are testbench runs (``+test=NAME``), the assertions are in
 the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
 
@@ -265,3 +271,100 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
      - the comparison with the sign-off run in ``make signoff`` (finding 21),
        whose sessions read the views' SPEF; on the router's SPEF its func SS
        setup stood 6.4 ps from the sign-off run's
+   * - 23
+     - serious
+     - The protocol requires HREADYOUT high during reset. With a phase left
+       in the capture flops at power-up, ``hreadyout`` was 0 for up to three
+       ``hclk`` edges while ``hresetn`` was 0, and an ERROR response in
+       progress when ``hresetn`` fell kept ``hresp`` at 1 at the next edge.
+     - ECO: the raw ``hresetn`` forces ``hreadyout`` to 1 and ``hresp`` to
+       OKAY through two gates.
+     - every bench run (``hreadyout`` and ``hresp`` at each edge with
+       ``hresetn`` 0, from the first edge after power-up), ``reset`` (an
+       ERROR response cut by the reset in either cycle), and the sign-off's
+       gate simulations from all ones and random starts
+   * - 24
+     - serious
+     - After a ``hresetn`` pulse of two edges, the shortest allowed, an
+       address phase sampled at the first edge after the rise was dropped as
+       one sampled at the assertion: a write was lost, and a read returned
+       0, with OKAY.
+     - ECO: every phase captured while the internal reset is asserted is
+       held with wait states until it releases, and completes.
+     - ``reset`` (fourteen two-edge pulses at several phases of the pin,
+       early and late, a write at the first edge after the rise read back)
+   * - 25
+     - serious
+     - A phase left in the capture flops at power-up was dropped only after
+       three edges in reset, so a power-on fabric reset of two or three
+       edges could release it, and its data phase would act as a transfer
+       that no manager issued.
+     - ECO: the capture flops take every phase while ``hready`` is 1, which
+       the protocol requires during reset, so the phase is replaced in the
+       reset.
+     - ``make eco-powerup`` (eight power-up states placed in the capture
+       and synchronizer flops, resets of two and three edges, an idle bus,
+       every register read). On the frozen RTL (``make eco-powerup-bad``)
+       the phase is still served with wait states after the rise of two- and
+       three-edge resets. The registers stay at their reset values there,
+       because the three-edge drop falls on the edge at which the internal
+       reset releases. The bench's power-on resets of two and three edges
+       (``reset`` and ``registers``) read every register too, but the bench
+       cannot set the power-up state and passed on the frozen RTL.
+   * - 26
+     - serious
+     - With the ECO as first planned, a COMMIT write presented just after a
+       fabric reset waited for the release and then ended OKAY with no
+       commit, because the four settling cycles that follow the reset
+       blocked it.
+     - ECO: a COMMIT write in the settling cycles is held with wait states
+       until they have passed, and is then taken.
+     - ``reset`` (twelve COMMIT writes at the first five edges after
+       resets of two and five edges, each held to the seventh or eighth edge
+       and then taken and converted)
+   * - 27
+     - minor
+     - If the synchronizer powers up released, a phase left in the capture
+       flops completes at the first edge, before the reset acts. A COMMIT
+       write among them is copied by a core that already runs.
+     - No RTL fix: the specification requires ``rst_n`` to stay 0 until
+       ``hclk`` has run three edges with ``hresetn`` 0 (section Resets,
+       power-up), and the integration notes repeat it.
+     - ``make eco-powerup`` (the registers after such a start)
+   * - 28
+     - minor
+     - The raw ``hresetn`` raises ``hready`` when it falls in one of the
+       slave's wait states. Close to an edge, the capture flops, whose
+       enable is ``hready``, could split between the old and the new phase
+       and run a phase that no manager issued before the reset asserts.
+     - ECO: the capture also waits for the slave's own ready, which comes
+       from flops alone.
+     - ``reset`` (a CTRL write offered in the first cycle of an ERROR
+       response, with ``hresetn`` falling at four times before the next edge,
+       is not taken, so ``irq`` stays 0)
+   * - 29
+     - minor
+     - The unit bench of the register slave connects it by name and did not
+       elaborate with the new port.
+     - The bench patch adds the port. The unit bench still expects the
+       ID of depth 12 and the settling of release 1.0, and fails on the
+       frozen and the patched RTL alike.
+     - none: no make target runs the unit bench (README, known limits)
+   * - 30
+     - minor
+     - A bad-size transfer whose ERROR response reaches an edge at which
+       ``hresetn`` is 0 ends with OKAY and no effect, so the two reset rules
+       of the change conflict there.
+     - None: the manager is in reset at that edge. The interface
+       specification states the outcome (section Resets).
+     - ``reset`` (an ERROR response cut by the reset ends OKAY at once)
+   * - 31
+     - minor
+     - Six statements of the first draft of the specification did not match
+       the RTL (a phase sampled while ``hresetn`` is 0, the only path from a
+       reset pin in test mode, the power-up state, among others).
+     - Corrected in the interface specification and the integration notes.
+       The rule that the tables hold for resets of three edges or more was
+       kept, as it is the safe side of what the RTL does and also covers the
+       core reset.
+     - the reset cases above

@@ -103,7 +103,7 @@ ECO_OWN_CHECKS := check-slvt check-slvt-bad check-port-clocks check-port-clocks-
 eco-check-floorplan: $(ECO_FINAL).def $(ECO_SYNTH_NETLIST)
 	$(FLOORPLAN_CHECK) --def $(ECO_FINAL).def --netlist $(ECO_SYNTH_NETLIST)
 
-eco-own-checks: eco-check-floorplan
+eco-own-checks: eco-check-floorplan eco-powerup eco-powerup-bad
 	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)
 
 # hand-off views of the ECO layout: the targets of the frozen flow's views with the ECO folders, and the patched
@@ -137,3 +137,37 @@ $(VIEWS_DIR)/$(TOP)_$(1).sdc: $(VIEW_SDC_WORK)/arrivals_$(1)_slow.tsv $(VIEW_SDC
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call eco_view_sdc,$(mode))))
 endif
+
+# power-up states placed in the AHB-Lite capture and synchronizer flops, which the bench cannot reach, then
+# short power-on fabric resets and every register read; the slave of release 1.1 must fail it
+ECO_POWERUP_DIR := $(ECO_DIR)/powerup
+ECO_POWERUP_BENCH := tests/eco_powerup/eco_powerup_tb.sv
+ECO_POWERUP_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(SIM_CHECK_THREADS) --x-initial unique \
+  --x-assign unique -Wno-fatal -Wno-lint -Wno-style --top-module eco_powerup_tb
+ECO_POWERUP_RUN = +verilator+rand+reset+2 +verilator+seed+1
+
+.PHONY: eco-powerup eco-powerup-bad
+
+eco-powerup: $(ECO_STAMP)
+	rm -rf $(ECO_POWERUP_DIR)/patched
+	mkdir -p $(ECO_POWERUP_DIR)/patched
+	$(ECO_POWERUP_VERILATOR) -Mdir $(ECO_POWERUP_DIR)/patched/obj $(MODEL_FILES) $(ECO_RTL_FILES) $(ECO_POWERUP_BENCH) \
+	  > $(ECO_POWERUP_DIR)/patched/build.log 2>&1 || { tail -n 30 $(ECO_POWERUP_DIR)/patched/build.log; exit 1; }
+	$(ECO_POWERUP_DIR)/patched/obj/Veco_powerup_tb $(ECO_POWERUP_RUN) | tee $(ECO_POWERUP_DIR)/patched/run.log
+	grep -qx 'eco_powerup: PASS, 8 power-up states' $(ECO_POWERUP_DIR)/patched/run.log
+
+eco-powerup-bad:
+	rm -rf $(ECO_POWERUP_DIR)/frozen
+	mkdir -p $(ECO_POWERUP_DIR)/frozen
+	$(ECO_POWERUP_VERILATOR) +define+STALL_COUNTER -Mdir $(ECO_POWERUP_DIR)/frozen/obj $(MODEL_FILES) $(RTL_FILES) \
+	  $(ECO_POWERUP_BENCH) > $(ECO_POWERUP_DIR)/frozen/build.log 2>&1 || { tail -n 30 $(ECO_POWERUP_DIR)/frozen/build.log; exit 1; }
+	$(ECO_POWERUP_DIR)/frozen/obj/Veco_powerup_tb $(ECO_POWERUP_RUN) > $(ECO_POWERUP_DIR)/frozen/run.log 2>&1
+	if grep -q '^eco_powerup: PASS' $(ECO_POWERUP_DIR)/frozen/run.log; then \
+	  cat $(ECO_POWERUP_DIR)/frozen/run.log; echo "eco_powerup passed the slave of release 1.1"; exit 1; \
+	fi
+	grep -x 'FAIL synchronizer asserted, ALPHA write, 2 edges: phase left from power-up still served after hresetn rose, .*' \
+	  $(ECO_POWERUP_DIR)/frozen/run.log
+	grep -x 'FAIL synchronizer asserted, ALPHA write, 3 edges: phase left from power-up still served after hresetn rose, .*' \
+	  $(ECO_POWERUP_DIR)/frozen/run.log
+	test $$(grep -c '^FAIL .*: reset response missing at ' $(ECO_POWERUP_DIR)/frozen/run.log) -eq 3
+	grep -qx 'eco_powerup: FAIL, 5 checks failed in 8 power-up states' $(ECO_POWERUP_DIR)/frozen/run.log

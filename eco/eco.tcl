@@ -398,6 +398,17 @@ if {$repaired} {
   set violations [route_detail 6_eco_repair]
 }
 
+# cells that the repair added, with their places
+set log [open $reports/eco_changes.rpt a]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && $inst ni $new_insts} {
+    lassign [$inst getLocation] x y
+    puts $log [format "repair added %s (%s) at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+close $log
+
 # fill and supplies, as the frozen flow does
 filler_placement [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 global_connect

@@ -128,3 +128,24 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 180
+
+# the ECO's fixes undone one at a time in the patched copy; each must fail the bench
+[[fault]]
+name = "eco_reset_unforced"
+patch = "tests/cases/eco_reset_unforced/dsc_ahb_regs.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "eco_phase_dropped"
+patch = "tests/cases/eco_phase_dropped/dsc_ahb_regs.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "eco_commit_not_held"
+patch = "tests/cases/eco_commit_not_held/dsc_ahb_regs.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "eco_capture_on_hready"
+patch = "tests/cases/eco_capture_on_hready/dsc_ahb_regs.patch"
+fails = "bench:run/test=reset"
