@@ -96,15 +96,17 @@ ECO_CHECK_VARS = SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIF
   SCAN_DIR=$(ECO_DIR)/scan RTL_FILES="$(ECO_RTL_FILES)" RESET_X_DIR=$(ECO_DIR)/reset_x REFILL_DIR=$(ECO_DIR)/refill_check \
   REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design eco/design.json"
 ECO_OWN_CHECKS := check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad check-refill check-refill-bad \
-  scan-shift scan-shift-bad reset-x reset-x-bad
+  scan-shift scan-shift-bad reset-x
 
 .PHONY: eco-own-checks eco-check-floorplan
 
 eco-check-floorplan: $(ECO_FINAL).def $(ECO_SYNTH_NETLIST)
 	$(FLOORPLAN_CHECK) --def $(ECO_FINAL).def --netlist $(ECO_SYNTH_NETLIST)
 
+# the four-state check's bad input patches a copy of the frozen RTL, so it runs without the ECO's file list
 eco-own-checks: eco-check-floorplan eco-powerup eco-powerup-bad
 	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)
+	$(MAKE) reset-x-bad RESET_X_DIR=$(ECO_DIR)/reset_x
 
 # hand-off views of the ECO layout: the targets of the frozen flow's views with the ECO folders, and the patched
 # constraints in the drafts and the mode files
