@@ -28,3 +28,32 @@ mangart_dsc,setup_slack_ns,0.026329
 mangart_dsc,synth_cells,45935
 mangart_dsc,timed_endpoints,32180
 mangart_dsc,wire_length_um,318584
+mangart_dsc_eco,bench_commit_reset_copied,35
+mangart_dsc_eco,bench_commit_reset_kept,6
+mangart_dsc_eco,bench_config_restore_zero_distinct_words,2304
+mangart_dsc_eco,bench_core_reset_assert_edge,2
+mangart_dsc_eco,bench_core_reset_release_edge,3
+mangart_dsc_eco,bench_core_reset_withdrawn,4
+mangart_dsc_eco,bench_core_reset_words,18
+mangart_dsc_eco,bench_core_resets,10
+mangart_dsc_eco,bench_dma_serial_words_without_pi,3108
+mangart_dsc_eco,bench_fabric_reset_assert_edge,2
+mangart_dsc_eco,bench_fabric_reset_release_edge,3
+mangart_dsc_eco,bench_fabric_resets,43
+mangart_dsc_eco,bench_frame_cycles,34925
+mangart_dsc_eco,bench_passthrough_tiles,11
+mangart_dsc_eco,bench_passthrough_uncounted,6
+mangart_dsc_eco,bench_release_tiles,18
+mangart_dsc_eco,cell_area_um2,7547.86
+mangart_dsc_eco,core_area_um2,29981.6
+mangart_dsc_eco,die_area_um2,30744.8
+mangart_dsc_eco,excepted_endpoints,5992
+mangart_dsc_eco,exceptions,24
+mangart_dsc_eco,hold_slack_ns,0.012366
+mangart_dsc_eco,max_delays_ns,12.889
+mangart_dsc_eco,period_ns,0.889
+mangart_dsc_eco,power_mw,61.1431
+mangart_dsc_eco,setup_slack_ns,0.026103
+mangart_dsc_eco,synth_cells,46227
+mangart_dsc_eco,timed_endpoints,32165
+mangart_dsc_eco,wire_length_um,319251
