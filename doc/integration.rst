@@ -94,19 +94,21 @@ the block for a source that switches at the clock edge.
 Hand-off
 ========
 
-The views of release 1.1 come from the routed layout of commit d45c9b8, which
-the whole sign-off run with the release bars passed in a new clone of that
-commit (SIGNOFF PASS, run record Release 1.1 in runs/). The layout is that of
-release 1.0 byte for byte in its DEF. ``make views`` writes the views from
-the final database into build/views/ and reads each one back in the tools
-that the top uses (OpenROAD and KLayout). It fails if a view is missing, empty
-or does not load, if the abstract does not serve a top with macros in the
-notch (section Abstract), or if the constraints do not reproduce the block's
-signed-off timing (section Constraints). ``make port-timing`` then times each
-model against the block's own timing of the routed layout and writes
-build/views/port_timing.rpt. Both run in a clean checkout after ``make
-layout``, which ``make signoff`` includes. The views are not kept in the
-repository. The sizes below are those of the clean build of commit d45c9b8.
+The views of release 1.2 come from the ECO layout of commit 537583b: the
+routed layout of release 1.1, which make rebuilds unchanged, with the
+functional ECO of the fabric reset applied by ``eco/eco.tcl`` (run record ECO:
+fabric reset at the AHB-Lite port, in runs/). The whole sign-off run with the
+release bars passed on both configurations in a new clone of that commit (run
+record Release 1.2). ``make eco-views`` writes the views from the ECO's final
+database into build/eco/views/ and reads each one back in the tools that the
+top uses (OpenROAD and KLayout), with the same targets as ``make views``,
+which writes those of the 1.1 layout into build/views/. It fails if a view is
+missing, empty or does not load, if the abstract does not serve a top with
+macros in the notch (section Abstract), or if the constraints do not reproduce
+the block's signed-off timing (section Constraints). ``make port-timing``
+then times each model against the block's own timing of the routed layout.
+``make signoff`` runs all of it. The views are not kept in the repository. The
+sizes below are those of the ECO views of commit 537583b.
 
 .. list-table::
    :header-rows: 1
@@ -118,30 +120,41 @@ repository. The sizes below are those of the clean build of commit d45c9b8.
    * - ``mangart_dsc.gds``
      - layout merged with the standard cells; the fakeram macros have no
        layout and are empty cells of their own name (black boxes)
-     - 92,262,014
+     - 92,323,042
    * - ``mangart_dsc.lef``
      - abstract, described below
      - 60,265
    * - ``mangart_dsc.v``
      - routed netlist with the eight scan chains, without taps and fillers
-     - 9,373,041
+     - 9,374,708
    * - ``mangart_dsc_slow.spef``, ``mangart_dsc_fast.spef``
      - parasitics of the slow and the fast corner
-     - 91,089,825 each
+     - 91,216,842 each
    * - ``mangart_dsc_func_slow.lib``, ``mangart_dsc_func_fast.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF
        (0.77 V, 0 C)
-     - 912,068 and 924,327
+     - 918,249 and 930,054
    * - ``mangart_dsc_shift_slow.lib``, ``mangart_dsc_shift_fast.lib``
      - timing models of scan shift at SS and FF
-     - 751,843 and 776,320
+     - 753,199 and 780,876
+   * - ``mangart_dsc_func_slow.sdc``, ``mangart_dsc_func_fast.sdc``,
+       ``mangart_dsc_shift_slow.sdc``, ``mangart_dsc_shift_fast.sdc``
+     - the constraints of each mode and corner, plain SDC, described below
+     - 6,653, 6,560, 5,789 and 5,736
    * - ``mangart_dsc_func.sdc``, ``mangart_dsc_shift.sdc``
-     - the constraints of each mode in one self-contained file, described
-       below
-     - 6,846 and 6,098
+     - the constraints of each mode for both corners, for OpenROAD, as in
+       release 1.1
+     - 7,033 and 6,285
    * - ``port_timing.rpt``
      - port timing of the models against the block's own timing
      - written by ``make port-timing``
+
+Against release 1.1 the views change where the ECO changed the layout. The
+netlist has 51 new cells, 11 hold buffers and 47 fewer cells in the AHB-Lite
+slave, and chain 7 is four flops shorter. The models carry the new arcs from
+``hresetn`` to ``hreadyout`` and ``hresp`` (about 90 to 100 ps at SS into a
+few fF), and the constraints carry the patched comment on the bound of
+``hresetn``.
 
 The placed register-file report and the measured frame throughput are given
 below (sections Register-file region and Frame throughput).
@@ -158,19 +171,19 @@ The committed constraints count their port budgets from the mean clock arrival
 at the registers. They source the sign-off command's ``sdc.tcl`` for it, which
 refers the port delays to the register clock pin nearest the mean at the one
 corner that each sign-off session loads, so the pin differs between SS and FF.
-A top cannot read them, so ``make views`` writes one file for each mode with
-every variable, query and sourced file resolved, the clocks propagated and the
-comments on the exceptions kept. The port delays are numbers, and refer to the
-register that the file names for each clock and corner. These are the
-registers nearest the mean arrival of the rising edge, measured with one corner
-loaded on the hand-off netlist and SPEF, the same registers that the sign-off
-run chose. The file takes the SS registers unless ``mangart_dsc_corner`` is
-set to ``fast`` before it is read::
+A top cannot read them, so the views hold one plain SDC file for each mode and
+corner, with every variable, query and sourced file resolved, the clocks
+propagated and the comments on the exceptions kept. Each holds SDC commands
+and object queries alone, with every number written out, and refers its port
+delays with ``-reference_pin`` to the register of its own corner, which a
+comment line names. A top reads the file of the corner that it times. These
+are the registers nearest the mean arrival of the rising edge, measured with
+one corner loaded on the hand-off netlist and SPEF, the same registers that
+the sign-off run chose. The two files of each mode that release 1.1 handed off
+are still written. They hold both corners' registers and pick one with Tcl,
+for OpenROAD only.
 
-   set mangart_dsc_corner fast
-   read_sdc mangart_dsc_func.sdc
-
-.. list-table:: Reference registers (arrival of the rising edge, early to late)
+.. list-table:: Reference registers of the ECO layout (arrival of the rising edge, early to late)
    :header-rows: 1
    :widths: 10 10 55 25
 
@@ -180,38 +193,36 @@ set to ``fast`` before it is read::
      - arrival (ps)
    * - ``clk``
      - SS
-     - ``u_map_lane1.dx_high_square[2]$_DFF_P_/CLK``
-     - 202.76 to 241.49
+     - ``u_map_lane0.remainder_line[0][17]$_DFF_P_/CLK``
+     - 202.89 to 241.48
    * - ``clk``
      - FF
-     - ``u_map_lane0.ratio_high[18]$_DFF_P_/CLK``
-     - 118.45 to 138.97
+     - ``u_win_ctrl.head_q[39]$_DFFE_PP_/CLK``
+     - 119.58 to 137.90
    * - ``hclk``
      - SS
      - ``u_ahb_regs.work_alpha[7]$_DFFE_PP_/CLK``
-     - 101.56 to 119.53
+     - 101.69 to 119.67
    * - ``hclk``
      - FF
-     - ``u_ahb_regs.work_sample_scale[6]$_DFFE_PP_/CLK``
-     - 57.79 to 67.22
+     - ``u_ahb_regs.work_alpha[6]$_DFFE_PP_/CLK``
+     - 57.83 to 67.26
 
-A session that loads both corners at once can hold only one reference pin per
-port. With the SS registers, fast-corner port paths then move by the
-difference of the two registers' arrivals at FF: 1.9 ps on ``clk`` (the SS
-register arrives at 120.23 to 140.82 ps there) and 0.6 ps on ``hclk``.
+``make views`` and ``make eco-views`` check the plain files first in a Tcl
+interpreter that knows only SDC commands and object queries, so that any
+variable, control flow or sourced file fails. Each file is then read alone in
+an empty folder, in a session whose mounts hide the sign-off command's folder,
+and the block's worst setup and hold, of all paths, of the paths from inputs
+and of the paths to outputs, are compared with those of the committed
+constraints read as sign-off reads them, one corner a session, on the hand-off
+netlist and SPEF. The figures must agree to 0.1 ps, the reference registers
+must be the same, and so must every constraint that the timer holds.
+``make signoff`` then holds the same figures to the worst slacks of its
+sign-off run, to 0.1 ps. ``make handoff-sdc-bad`` shows the check failing on
+a file with a variable in it, on one in which ``ac_valid`` alone has a budget
+of 350 ps in place of 400, and on the slow shift file read at FF.
 
-``make views`` reads each file alone in an empty folder, in a session whose
-mounts hide the sign-off command's folder, and compares the block's worst
-setup and hold, of all paths, of the paths from inputs and of the paths to
-outputs, with those of the committed constraints read as sign-off reads them.
-Both read the hand-off netlist and SPEF with one corner loaded. The figures
-must agree to 0.1 ps, the reference registers must be the same, and so must
-every constraint that the timer holds. ``make signoff`` then holds the same
-figures to the worst slacks of its sign-off run, to 0.1 ps.
-``make views-sdc-bad`` shows the check failing on a file in which ``ac_valid``
-alone has a budget of 350 ps in place of 400.
-
-.. list-table:: Worst slack with the hand-off constraints (ps)
+.. list-table:: Worst slack of the ECO layout with the hand-off constraints (ps)
    :header-rows: 1
    :widths: 12 12 20 20 36
 
@@ -222,24 +233,31 @@ alone has a budget of 350 ps in place of 400.
      - path that sets the setup figure
    * - func
      - SS
-     - 26.33
+     - 26.10
      - 36.18
      - register to register
    * - func
      - FF
-     - 240.70
+     - 239.13
      - 12.37
      - to ``pi_ready``
    * - shift
      - SS
-     - 5729.50
+     - 5729.64
      - 36.18
      - from ``scan_in[3]``
    * - shift
      - FF
-     - 5847.59
+     - 5846.79
      - 12.37
-     - from ``scan_in[0]``
+     - to ``scan_out[1]``
+
+The plain files were read in OpenROAD only, and the pin names in braces may
+need escaping in other timers. On the layout of release 1.1, read as two
+modes of one OpenROAD session, each with its own corner's file, func FF setup
+to ``pi_ready`` came out 4.9 ps above the figure of a one-corner session, on a different delay of the
+``clk`` input, the output buffer and the port net. Time each corner in a
+session of its own, as sign-off does.
 
 In the shift mode ``scan_en`` holds the SE pin of every clock gate at 1, which
 makes the condition of the kit's falling CLK to GCLK arc true, and OpenSTA then
@@ -360,10 +378,13 @@ driver (without the driver's delay) and 6 fF on each output, propagated clocks
 and the top's 5% cell derates on the model's delay arcs. Setup and hold are
 the time before and after the clock edge at the clock port, and clock to
 output is counted from that edge. Each figure is the worst over the
-interface's ports. No figure differs by more than 2.3 ps between the model
-and the block's own timing (limit 5 ps), in either mode at either corner,
-on the layout of commit d45c9b8 (the clock to ``ac_ready`` at SS, with the
-SPEF of the open extractor; 1.3 ps with the router's SPEF of release 1.0).
+interface's ports. No figure differs by more than 3.2 ps between the model
+and the block's own timing (limit 5 ps), in either mode at either corner, on
+the ECO layout of commit 537583b (the clock to ``ac_ready`` at SS; 2.3 ps on
+the layout of release 1.1). The table gives the ECO layout. Against release
+1.1, the AHB-Lite input hold fell from 33.8 to 26.3 ps at SS, through the
+capture flops' new enable, and the AHB-Lite clock to output rose from 598.9
+to 614.2 ps, through the COMMIT wait in ``hreadyout``.
 
 .. list-table:: Port timing, model and own timing (ps)
    :header-rows: 1
@@ -384,15 +405,15 @@ SPEF of the open extractor; 1.3 ps with the router's SPEF of release 1.0).
    * - 
      - hold
      - 119.0
-     - 119.4
+     - 119.5
      - 81.9
      - 81.9
    * - acoustic out (``ac_ready``)
      - clock to output, latest
-     - 540.4
-     - 542.7
+     - 540.5
+     - 543.6
      - 288.6
-     - 289.9
+     - 290.6
    * - 
      - clock to output, earliest
      - 357.3
@@ -413,10 +434,10 @@ SPEF of the open extractor; 1.3 ps with the router's SPEF of release 1.0).
      - 75.7
    * - persistence out (``pi_ready``, ``po_valid``, ``po_data``)
      - clock to output, latest
-     - 543.5
-     - 545.0
+     - 543.6
+     - 545.7
      - 303.2
-     - 304.3
+     - 304.9
    * - 
      - clock to output, earliest
      - 282.1
@@ -425,86 +446,86 @@ SPEF of the open extractor; 1.3 ps with the router's SPEF of release 1.0).
      - 164.0
    * - AHB-Lite in
      - setup
-     - 219.2
-     - 218.8
-     - 102.6
+     - 219.8
+     - 219.4
+     - 102.5
      - 102.4
    * - 
      - hold
-     - 33.8
-     - 34.1
-     - 24.5
-     - 24.6
+     - 26.3
+     - 26.6
+     - 20.4
+     - 20.5
    * - AHB-Lite out and ``irq``
      - clock to output, latest
-     - 598.9
-     - 598.5
-     - 312.4
-     - 312.1
+     - 614.2
+     - 613.8
+     - 321.2
+     - 320.9
    * - 
      - clock to output, earliest
-     - 210.6
-     - 211.0
-     - 116.8
-     - 116.9
+     - 231.6
+     - 232.1
+     - 129.1
+     - 129.2
    * - ``scan_in[6:0]`` (shift)
      - setup
-     - 16.2
-     - 15.9
-     - -5.8
-     - -5.9
+     - 16.1
+     - 15.8
+     - -4.8
+     - -5.0
    * - 
      - hold
      - 125.0
      - 125.3
-     - 76.4
-     - 76.4
+     - 76.2
+     - 76.3
    * - ``scan_in[7]`` (shift)
      - setup
-     - 36.2
-     - 35.8
-     - 15.8
+     - 36.1
+     - 35.7
      - 15.7
+     - 15.6
    * - 
      - hold
-     - 20.2
-     - 20.7
-     - 15.2
+     - 20.3
+     - 20.8
      - 15.3
+     - 15.4
    * - ``scan_out[6:0]`` (shift)
      - clock to output, latest
-     - 438.1
-     - 437.9
-     - 253.3
+     - 438.4
+     - 438.2
+     - 253.2
      - 253.2
    * - 
      - clock to output, earliest
-     - 294.3
-     - 294.7
+     - 294.2
+     - 294.6
      - 167.6
-     - 167.7
+     - 167.6
    * - ``scan_out[7]`` (shift)
      - clock to output, latest
-     - 217.8
-     - 218.0
-     - 121.3
-     - 121.4
+     - 229.8
+     - 230.0
+     - 127.0
+     - 127.0
    * - 
      - clock to output, earliest
-     - 184.3
-     - 184.7
-     - 104.4
-     - 104.5
+     - 194.5
+     - 194.9
+     - 109.6
+     - 109.7
    * - clocks
      - minimum period (``clk``)
-     - 862.6
-     - 862.7
-     - 485.0
+     - 862.9
+     - 862.9
+     - 485.1
      - 485.1
    * - 
      - clock tree delay, earliest register (``hclk``)
-     - 82.3
-     - 82.7
+     - 82.2
+     - 82.6
      - 47.6
      - 47.7
    * - 
@@ -515,8 +536,8 @@ SPEF of the open extractor; 1.3 ps with the router's SPEF of release 1.0).
      - 127.9
 
 Clock insertion at the registers and the skew at the port registers, from the
-project's port-clock check on the same layout (signed-off drivers, no
-derates):
+project's port-clock check on the ECO layout (signed-off drivers, no
+derates). The ECO removed four ``hclk`` flops and kept every cell of the tree:
 
 .. list-table:: Clock insertion (ps)
    :header-rows: 1
@@ -536,11 +557,11 @@ derates):
      - 122.4 / 130.4 / 136.1, 13.7
    * - ``hclk``
      - SS
-     - 107.2 / 109.8 / 112.5 (345 flops)
-     - 107.2 / 109.8 / 112.5, 5.3 (304 registers)
+     - 106.3 / 109.8 / 112.6 (341 flops)
+     - 106.3 / 109.8 / 112.6, 6.3 (303 registers)
    * - ``hclk``
      - FF
-     - 59.7 / 61.9 / 65.7
+     - 59.8 / 61.9 / 65.7
      - 59.8 / 62.0 / 65.7, 5.9
 
 The block's sign-off clocks check holds every port register within 44.5 ps

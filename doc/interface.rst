@@ -753,11 +753,12 @@ path from a reset pin to a port. The pin must be free of glitches, since a
 pulse shorter than two edges can end an ERROR response early without
 resetting the domain.
 
-The slave's capture flops take a new address phase only when ``hready`` is 1
-and the slave's own response, which comes from flops alone, is ready too. A
-fall of ``hresetn`` in one of the slave's wait states raises ``hready`` close
-to an edge, and this keeps the capture from splitting between the old and the
-new phase.
+Outside its internal reset, the slave's capture flops take a new address
+phase only when ``hready`` is 1 and the slave's own response, which comes from
+flops alone, is ready too. A fall of ``hresetn`` in one of the slave's wait
+states raises ``hready`` close to an edge, and this keeps the capture from
+splitting between the old and the new phase. While the internal reset is
+asserted they take a phase whenever ``hready`` is 1.
 
 The protocol also releases ``hresetn`` just after a rising edge of
 ``hclk``. The slave does not rely on that. A rise close to an edge is taken

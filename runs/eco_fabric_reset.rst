@@ -135,10 +135,17 @@ Sign-off configuration and goals
 pin_order, outline, placement and clock_tree. Its ``except`` lists the four
 registers and 43 cells that the stage removes. ``logic``, ``netlist`` and
 ``base_layers`` are left out, since a functional ECO changes the logic and
-adds cells. The goals were set from the plan before the first sign-off run of
-the configuration: 51 cells in the patched cones and at most 15 hold buffers
-(``cells_added`` at most 66), 47 cells removed (at most 50), no cell moved or
-resized, and at most 180 nets routed again.
+adds cells. The goals come from the ECO's plan, the stage's own report of
+51 cells in the patched cones, 47 cells removed and 93 nets routed again, with
+room for up to 15 hold buffers: ``cells_added`` at most 66, ``cells_removed``
+at most 50, no cell moved or resized, and ``nets_rerouted`` at most 180. They
+were written before the first whole sign-off run of the configuration, but
+after a first run of its frozen check alone, which had measured 62 cells
+added, 47 removed and 165 nets rerouted. The command's 165 are the 62 new
+nets, the 47 that went with the removed cells and 56 existing nets whose
+wiring changed, among them the ``hclk`` clock leaf and two ``scan_en`` tree
+nets that lost the removed registers' pins (a comparison of the two DEFs'
+NETS sections).
 
 The configuration's faults undo each fix in the patched copy
 (``tests/cases/eco_*``), and each fails ``+test=reset``.

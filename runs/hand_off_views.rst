@@ -206,3 +206,59 @@ Not checked in release 1.1
 The top check routes globally only, with 32 nets, and places nothing by the
 placer. The constraint files were read in OpenROAD only; another timer's
 handling of ``-reference_pin`` and of the corner variable was not tried.
+
+Release 1.2
+===========
+
+The views of release 1.2 come from the ECO layout and are written by
+``make eco-views`` with the targets of ``make views``. Two changes were made
+to the constraints.
+
+Plain constraints for each mode and corner
+------------------------------------------
+
+The per-mode files of release 1.1 pick each corner's reference register with
+Tcl (``if``, ``dict`` and a global variable), which a timer other than
+OpenROAD may not read, and a session that loads both corners holds one
+register per port. ``handoff/plain_sdc.tcl`` writes one file for each mode and
+corner from the same drafts and the arrivals measured with that corner alone,
+with every port delay's ``-reference_pin`` written out. A Tcl interpreter that
+knows only SDC commands and object queries reads each file first
+(``handoff/check_plain_sdc.tcl``), so that a variable, a control statement or
+a sourced file fails it. The timing sessions and the comparison are those of
+the per-mode files, one file and one corner a session.
+
+On the layout of release 1.1 all 56 lines passed, every figure within
+0.00 ps of the committed constraints, and the constraints that the timer held
+were the same, line for line (1,433 in func, 1,431 in shift). Against the
+sign-off run of release 1.1 (its ``timing`` folder) the eight worst setup and
+hold figures agreed to 0.00 ps. ``make handoff-sdc-bad`` failed as planned on
+three files:
+
+.. code-block:: text
+
+   FAIL plain mangart_dsc_func_slow.sdc: invalid command name "set"
+   FAIL func SS input_setup: hand-off 105.25 ps, committed 55.25 ps, +50.00 ps
+   FAIL func FF input_setup: hand-off 299.33 ps, committed 249.33 ps, +50.00 ps
+
+and the slow shift file read at FF gave nine FAIL lines, among them the
+reference registers of both clocks and the setup and input setup 1.85 ps off.
+
+Read as two modes of one OpenROAD session, each with its own corner's file,
+func FF setup to ``pi_ready`` was 245.59 ps against 240.70 ps in a one-corner
+session. The reference register and its arrival were the same. The path
+differed at the ``clk`` input (15.13 against 20.23 ps), the output buffer
+(19.11 against 23.27 ps) and the port net (0.01 against 0.72 ps). The cause
+was not found, and the integration notes ask for one corner a session.
+
+The ECO layout's views
+----------------------
+
+The reference registers moved on the ECO layout: ``clk`` takes
+``u_map_lane0.remainder_line[0][17]`` at SS and ``u_win_ctrl.head_q[39]`` at
+FF, against ``u_map_lane1.dx_high_square[2]`` and
+``u_map_lane0.ratio_high[18]`` in release 1.1, and ``hclk`` at FF takes
+``u_ahb_regs.work_alpha[6]``. The timer reads the same registers as
+sign-off. The constraints carry the patched comment on the bound of
+``hresetn``, which now also covers the arc through the gates that force
+``hreadyout`` and ``hresp``, and the models carry that arc.

@@ -231,3 +231,25 @@ minutes later with small edits, so they repeat only approximately.
      - 45,935 synthesized, 52,758 placed
      - 7,548 placed
      - ``release_1_1.rst``
+   * - eco-stage
+     - 9739526 to 2ca8d44, main checkout
+     - ECO stage on the routed layout of 1.1, partial sign-off runs of the ECO configuration
+     - +26.1 (SS)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations, DRC (sampled) and LVS pass
+     - 46,227 synthesized (patched), 52,773 placed
+     - 7,548 placed
+     - ``eco_fabric_reset.rst``
+   * - release-1.2
+     - 537583b, new clone
+     - make signoff with --release, SIGNOFF PASS on both configurations, views and their checks
+     - +26.1 (SS)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 46,227 synthesized (patched), 52,773 placed
+     - 7,548 placed
+     - ``release_1_2.rst``
