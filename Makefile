@@ -67,6 +67,9 @@ include tests/sim_checks.mk
 # functional ECO on the routed layout: patched sources, resynthesis, the stage and its checks
 include eco/eco.mk
 
+# the 1.25 GHz grade, built by the same make files in a folder of its own
+include grade_1250/grade.mk
+
 # continuous integration: the function checks in one lane, and synthesis, placement and the checks of the
 # placed layout in another, side by side with 11 and 4 threads; the first failure stops both
 CI_DIR := $(BUILD)/ci
