@@ -44,6 +44,17 @@ from-place:
 	rm -f $(PLACED).*
 	$(MAKE) place
 
+# endpoints of the placed layout within ENDPOINT_SLACK_PS of failing at the slow corner, counted by unit and
+# start unit, with the worst paths
+ENDPOINT_SLACK_PS ?= 80
+
+.PHONY: place-endpoints
+
+place-endpoints: $(PLACED).odb flow/report_endpoints.tcl
+	$(FLOW_ENV) THREADS=4 ENDPOINT_STAGE=3_place ENDPOINT_SLACK_PS=$(ENDPOINT_SLACK_PS) $(ROUTER_RUN) flow/report_endpoints.tcl \
+	  > $(FLOW_DIR)/logs/3_place.endpoints.log 2>&1 || { tail -n 5 $(FLOW_DIR)/logs/3_place.endpoints.log; exit 1; }
+	head -n 1 $(FLOW_DIR)/reports/3_place.endpoints.rpt
+
 # picture of the placed layout, drawn by OpenROAD from the DEF
 picture: $(PLACED_PICTURE)
 
