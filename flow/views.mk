@@ -1,4 +1,6 @@
 VIEW_CORNERS := slow fast
+# each mode's constraints, named $(TOP)_MODE.sdc
+MODE_SDC_DIR ?= constraints
 VIEW_MODES := func shift
 VIEW_THREADS := 4
 VIEW_WORK := $(BUILD)/view_work
@@ -38,12 +40,13 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL).def flow/setup.tcl flow/extract.tcl
 
 # the timing models are written from copies of both modes' constraints without set_driving_cell
 MODEL_SDC_DIR := $(VIEW_WORK)/model_sdc
-MODEL_SDCS := $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
 COMMON_SDC := $(filter %_common.sdc,$(SDC_FILES))
+MODEL_SDCS := $(addprefix $(MODEL_SDC_DIR)/,$(TOP)_func.sdc $(TOP)_shift.sdc $(notdir $(COMMON_SDC)))
 
 $(MODEL_SDCS) &: $(SDC_FILES)
 	mkdir -p $(MODEL_SDC_DIR)
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(MODEL_SDC_DIR)
+	cp $(SDC_FUNC) $(MODEL_SDC_DIR)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(MODEL_SDC_DIR)/$(TOP)_shift.sdc
 	grep -q '^set_driving_cell ' $(COMMON_SDC)
 	sed '/^set_driving_cell /d' $(COMMON_SDC) > $(MODEL_SDC_DIR)/$(notdir $(COMMON_SDC))
 
@@ -240,7 +243,7 @@ $(VIEW_SEQ_LIBS): $(VIEW_LIBERTY)/%: $(PLATFORM_DIR)/lib/NLDM/%
 # a draft with the port delays counted from the clock edge, for the arrival measurement
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEW_SDC_WORK)/draft_$(mode).sdc)
 
-$(VIEW_SDC_WORK)/draft_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES) flow/view_sdc.tcl
+$(VIEW_SDC_WORK)/draft_%.sdc: $(MODE_SDC_DIR)/$(TOP)_%.sdc $(SDC_FILES) flow/view_sdc.tcl
 	mkdir -p $(dir $@)
 	tclsh flow/view_sdc.tcl -sdc $< -out $@
 
@@ -256,7 +259,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_arrivals,$(corner))))
 $(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS)): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SDC_WORK)/arrivals_%_slow.tsv \
     $(VIEW_SDC_WORK)/arrivals_%_fast.tsv flow/view_sdc.tcl
 	mkdir -p $(dir $@)
-	tclsh flow/view_sdc.tcl -sdc constraints/$(TOP)_$*.sdc -slow $(word 1,$^) -fast $(word 2,$^) \
+	tclsh flow/view_sdc.tcl -sdc $(MODE_SDC_DIR)/$(TOP)_$*.sdc -slow $(word 1,$^) -fast $(word 2,$^) \
 	  -netlist $(VIEWS_DIR)/$(TOP).v -parasitics '$(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef' -out $@
 
 # timing with the committed constraints, read as sign-off reads them, and with each hand-off file alone in an
@@ -278,7 +281,7 @@ fi || { tail -n 5 $(5).log; echo "FAIL $(1) session $(2) $(3): see $(5).log"; ex
 endef
 
 define view_sdc_sessions
-$(VIEW_SDC_CHECK)/reference_%_$(1).log: constraints/$(TOP)_%.sdc $(SDC_FILES) $(VIEWS_DIR)/$(TOP)_$(1).spef \
+$(VIEW_SDC_CHECK)/reference_%_$(1).log: $(MODE_SDC_DIR)/$(TOP)_%.sdc $(SDC_FILES) $(VIEWS_DIR)/$(TOP)_$(1).spef \
     $(VIEW_SDC_INPUTS) scripts/check_view_sdc.tcl
 	$$(call view_sdc_session,reference,$$*,$(1),$$<,$$(basename $$@))
 
@@ -341,10 +344,11 @@ views: $(VIEW_SDC_LOG) $(VIEW_SDC_BAD_LOG)
 
 # the same comparison against the worst slacks of the sign-off run on this layout, after that run
 VIEW_SDC_SIGNOFF_LOG := $(VIEW_SDC_WORK)/signoff.log
+VIEW_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
 
 .PHONY: views-sdc-signoff
 
 views-sdc-signoff: $(VIEW_SDC_SESSIONS) scripts/check_view_sdc.py
 	$(VIEW_SDC_COMPARE) --sessions $(VIEW_SDC_CHECK) --sdc $(VIEWS_DIR) --modes $(VIEW_MODES) \
-	  --signoff $(BUILD)/signoff/$(TOP)/timing > $(VIEW_SDC_SIGNOFF_LOG) || { cat $(VIEW_SDC_SIGNOFF_LOG); exit 1; }
+	  --signoff $(VIEW_SIGNOFF_TIMING) > $(VIEW_SDC_SIGNOFF_LOG) || { cat $(VIEW_SDC_SIGNOFF_LOG); exit 1; }
 	grep -E '^FAIL|against sign-off' $(VIEW_SDC_SIGNOFF_LOG)

@@ -1,14 +1,44 @@
 # The 1.25 GHz grade: release 1.2's function with clk at 800 ps, in the outline, notch and pins of release 1.2.
 # It is built by the same make files as release 1.2, in a folder of its own, with its own file list (the
 # modules that release 1.2's ECO changed, as RTL files, beside the shared ones) and its own functional
-# constraints. `make g1250-TARGET` runs TARGET of those make files for the grade.
+# constraints. `make g1250-TARGET` runs TARGET of those make files for the grade, and G1250_MAKE_ARGS passes
+# more arguments to it.
 G1250 := grade_1250
 G1250_BUILD := $(BUILD)/g1250
 G1250_DESIGN := $(G1250)/design.json
 G1250_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G1250_DESIGN)"))["files"]))')
 G1250_SDC_FUNC := constraints/$(TOP)_1250_func.sdc
+G1250_MAKE_ARGS ?=
 
-G1250_VARS = BUILD=$(G1250_BUILD) RTL_FILES="$(G1250_RTL_FILES)" SDC_FUNC=$(G1250_SDC_FUNC)
+G1250_SIGNOFF_TIMING := $(BUILD)/signoff/$(TOP)_1250/timing
 
-g1250-%:
-	$(MAKE) $* $(G1250_VARS)
+# the views name each mode's constraints $(TOP)_MODE.sdc, so the grade's are copied under those names
+G1250_MODE_SDC_DIR := $(G1250_BUILD)/mode_sdc
+G1250_MODE_SDCS := $(addprefix $(G1250_MODE_SDC_DIR)/,$(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_common.sdc)
+
+$(G1250_MODE_SDCS) &: $(G1250_SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP)_common.sdc
+	mkdir -p $(G1250_MODE_SDC_DIR)
+	cp $(G1250_SDC_FUNC) $(G1250_MODE_SDC_DIR)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) constraints/$(TOP)_common.sdc $(G1250_MODE_SDC_DIR)/
+
+G1250_VARS = BUILD=$(G1250_BUILD) RTL_FILES="$(G1250_RTL_FILES)" SDC_FUNC=$(G1250_SDC_FUNC) \
+  MODE_SDC_DIR=$(G1250_MODE_SDC_DIR) VIEW_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
+  HANDOFF_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
+  REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design $(G1250_DESIGN)"
+
+# the grade's bench is release 1.2's, the locked bench with the ECO's bench patch, which eco-src applies
+g1250-%: eco-src $(G1250_MODE_SDCS)
+	$(MAKE) $* $(G1250_VARS) $(G1250_MAKE_ARGS)
+
+# the power-up check of release 1.2's ECO on the grade's register slave
+G1250_POWERUP_DIR := $(G1250_BUILD)/powerup
+
+.PHONY: g1250-powerup
+
+g1250-powerup: $(G1250_RTL_FILES) $(ECO_POWERUP_BENCH)
+	rm -rf $(G1250_POWERUP_DIR)
+	mkdir -p $(G1250_POWERUP_DIR)
+	$(ECO_POWERUP_VERILATOR) -Mdir $(G1250_POWERUP_DIR)/obj $(MODEL_FILES) $(G1250_RTL_FILES) $(ECO_POWERUP_BENCH) \
+	  > $(G1250_POWERUP_DIR)/build.log 2>&1 || { tail -n 30 $(G1250_POWERUP_DIR)/build.log; exit 1; }
+	$(G1250_POWERUP_DIR)/obj/Veco_powerup_tb $(ECO_POWERUP_RUN) | tee $(G1250_POWERUP_DIR)/run.log
+	grep -qx 'eco_powerup: PASS, 8 power-up states' $(G1250_POWERUP_DIR)/run.log

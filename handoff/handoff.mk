@@ -53,7 +53,7 @@ $(HANDOFF_WORK)/%: private VIEW_SDC_ENV = $(HANDOFF_ENV)
 
 define handoff_sessions
 $(foreach mode,$(VIEW_MODES),$(HANDOFF_CHECK)/reference_$(mode)_$(1).log): $(HANDOFF_CHECK)/reference_%_$(1).log: \
-    constraints/$(TOP)_%.sdc $(SDC_FILES) $(HANDOFF_VIEWS)/$(TOP)_$(1).spef $(HANDOFF_INPUTS) scripts/check_view_sdc.tcl
+    $(MODE_SDC_DIR)/$(TOP)_%.sdc $(SDC_FILES) $(HANDOFF_VIEWS)/$(TOP)_$(1).spef $(HANDOFF_INPUTS) scripts/check_view_sdc.tcl
 	$$(call view_sdc_session,reference,$$*,$(1),$$<,$$(basename $$@))
 
 $(foreach mode,$(VIEW_MODES),$(HANDOFF_CHECK)/handoff_$(mode)_$(1).log): $(HANDOFF_CHECK)/handoff_%_$(1).log: \
