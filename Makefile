@@ -70,6 +70,9 @@ include eco/eco.mk
 # the 1.25 GHz grade, built by the same make files in a folder of its own
 include grade_1250/grade.mk
 
+# footprint and pins of one abstract of the block against another
+include tests/abstract.mk
+
 # continuous integration: the function checks in one lane, and synthesis, placement and the checks of the
 # placed layout in another, side by side with 11 and 4 threads; the first failure stops both
 CI_DIR := $(BUILD)/ci
