@@ -67,6 +67,9 @@ include tests/sim_checks.mk
 # functional ECO on the routed layout: patched sources, resynthesis, the stage and its checks
 include eco/eco.mk
 
+# pictures of the ECO layout with its new cells marked
+include eco/picture.mk
+
 # the 1.25 GHz grade, built by the same make files in a folder of its own
 include grade_1250/grade.mk
 
@@ -116,23 +119,39 @@ ci-eco-function: eco-src
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad \
   check-refill check-refill-bad scan-shift scan-shift-bad reset-x reset-x-bad
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-release-1.2 own-checks
 
-# SIGNOFF_ARGS=--release for the release bars. The command runs on the routed layout while the own checks,
-# the views and the ECO layout with its views are made beside it, since they read only the layout; the
-# hand-off constraints are then held to its worst slacks. The ECO configuration follows on the ECO layout with
-# its own checks beside it, one whole sign-off at a time. SIGNOFF_THREADS sets the command's jobs alone, so
-# that synthesis and the layout keep the thread count that they repeat at.
+# SIGNOFF_ARGS=--release for the release bars. The command runs on the routed layout while the own checks
+# and the views are made beside it, since they read only the layout; the hand-off constraints are then held to
+# its worst slacks. SIGNOFF_THREADS sets the command's jobs alone, so that synthesis and the layout keep the
+# thread count that they repeat at.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: $(FINAL).gds $(ROUTED_PICTURE)
+# the 1.25 GHz grade
+signoff: g1250-layout
+	mkdir -p $(BUILD)/logs
+	status=0; \
+	signoff run signoff/$(TOP)_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_1250.log 2>&1 & command=$$!; \
+	$(MAKE) -k $(G1250_OWN_CHECKS) > $(BUILD)/logs/g1250_own_checks.log 2>&1 || status=1; \
+	$(MAKE) $(G1250_VIEW_CHECKS) > $(BUILD)/logs/g1250_views.log 2>&1 || status=1; \
+	wait $$command || status=$$?; \
+	$(MAKE) g1250-views-sdc-signoff > $(BUILD)/logs/g1250_views_sdc_signoff.log 2>&1 || status=1; \
+	cat $(BUILD)/logs/signoff_1250.log; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/logs/g1250_own_checks.log $(BUILD)/logs/g1250_views.log \
+	  $(BUILD)/logs/g1250_views_sdc_signoff.log; \
+	exit $$status
+
+# release 1.2: the layout of release 1.1 and its ECO. The ECO layout and its views are made beside the first
+# sign-off run, and the ECO configuration follows on the ECO layout with its own checks beside it, one whole
+# sign-off at a time.
+signoff-release-1.2: $(FINAL).gds $(ROUTED_PICTURE)
 	mkdir -p $(BUILD)/logs
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	$(MAKE) views > $(BUILD)/logs/views.log 2>&1 || status=1; \
-	$(MAKE) eco-views > $(BUILD)/logs/eco_views.log 2>&1 || status=1; \
+	$(MAKE) eco-views check-abstract-released > $(BUILD)/logs/eco_views.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
 	$(MAKE) views-sdc-signoff > $(BUILD)/logs/views_sdc_signoff.log 2>&1 || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_eco.log 2>&1 & command=$$!; \
@@ -140,7 +159,7 @@ signoff: $(FINAL).gds $(ROUTED_PICTURE)
 	wait $$command || status=$$?; \
 	$(MAKE) eco-views-signoff > $(BUILD)/logs/eco_views_signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_eco.log; \
-	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log $(BUILD)/logs/views_sdc_signoff.log \
+	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log $(BUILD)/logs/views_sdc_signoff.log $(BUILD)/logs/eco_views.log \
 	  $(BUILD)/logs/eco_own_checks.log $(BUILD)/logs/eco_views_signoff.log; \
 	exit $$status
 

@@ -42,3 +42,40 @@ g1250-powerup: $(G1250_RTL_FILES) $(ECO_POWERUP_BENCH)
 	  > $(G1250_POWERUP_DIR)/build.log 2>&1 || { tail -n 30 $(G1250_POWERUP_DIR)/build.log; exit 1; }
 	$(G1250_POWERUP_DIR)/obj/Veco_powerup_tb $(ECO_POWERUP_RUN) | tee $(G1250_POWERUP_DIR)/run.log
 	grep -qx 'eco_powerup: PASS, 8 power-up states' $(G1250_POWERUP_DIR)/run.log
+
+# the grade's own RTL files equal release 1.2's, the frozen RTL with the ECO's patch, line for line
+G1250_OWN_RTL := $(filter $(G1250)/%,$(G1250_RTL_FILES))
+G1250_RTL_CHECK_DIR := $(G1250_BUILD)/rtl_check
+
+.PHONY: g1250-rtl-check g1250-rtl-check-bad
+
+define g1250_rtl_compare
+for file in $(G1250_OWN_RTL); do \
+  if cmp -s $$file $(1)/rtl/$$(basename $$file); then echo "PASS $$file equals release 1.2's"; \
+  else echo "FAIL $$file differs from release 1.2's $(1)/rtl/$$(basename $$file)"; status=1; fi; \
+done
+endef
+
+g1250-rtl-check: eco-src
+	status=0; $(call g1250_rtl_compare,$(ECO_SRC)); exit $$status
+
+# a copy of release 1.2's sources with one line of the slave changed must fail
+g1250-rtl-check-bad: eco-src
+	rm -rf $(G1250_RTL_CHECK_DIR)
+	mkdir -p $(G1250_RTL_CHECK_DIR)
+	cp -r $(ECO_SRC)/rtl $(G1250_RTL_CHECK_DIR)/
+	sed -i '0,/hreadyout/s/hreadyout/hreadyout_changed/' $(G1250_RTL_CHECK_DIR)/rtl/dsc_ahb_regs.sv
+	status=0; $(call g1250_rtl_compare,$(G1250_RTL_CHECK_DIR)) > $(G1250_RTL_CHECK_DIR)/bad.log; \
+	cat $(G1250_RTL_CHECK_DIR)/bad.log; test $$status -ne 0
+	grep -qx 'FAIL $(G1250)/rtl/dsc_ahb_regs.sv differs .*' $(G1250_RTL_CHECK_DIR)/bad.log
+	grep -qx 'PASS $(G1250)/rtl/mangart_dsc.sv equals .*' $(G1250_RTL_CHECK_DIR)/bad.log
+
+# the grade's layout to GDS with its picture, its own checks, and its views with their checks, for make signoff
+.PHONY: g1250-layout
+
+g1250-layout: eco-src $(G1250_MODE_SDCS)
+	$(MAKE) gds routed-picture $(G1250_VARS)
+
+G1250_OWN_CHECKS := g1250-own-checks g1250-powerup g1250-rtl-check g1250-rtl-check-bad
+G1250_VIEW_CHECKS := g1250-views g1250-port-timing g1250-port-timing-bad g1250-views-check-bad check-abstract \
+  check-abstract-bad
