@@ -70,6 +70,9 @@ include eco/eco.mk
 # pictures of the ECO layout with its new cells marked
 include eco/picture.mk
 
+# unit benches of the modules, on the modules of RTL_FILES; the slave's patched bench comes from eco-src
+include tests/unit.mk
+
 # the 1.25 GHz grade, built by the same make files in a folder of its own
 include grade_1250/grade.mk
 
@@ -77,47 +80,51 @@ include grade_1250/grade.mk
 include tests/abstract.mk
 
 # continuous integration: the function checks in one lane, and synthesis, placement and the checks of the
-# placed layout in another, side by side with 11 and 4 threads; the first failure stops both
+# placed layout in another, side by side with 11 and 4 threads; the first failure stops both. The 1.25 GHz
+# grade takes both lanes, and release 1.2 keeps the lock, design and bench of its two configurations.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_THREADS := 11
 CI_LAYOUT_THREADS := 4
-CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan ci-eco-function
+CI_FUNCTION_STEPS := ci-function ci-release-1.2
+CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan
 
-.PHONY: ci ci-function $(CI_LAYOUT_STEPS)
+.PHONY: ci $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
 ci:
-	scripts/ci_lanes.sh $(CI_DIR)/logs "ci-function" "$(CI_LAYOUT_STEPS)"
+	scripts/ci_lanes.sh $(CI_DIR)/logs "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
 
-# bench, coverage and mutants on the RTL
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function \
+# the grade's bench, coverage and mutants on its RTL; its bench is release 1.2's, which eco-src writes
+ci-function: eco-src
+	signoff run signoff/$(TOP)_1250.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_1250_function \
 	  -j $(CI_FUNCTION_THREADS)
 
-# synthesis and the flow through global placement, then its gates; placement at 4 threads gives the same
-# DEF as at the flow's 8
-ci-place:
-	$(MAKE) check-place check-place-bad FLOW_THREADS=$(CI_LAYOUT_THREADS)
-
-# placed netlist against the RTL
-ci-equiv: $(PLACED).v
-	$(MAKE) equiv EQUIV_NETLIST=$(PLACED).v EQUIV_DIR=$(CI_DIR)/equiv_place
-
-# constraints and taps of the placed layout
-ci-early: $(PLACED).def
-	signoff run signoff/$(TOP).toml --early $< --out $(CI_DIR)/signoff_early -j $(CI_LAYOUT_THREADS)
-
-ci-floorplan: check-floorplan check-floorplan-bad
-
-# the ECO configuration's lock, design and bench on the patched copy, in the layout lane once that is free;
-# its coverage and mutants run in make signoff
-ci-eco-function: eco-src
+# release 1.2: the frozen RTL with its bench, and the ECO configuration on the patched copy
+ci-release-1.2: eco-src
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/signoff_function -j $(CI_FUNCTION_THREADS)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_function \
+	  -j $(CI_FUNCTION_THREADS)
+
+# the grade's synthesis and the flow through global placement, then its gates; placement at 4 threads gives
+# the same DEF as at the flow's 8
+ci-place:
+	$(MAKE) g1250-check-place g1250-check-place-bad G1250_MAKE_ARGS=FLOW_THREADS=$(CI_LAYOUT_THREADS)
+
+# the grade's placed netlist against its RTL
+ci-equiv:
+	$(MAKE) g1250-equiv G1250_MAKE_ARGS="EQUIV_NETLIST=$(G1250_BUILD)/flow/3_place.v EQUIV_DIR=$(CI_DIR)/equiv_place"
+
+# constraints and taps of the grade's placed layout
+ci-early:
+	signoff run signoff/$(TOP)_1250.toml --early $(G1250_BUILD)/flow/3_place.def --out $(CI_DIR)/signoff_1250_early \
 	  -j $(CI_LAYOUT_THREADS)
+
+ci-floorplan:
+	$(MAKE) g1250-check-floorplan g1250-check-floorplan-bad
 
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command on it,
 # then the project's own checks of what the command does not measure; outside CI
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad \
-  check-refill check-refill-bad scan-shift scan-shift-bad reset-x reset-x-bad
+  check-refill check-refill-bad scan-shift scan-shift-bad reset-x reset-x-bad unit-benches unit-benches-bad
 
 .PHONY: signoff signoff-release-1.2 own-checks
 

@@ -21,7 +21,8 @@ $(G1250_MODE_SDCS) &: $(G1250_SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP)_common.s
 	cp $(G1250_SDC_FUNC) $(G1250_MODE_SDC_DIR)/$(TOP)_func.sdc
 	cp $(SDC_SHIFT) constraints/$(TOP)_common.sdc $(G1250_MODE_SDC_DIR)/
 
-G1250_VARS = BUILD=$(G1250_BUILD) RTL_FILES="$(G1250_RTL_FILES)" SDC_FUNC=$(G1250_SDC_FUNC) \
+# the grade's slave is the ECO's, so the unit benches run the slave's bench as eco/tb.patch leaves it
+G1250_VARS = BUILD=$(G1250_BUILD) RTL_FILES="$(G1250_RTL_FILES)" SDC_FUNC=$(G1250_SDC_FUNC) UNIT_AHB=ahb_eco \
   MODE_SDC_DIR=$(G1250_MODE_SDC_DIR) VIEW_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
   HANDOFF_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
   REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design $(G1250_DESIGN)"

@@ -15,7 +15,7 @@ module ahb_tb;
   localparam logic [11:0] STATUS       = 12'h040;
   localparam logic [11:0] FRAME_COUNT  = 12'h044;
   localparam logic [11:0] DESC_ERRORS  = 12'h048;
-  localparam logic [31:0] ID_VALUE     = 32'h4D44_010C;
+  localparam logic [31:0] ID_VALUE     = 32'h4D44_0110;
 
   // clocks and resets
   logic    hclk;
@@ -802,7 +802,8 @@ module ahb_tb;
     if (xq[0].resp) begin
       fail("first access after the fabric reset got ERROR");
     end
-    if (xq[0].waits != ((variant < 2) ? 1 : 0)) begin
+    // a COMMIT write taken in reset also waits out the four settling cycles after the release
+    if (xq[0].waits != ((variant == 1) ? 5 : (variant == 0) ? 1 : 0)) begin
       fail($sformatf("first access after the fabric reset took %0d wait states (variant %0d)", xq[0].waits, variant));
     end
     for (int i = 1; i < 5; i++) begin
@@ -811,7 +812,8 @@ module ahb_tb;
     if (xq[1].rdata !== model_read(APEX_Y)) begin
       fail($sformatf("APEX_Y %h after the first access, expected %h", xq[1].rdata, model_read(APEX_Y)));
     end
-    if (xq[2].rdata !== {31'd0, variant == 1}) begin
+    // COMMIT reads 1 in the settling cycles, which this read falls in whatever the variant
+    if (xq[2].rdata !== 32'd1) begin
       fail($sformatf("COMMIT reads %h after the fabric reset (variant %0d)", xq[2].rdata, variant));
     end
     if (xq[3].rdata !== 32'd0 || xq[4].rdata[4:0] !== 5'd0) begin
@@ -881,7 +883,9 @@ module ahb_tb;
         #(clk_half * real'(20 + rand32() % 160) / 100.0);
         rst_n_raw = 1'b0;
         copy_force = 1'b0;
-        clk_cycles(2);
+        // the internal reset asserts after the second or third edge, and the shadows clear at the next
+        clk_cycles(4);
+        @(negedge clk);
         if (cfg_loaded || shadow_set() != '0) begin
           fail("core reset left the shadows or the loaded flag");
         end
