@@ -346,10 +346,13 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
      - minor
      - The unit bench of the register slave connects it by name and did not
        elaborate with the new port.
-     - The bench patch adds the port. The unit bench still expects the
-       ID of depth 12 and the settling of release 1.0, and fails on the
-       frozen and the patched RTL alike.
-     - none: no make target runs the unit bench (README, known limits)
+     - The bench patch adds the port. The unit bench was then brought to the
+       ID of depth 16 and the settling of release 1.2 from the interface
+       specification. Its patched copy passes on the ECO slave; on the slave
+       of release 1.1 it stays a listed miss, because that slave's capture
+       flops keep ``hreadyout`` unknown in four states.
+     - ``make unit-benches`` (the slave of release 1.1),
+       ``make g1250-unit-benches`` (the ECO slave)
    * - 30
      - minor
      - A bad-size transfer whose ERROR response reaches an edge at which

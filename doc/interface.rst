@@ -854,8 +854,9 @@ the reset clears, as are events already on their way. Events that the core
 collects after its last such snapshot, including those during the reset, are
 reported with the first snapshot after the fabric reset.
 
-A fabric reset withdraws a pending commit, and the core sees the withdrawal
-within three ``clk`` cycles of the assertion of the internal fabric reset. A copy that the core makes before then takes the
+A fabric reset withdraws a pending commit. The request toggle returns to 0 at
+the first ``hclk`` edge after the internal fabric reset asserts, and the core
+sees the withdrawal within three ``clk`` cycles after that edge. A copy that the core makes before then takes the
 committed set whole, since the transfer registers have no reset and only a
 COMMIT write changes them. The core's acknowledge of such a copy can reach the
 fabric side after its reset has released. For its first four ``hclk`` cycles

@@ -10,8 +10,6 @@ UNIT_BENCHES := $(UNIT_AHB) interp map persist recip seq win
 
 # known misses, each still run and reported
 UNIT_MISS_ahb := the slave of release 1.1 keeps hreadyout unknown from power-up in four states, since its capture flops have no reset, so no transfer ends before the watchdog; from a zero start it shows the fabric reset faults that the ECO mends
-UNIT_MISS_persist := the bench predates the tile_skip input of rejected tiles and does not build
-UNIT_MISS_seq := the bench predates rejected tiles in step, which take a buffer turn, so a last tile after a rejected second tile is taken where it expects a rejection
 
 UNIT_RTL_ahb := dsc_sync.sv dsc_reset_sync.sv dsc_ahb_regs.sv
 UNIT_TOP_ahb := ahb_tb
@@ -43,7 +41,9 @@ UNIT_PASS_map := map_tb: PASS
 UNIT_RTL_persist := dsc_persist.sv dsc_sram_256x64.sv
 UNIT_TOP_persist := persist_tb
 UNIT_FILES_persist := tb/models/fakeram_256x64.sv tb/unit/persist_tb.sv
-UNIT_RUNS_persist := +mode=0 +mode=1,+seed=2 +mode=2,+seed=3 +mode=3,+seed=4 +mode=3,+seed=5,+reset_at=6000 +mode=0,+depth=4
+UNIT_RUNS_persist := +mode=0 +mode=1,+seed=2 +mode=2,+seed=3 +mode=3,+seed=4 +mode=3,+seed=5,+reset_at=6000 +mode=0,+depth=4 \
+  +mode=0,+skip=30 +mode=1,+seed=6,+skip=40 +mode=2,+seed=7,+skip=30 +mode=3,+seed=8,+skip=50,+tiles=32 \
+  +mode=3,+seed=9,+skip=30,+reset_at=6000 +mode=0,+depth=4,+skip=30
 UNIT_PASS_persist := persist_tb: PASS
 
 UNIT_RTL_recip := dsc_row_recip.sv
@@ -56,7 +56,7 @@ UNIT_PASS_recip := recip_tb: PASS
 UNIT_RTL_seq := dsc_tile_seq.sv dsc_row_recip.sv dsc_clock_gate.sv
 UNIT_TOP_seq := seq_tb
 UNIT_FILES_seq := model/dsc_model_pkg.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/unit/seq_tb.sv
-UNIT_RUNS_seq := +seed=1
+UNIT_RUNS_seq := +seed=1 +seed=2 +seed=3 +seed=4
 UNIT_PASS_seq := PASS seq_tb:
 
 # each depth runs from a top of its own that sets the bench's parameter
@@ -127,10 +127,13 @@ unit-benches:
 	for bench in $(UNIT_BENCHES); do $(MAKE) -s --no-print-directory unit-$$bench || true; done
 	@status=0; $(foreach bench,$(UNIT_BENCHES),$(call unit_line,$(bench))) exit $$status
 
-# the runner must fail the reciprocal bench on a divider that rejects rows 16 to 31, and a bench whose
-# module is missing from the list
+# the runner must fail the reciprocal bench on a divider that rejects rows 16 to 31, the persistence bench
+# on a unit that ignores tile_skip, the sequencer bench on a sequencer whose rejected descriptors take no
+# buffer turn, and a bench whose module is missing from the list
 UNIT_BAD_DIR := $(UNIT_DIR)/bad
 UNIT_BAD_RECIP := $(UNIT_BAD_DIR)/rtl/dsc_row_recip.sv
+UNIT_BAD_PERSIST := $(UNIT_BAD_DIR)/rtl/dsc_persist.sv
+UNIT_BAD_SEQ := $(UNIT_BAD_DIR)/rtl/dsc_tile_seq.sv
 UNIT_BAD_VARS = UNIT_DIR=$(UNIT_BAD_DIR) UNIT_BENCHES=recip
 
 unit-benches-bad:
@@ -143,6 +146,22 @@ unit-benches-bad:
 	  cat $(UNIT_BAD_DIR)/fault.log; echo "the runner passed a divider that rejects rows 16 to 31"; exit 1; \
 	fi
 	grep -x 'FAIL recip: run 1 (.*) exit 1, ERROR recip_tb: dy 16 got row_ok 0 .*' $(UNIT_BAD_DIR)/fault.log
+	sed -e 's/ || tile_skip\[b\]//' $(filter %/dsc_persist.sv,$(RTL_FILES)) > $(UNIT_BAD_PERSIST)
+	test $$(diff $(filter %/dsc_persist.sv,$(RTL_FILES)) $(UNIT_BAD_PERSIST) | grep -c '^>') -eq 2
+	if $(MAKE) --no-print-directory unit-benches UNIT_DIR=$(UNIT_BAD_DIR) UNIT_BENCHES=persist \
+	  RTL_FILES="$(UNIT_BAD_PERSIST) $(filter-out %/dsc_persist.sv,$(RTL_FILES))" > $(UNIT_BAD_DIR)/persist.log 2>&1; then \
+	  cat $(UNIT_BAD_DIR)/persist.log; echo "the runner passed a persistence unit that ignores tile_skip"; exit 1; \
+	fi
+	grep -x 'FAIL persist: run [0-9]* (.* +skip=[0-9]*.*) exit 1, ERROR persist_tb: bank . still loaded after its rejected tile, .*' \
+	  $(UNIT_BAD_DIR)/persist.log
+	sed -e "s/desc_skip   = 1'b1;/desc_skip   = 1'b0;/" $(filter %/dsc_tile_seq.sv,$(RTL_FILES)) > $(UNIT_BAD_SEQ)
+	! cmp -s $(filter %/dsc_tile_seq.sv,$(RTL_FILES)) $(UNIT_BAD_SEQ)
+	if $(MAKE) --no-print-directory unit-benches UNIT_DIR=$(UNIT_BAD_DIR) UNIT_BENCHES=seq \
+	  RTL_FILES="$(UNIT_BAD_SEQ) $(filter-out %/dsc_tile_seq.sv,$(RTL_FILES))" > $(UNIT_BAD_DIR)/seq.log 2>&1; then \
+	  cat $(UNIT_BAD_DIR)/seq.log; echo "the runner passed a sequencer whose rejected tiles take no turn"; exit 1; \
+	fi
+	grep -x 'FAIL seq: run 1 (.*) exit 1, ERROR t=[0-9]* tile start on bank 1, expected rejected tile on bank 1 .*' \
+	  $(UNIT_BAD_DIR)/seq.log
 	if $(MAKE) --no-print-directory unit-benches $(UNIT_BAD_VARS) RTL_FILES= > $(UNIT_BAD_DIR)/missing.log 2>&1; then \
 	  cat $(UNIT_BAD_DIR)/missing.log; echo "the runner passed a bench without its module"; exit 1; \
 	fi

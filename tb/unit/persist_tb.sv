@@ -11,6 +11,7 @@ module persist_tb;
   logic [15:0] pair_value0;
   logic [15:0] pair_value1;
   logic [1:0]  tile_start;
+  logic [1:0]  tile_skip;
   logic [7:0]  alpha;
   logic        pi_valid;
   logic [63:0] pi_data;
@@ -34,6 +35,7 @@ module persist_tb;
   int          inject;
   int          depth;
   int          inject_tile;
+  int          skip;
   int          errors;
   longint      cycle;
 
@@ -42,6 +44,7 @@ module persist_tb;
   logic [15:0] new_pixel [MAX_TILES][1024];
   logic [7:0]  tile_alpha [MAX_TILES];
   logic        frame_first [MAX_TILES];
+  logic        rejected [MAX_TILES];
   int          start_delay [MAX_TILES];
   int          start_lead [MAX_TILES];
 
@@ -93,10 +96,14 @@ module persist_tb;
     return 16'(r);
   endfunction
 
+  // a rejected tile returns its old words unchanged
   function automatic logic [63:0] expected_word(input int t, input int w);
     logic [63:0] result;
     int x;
     int y;
+    if (rejected[t]) begin
+      return old_word[t][w];
+    end
     y = w / 8;
     for (int i = 0; i < 4; i++) begin
       x = 4 * (w % 8) + i;
@@ -120,9 +127,20 @@ module persist_tb;
         frame_first[t] = 1'b0;
       end
       frame_left--;
+
+      // with skip set, tile 1 and the last tile are rejected, and other tiles inside a frame at random
+      rejected[t] = 1'b0;
+      if (skip > 0 && t > 0) begin
+        if (t == tiles - 1) begin
+          frame_first[t] = 1'b0;
+          rejected[t] = 1'b1;
+        end else if (!frame_first[t]) begin
+          rejected[t] = (t == 1) || (int'(rand32() % 100) < skip);
+        end
+      end
       tile_alpha[t] = a;
       // a flipped input bit shows only where alpha is not zero
-      if (inject_tile < 0 && t >= 2 && a != 8'd0) begin
+      if (inject_tile < 0 && t >= 2 && a != 8'd0 && !rejected[t]) begin
         inject_tile = t;
       end
       for (int w = 0; w < 256; w++) begin
@@ -143,6 +161,21 @@ module persist_tb;
       end
     end
   endtask
+
+  function automatic int next_accepted(input int t);
+    while (t < tiles && rejected[t]) begin
+      t++;
+    end
+    return t;
+  endfunction
+
+  function automatic int previous_accepted(input int t);
+    t--;
+    while (t >= 0 && rejected[t]) begin
+      t--;
+    end
+    return t;
+  endfunction
 
   function automatic bit throttle(input int percent);
     return (rand32() % 100) < percent;
@@ -268,6 +301,7 @@ module persist_tb;
   longint last_accept [MAX_TILES];
   int     stall_cycles;
   int     interlock_cycles;
+  int     early_skips;
 
   always @(posedge clk) begin
     int  t;
@@ -281,11 +315,13 @@ module persist_tb;
     if (!rst_n) begin
       pair_valid    <= 1'b0;
       tile_start    <= 2'b00;
+      tile_skip     <= 2'b00;
       start_tile    <= 0;
       send_tile     <= 0;
       send_index    <= 0;
       stall_cycles     <= 0;
       interlock_cycles <= 0;
+      early_skips      <= 0;
     end else begin
       t = send_tile;
       index = send_index;
@@ -299,23 +335,37 @@ module persist_tb;
         index++;
         if (index == PAIRS) begin
           last_accept[t] = cycle;
-          t++;
+          t = next_accepted(t + 1);
           index = 0;
         end
       end
       send_tile  <= t;
       send_index <= index;
 
-      // start the next tile once its bank is loaded and the previous tile is nearly sent
+      // a rejected tile ends on its loaded bank a few cycles after the previous turn, whether or not
+      // that tile has sent its pairs
       tile_start <= 2'b00;
+      tile_skip  <= 2'b00;
       can_start = 1'b0;
-      if (start_tile < tiles) begin
+      if (start_tile < tiles && rejected[start_tile]) begin
+        if (cycle >= started_at[start_tile - 1] + longint'(start_delay[start_tile]) && loaded[start_tile % 2]) begin
+          tile_skip[start_tile % 2] <= 1'b1;
+          started_at[start_tile] = cycle;
+          if (t < start_tile) begin
+            early_skips <= early_skips + 1;
+          end
+          start_tile <= start_tile + 1;
+        end
+
+      // start the next tile once its bank is loaded and the previous tile is nearly sent
+      end else if (start_tile < tiles) begin
         if (start_tile == 0) begin
           can_start = 1'b1;
         end else if (frame_first[start_tile] && (tile_alpha[start_tile] != tile_alpha[start_tile - 1])) begin
           can_start = (t == start_tile) && idle && !pair_valid;
         end else begin
-          can_start = (t == start_tile) || ((t == start_tile - 1) && (index >= PAIRS - start_lead[start_tile]));
+          can_start = (t == start_tile)
+                      || ((t == previous_accepted(start_tile)) && (index >= PAIRS - start_lead[start_tile]));
         end
         if (can_start && !loaded[start_tile % 2]) begin
           interlock_cycles <= interlock_cycles + 1;
@@ -365,30 +415,53 @@ module persist_tb;
   end
 
   // tile done and idle checks
-  int       done_count;
+  // tile_done on a bank ends that bank's oldest open tile, after its last pair or after its skip. The
+  // sequencer frees the bank on it, so a rejected tile must give one too.
+  int         done_count;
+  int         done_tile [2];
+  logic [1:0] skip_seen;
   logic [3:0] accept_history;
 
   always @(posedge clk) begin
     int done;
-    int expected_bank;
+    int bank;
+    int t;
     if (!rst_n) begin
       done_count     <= 0;
+      done_tile      <= '{0, 1};
+      skip_seen      <= 2'b00;
       accept_history <= 4'b0000;
     end else begin
       done = done_count;
-      if (tile_done != 2'b00) begin
-        expected_bank = (inject == 3) ? 1 - done % 2 : done % 2;
-        if (tile_done != 2'(1 << expected_bank)) begin
-          $display("ERROR persist_tb: tile_done %b for tile %0d, expected bank %0d", tile_done, done, expected_bank);
-          errors++;
+      for (int b = 0; b < 2; b++) begin
+        if (tile_done[b]) begin
+          bank = (inject == 3) ? 1 - b : b;
+          t = done_tile[bank];
+          if (t >= tiles) begin
+            $display("ERROR persist_tb: tile_done on bank %0d after its last tile", b);
+            errors++;
+          end else if (rejected[t] && start_tile <= t) begin
+            $display("ERROR persist_tb: tile_done for rejected tile %0d before its skip", t);
+            errors++;
+          end else if (!rejected[t] && send_tile <= t) begin
+            $display("ERROR persist_tb: tile_done for tile %0d before its last pair was accepted", t);
+            errors++;
+          end
+          done_tile[bank] <= t + 2;
+          done++;
         end
-        if (send_tile <= done) begin
-          $display("ERROR persist_tb: tile_done for tile %0d before its last pair was accepted", done);
-          errors++;
-        end
-        done++;
       end
       done_count <= done;
+
+      // a rejected tile empties its bank for the unload
+      for (int b = 0; b < 2; b++) begin
+        if (skip_seen[b] && loaded[b]) begin
+          $display("ERROR persist_tb: bank %0d still loaded after its rejected tile", b);
+          errors++;
+        end
+      end
+      skip_seen <= tile_skip;
+
       // an accepted pair holds idle low for four cycles at least (queue,
       // difference, product, then the half word or the bank write)
       if (idle && (accept_history != 4'b0000)) begin
@@ -396,9 +469,12 @@ module persist_tb;
         errors++;
       end
       accept_history <= {accept_history[2:0], pair_valid && pair_ready};
-      if (idle && (send_tile > done)) begin
-        $display("ERROR persist_tb: idle while tile %0d has all pairs accepted and no tile_done", done);
-        errors++;
+      for (int b = 0; b < 2; b++) begin
+        t = done_tile[b];
+        if (idle && t < tiles && !rejected[t] && send_tile > t && tile_done[b] == 1'b0) begin
+          $display("ERROR persist_tb: idle while tile %0d has all pairs accepted and no tile_done", t);
+          errors++;
+        end
       end
     end
   end
@@ -436,18 +512,33 @@ module persist_tb;
     longint busy;
     longint gap;
     longint worst_gap;
+    longint count;
+    int     previous;
+    int     skipped;
     busy = 0;
     gap = 0;
     worst_gap = 0;
+    count = 0;
+    previous = 0;
+    skipped = 0;
     for (int t = 1; t < tiles; t++) begin
-      busy += last_accept[t] - first_accept[t] + 1;
-      gap += first_accept[t] - last_accept[t - 1] - 1;
-      if (first_accept[t] - last_accept[t - 1] - 1 > worst_gap) begin
-        worst_gap = first_accept[t] - last_accept[t - 1] - 1;
+      if (rejected[t]) begin
+        skipped++;
+        continue;
       end
+      busy += last_accept[t] - first_accept[t] + 1;
+      gap += first_accept[t] - last_accept[previous] - 1;
+      if (first_accept[t] - last_accept[previous] - 1 > worst_gap) begin
+        worst_gap = first_accept[t] - last_accept[previous] - 1;
+      end
+      previous = t;
+      count++;
     end
-    $display("persist_tb: %0d tiles, pair cycles per tile %0d, gap between tiles mean %0d worst %0d, pair stalls %0d, reload interlock %0d cycles",
-             tiles, busy / (longint'(tiles) - 1), gap / (longint'(tiles) - 1), worst_gap, stall_cycles, interlock_cycles);
+    if (count == 0) begin
+      count = 1;
+    end
+    $display("persist_tb: %0d tiles, %0d rejected (%0d before the previous tile's last pair), pair cycles per tile %0d, gap between tiles mean %0d worst %0d, pair stalls %0d, reload interlock %0d cycles",
+             tiles, skipped, early_skips, busy / count, gap / count, worst_gap, stall_cycles, interlock_cycles);
   endtask
 
   initial begin
@@ -471,6 +562,10 @@ module persist_tb;
     // previous one ends, and its first pair arrives that many cycles after its start
     if (!$value$plusargs("depth=%d", depth)) begin
       depth = 0;
+    end
+    // percentage of rejected tiles inside a frame, with tile 1 and the last tile rejected when set
+    if (!$value$plusargs("skip=%d", skip)) begin
+      skip = 0;
     end
     if (tiles < 3 || tiles > MAX_TILES) begin
       $fatal(1, "persist_tb: tiles must be 3 to %0d", MAX_TILES);
@@ -516,6 +611,10 @@ module persist_tb;
     end
     if (mode == 0 && stall_cycles != 0) begin
       $display("ERROR persist_tb: %0d pair stall cycles at peak rate", stall_cycles);
+      errors++;
+    end
+    if (skip > 0 && early_skips == 0) begin
+      $display("ERROR persist_tb: no rejected tile ended before the previous tile's last pair");
       errors++;
     end
     report_tiles();

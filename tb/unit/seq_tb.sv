@@ -24,6 +24,7 @@ module seq_tb;
   logic [1:0]   bank_loaded;
   logic [1:0]   bank_tile_done;
   logic [1:0]   bank_tile_start;
+  logic [1:0]   bank_tile_skip;
   logic [15:0]  apex_x;
   logic [15:0]  apex_y;
   logic         cfg_pending;
@@ -72,6 +73,7 @@ module seq_tb;
     .bank_loaded        (bank_loaded),
     .bank_tile_done     (bank_tile_done),
     .bank_tile_start    (bank_tile_start),
+    .bank_tile_skip     (bank_tile_skip),
     .apex_x             (apex_x),
     .apex_y             (apex_y),
     .cfg_pending        (cfg_pending),
@@ -94,6 +96,26 @@ module seq_tb;
   int errors = 0;
   int cycles = 0;
 
+  // one generator for every process, so that +seed changes the whole run
+  logic [31:0] rng = 32'h1234_5678;
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      rng = seed * 32'h9E3779B9 + 32'h1234_5678;
+  end
+
+  function automatic logic [31:0] random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
   always @(posedge clk)
     cycles++;
 
@@ -101,8 +123,7 @@ module seq_tb;
     errors++;
     $display("ERROR t=%0t %s", $time, message);
     if (errors > 20) begin
-      $display("FAIL seq_tb: too many errors");
-      $finish;
+      $fatal(1, "FAIL seq_tb: too many errors");
     end
   endtask
 
@@ -127,7 +148,7 @@ module seq_tb;
         void'(source_queue.pop_front());
         words_taken++;
       end
-      if (source_queue.size() != 0 && $urandom_range(99) >= source_idle_percent) begin
+      if (source_queue.size() != 0 && random_below(100) >= source_idle_percent) begin
         ac_valid <= 1'b1;
         ac_sot   <= source_queue[0].sot;
         ac_data  <= source_queue[0].data;
@@ -230,14 +251,45 @@ module seq_tb;
     end
   end
 
+  // buffer and bank turns in stream order, a start for an accepted tile and a skip for a rejected one
+
+  typedef struct {
+    bit    skip;
+    int    bank;
+    int    before_finished;
+    string what;
+  } turn_t;
+
+  turn_t turn_expect[$];
+
   // window and persistence stand-ins: release, tile done, reload
 
   int release_timer[2];
   int done_timer[2];
   int reload_timer[2];
+  bit done_skip[2];
   int tiles_started = 0;
   int tiles_done = 0;
-  int expected_start_bank = 0;
+  int skips_seen = 0;
+  int skips_done = 0;
+
+  task automatic check_turn(int bank, bit skip);
+    string kind;
+    kind = skip ? "rejected tile" : "tile start";
+    if (turn_expect.size() == 0) begin
+      fail($sformatf("%s on bank %0d with no tile due", kind, bank));
+    end else begin
+      turn_t turn;
+      turn = turn_expect.pop_front();
+      if (turn.skip != skip || turn.bank != bank)
+        fail($sformatf("%s on bank %0d, expected %s on bank %0d (%s)", kind, bank,
+                       turn.skip ? "rejected tile" : "tile start", turn.bank, turn.what));
+      if (skip && turn.before_finished >= 0 && tiles_finished > turn.before_finished)
+        fail($sformatf("rejected tile (%s) waited for the previous tile's last pair", turn.what));
+    end
+    if (!bank_loaded[bank])
+      fail($sformatf("%s on bank %0d before it was loaded", kind, bank));
+  endtask
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -246,6 +298,7 @@ module seq_tb;
       bank_loaded    <= '0;
       release_timer  = '{0, 0};
       done_timer     = '{0, 0};
+      done_skip      = '{0, 0};
       reload_timer   = '{30, 40};
     end else begin
       buf_release    <= '0;
@@ -253,18 +306,23 @@ module seq_tb;
       while (last_done_buffer.size() != 0) begin
         int b;
         b = last_done_buffer.pop_front();
-        release_timer[b] = 10 + $urandom_range(8);
-        done_timer[b] = 25 + $urandom_range(20);
+        release_timer[b] = 10 + random_below(9);
+        done_timer[b] = 25 + random_below(21);
       end
       for (int b = 0; b < 2; b++) begin
         if (bank_tile_start[b]) begin
-          if (!bank_loaded[b])
-            fail($sformatf("tile start on bank %0d before it was loaded", b));
-          if (b != expected_start_bank)
-            fail($sformatf("tile start on bank %0d, expected bank %0d", b, expected_start_bank));
-          expected_start_bank = 1 - b;
+          check_turn(b, 1'b0);
           tiles_started++;
           bank_loaded[b] <= 1'b0;
+        end
+
+        // a rejected tile hands its bank to the unload at once
+        if (bank_tile_skip[b]) begin
+          check_turn(b, 1'b1);
+          skips_seen++;
+          bank_loaded[b] <= 1'b0;
+          done_timer[b] = 1 + random_below(3);
+          done_skip[b] = 1'b1;
         end
         if (release_timer[b] != 0) begin
           release_timer[b]--;
@@ -275,8 +333,12 @@ module seq_tb;
           done_timer[b]--;
           if (done_timer[b] == 0) begin
             bank_tile_done[b] <= 1'b1;
-            tiles_done++;
-            reload_timer[b] = 15 + $urandom_range(30);
+            if (done_skip[b])
+              skips_done++;
+            else
+              tiles_done++;
+            done_skip[b] = 1'b0;
+            reload_timer[b] = 15 + random_below(31);
           end
         end
         if (reload_timer[b] != 0) begin
@@ -287,6 +349,10 @@ module seq_tb;
       end
       if (bank_tile_start == 2'b11)
         fail("two tile starts in one cycle");
+      if (bank_tile_skip == 2'b11)
+        fail("two rejected tiles in one cycle");
+      if (bank_tile_start != 2'b00 && bank_tile_skip != 2'b00)
+        fail("tile start and rejected tile in one cycle");
     end
   end
 
@@ -368,7 +434,7 @@ module seq_tb;
   int map_idle_percent = 25;
 
   always @(posedge clk) begin
-    map_en <= $urandom_range(99) >= map_idle_percent;
+    map_en <= random_below(100) >= map_idle_percent;
   end
 
   // stimulus helpers
@@ -378,6 +444,9 @@ module seq_tb;
   int frame_apex_y = 0;
   int rejected = 0;
   int frames_closed = 0;
+  bit in_step = 1'b0;
+  int turns = 0;
+  int skips_expected = 0;
 
   function automatic dsc_descriptor_t make_desc(int origin_x, int origin_y, int first_beam, int first_sample,
                                                 int beam_count, int words, bit first, bit last);
@@ -394,7 +463,7 @@ module seq_tb;
   endfunction
 
   function automatic logic [127:0] random_word();
-    return {$urandom(), $urandom(), $urandom(), $urandom()};
+    return {random32(), random32(), random32(), random32()};
   endfunction
 
   task automatic push_word(bit sot, logic [127:0] data);
@@ -405,9 +474,34 @@ module seq_tb;
   endtask
 
   task automatic wait_source_empty();
-    while (source_queue.size() != 0)
+    int timeout;
+    timeout = 0;
+    while (source_queue.size() != 0 && timeout < 20000) begin
       @(posedge clk);
+      timeout++;
+    end
+    if (source_queue.size() != 0)
+      fail($sformatf("timeout: %0d acoustic words not taken", source_queue.size()));
     repeat (4) @(posedge clk);
+  endtask
+
+  // once the stream is in step, a rejected descriptor takes its turn as a tile. A before_finished of 0
+  // or more names the accepted tile that must still be generating when the rejected tile ends.
+  task automatic queue_rejected(logic [127:0] word, string what, int before_finished);
+    push_word(1'b1, word);
+    for (int i = 0; i < 3; i++)
+      push_word(1'b0, random_word());
+    if (in_step) begin
+      turn_t turn;
+      turn.skip = 1'b1;
+      turn.bank = turns % 2;
+      turn.before_finished = before_finished;
+      turn.what = what;
+      turn_expect.push_back(turn);
+      turns++;
+      skips_expected++;
+    end
+    rejected++;
   endtask
 
   // a descriptor the sequencer must reject, followed by words it must drop
@@ -416,12 +510,9 @@ module seq_tb;
     int stray_before;
     errors_before = int'(desc_errors);
     stray_before = stray_seen;
-    push_word(1'b1, word);
-    for (int i = 0; i < 3; i++)
-      push_word(1'b0, random_word());
+    queue_rejected(word, what, -1);
     wait_source_empty();
     repeat (30) @(posedge clk);
-    rejected++;
     if (int'(desc_errors) != errors_before + 1)
       fail($sformatf("%s: DESC_ERRORS %0d, expected %0d", what, desc_errors, errors_before + 1));
     if (stray_seen != stray_before)
@@ -431,8 +522,17 @@ module seq_tb;
   // an accepted tile: descriptor, footprint, and the pairs expected from it
   task automatic send_tile(dsc_descriptor_t desc, int sot_word, bit no_bubbles);
     tile_t tile;
+    turn_t turn;
     int    buffer;
-    buffer = accepted % 2;
+    if (desc.first_tile)
+      in_step = 1'b1;
+    buffer = turns % 2;
+    turn.skip = 1'b0;
+    turn.bank = buffer;
+    turn.before_finished = -1;
+    turn.what = $sformatf("tile at %0d, %0d", desc.origin_x, desc.origin_y);
+    turn_expect.push_back(turn);
+    turns++;
     push_word(1'b1, pack_descriptor(desc));
     for (int j = 0; j < desc.beam_count; j++) begin
       for (int k = 0; k < desc.words_per_beam; k++) begin
@@ -544,8 +644,9 @@ module seq_tb;
       fail("frame not open after its first tile");
     check_descriptor_fields(0, base);
 
-    send_rejected(pack_descriptor(make_desc(96, 32, 12, 16, 4, 3, 1'b1, 1'b0)), "first_tile in an open frame");
+    // both rejected descriptors count as tiles 1 and 2, on buffers 1 and 0
     send_rejected(pack_descriptor(make_desc(96, 32, 12, 16, 4, 3, 1'b0, 1'b1)), "last_tile on the second tile");
+    send_rejected(pack_descriptor(make_desc(96, 32, 12, 16, 4, 3, 1'b1, 1'b0)), "first_tile in an open frame");
 
     send_tile(make_desc(96, 32, 12, 8, 5, 2, 1'b0, 1'b0), -1, 1'b0);
     send_tile(make_desc(128, 32, 14, 0, 2, 4, 1'b0, 1'b1), -1, 1'b0);
@@ -578,22 +679,60 @@ module seq_tb;
     repeat (100) @(posedge clk);
     if (stray_seen == stray_before)
       fail("stray word after a frame not flagged");
-    if (copies != 1)
-      fail($sformatf("%0d configuration copies, expected 1", copies));
     if (frame_count != 16'd2)
       fail($sformatf("FRAME_COUNT %0d after two frames", frame_count));
+
+    // frame 3: a rejected second tile counts, so the third tile may close the frame. The rejected tile
+    // must end while the first tile is still generating.
+    map_idle_percent = 25;
+    source_idle_percent = 20;
+    send_tile(make_desc(128, 256, 20, 0, 16, 32, 1'b1, 1'b0), -1, 1'b0);
+    word = pack_descriptor(make_desc(160, 256, 21, 0, 4, 4, 1'b0, 1'b0));
+    word[100] = 1'b1;
+    queue_rejected(word, "reserved bit 100 on the second tile", accepted - 1);
+    send_tile(make_desc(192, 256, 22, 8, 4, 2, 1'b0, 1'b1), -1, 1'b0);
+    wait_source_empty();
+    wait_tiles_finished(accepted);
+    repeat (200) @(posedge clk);
+    if (frame_open)
+      fail("frame still open after a last tile behind a rejected second tile");
+    if (frame_count != 16'd3)
+      fail($sformatf("FRAME_COUNT %0d after three frames", frame_count));
+
+    // between frames a rejected descriptor takes a turn too
+    send_rejected(pack_descriptor(make_desc(64, 64, 10, 16, 4, 3, 1'b0, 1'b0)), "no frame open, in step");
+
+    // frame 4: two rejected tiles in a row, the second on the bank of the frame's first tile
+    send_tile(make_desc(0, 288, 30, 16, 8, 6, 1'b1, 1'b0), -1, 1'b0);
+    queue_rejected(pack_descriptor(make_desc(32, 288, 31, 16, 0, 6, 1'b0, 1'b0)), "beam_count 0 in a frame", -1);
+    queue_rejected(pack_descriptor(make_desc(64, 288, 32, 16, 8, 6, 1'b1, 1'b0)), "first_tile in an open frame", -1);
+    send_tile(make_desc(96, 288, 33, 16, 8, 6, 1'b0, 1'b1), -1, 1'b0);
+    wait_source_empty();
+    wait_tiles_finished(accepted);
+    repeat (200) @(posedge clk);
+    if (frame_open)
+      fail("frame still open after its last tile");
+
+    if (copies != 1)
+      fail($sformatf("%0d configuration copies, expected 1", copies));
+    if (frame_count != 16'd4)
+      fail($sformatf("FRAME_COUNT %0d after four frames", frame_count));
     if (int'(desc_errors) != rejected)
       fail($sformatf("DESC_ERRORS %0d, expected %0d", desc_errors, rejected));
+    if (skips_seen != skips_expected || skips_done != skips_seen)
+      fail($sformatf("%0d rejected tiles seen and %0d done, expected %0d", skips_seen, skips_done, skips_expected));
+    if (turn_expect.size() != 0)
+      fail($sformatf("%0d tile turns not taken, the first %s", turn_expect.size(), turn_expect[0].what));
     if (write_expect.size() != 0)
       fail($sformatf("%0d footprint writes missing", write_expect.size()));
     if (tile_expect.size() != 0)
       fail($sformatf("%0d tiles not generated", tile_expect.size()));
 
     if (errors == 0)
-      $display("PASS seq_tb: %0d tiles, %0d pairs checked in order, %0d rejected descriptors, %0d words taken, %0d cycles",
-               tiles_finished, 512 * tiles_finished, rejected, words_taken, cycles);
+      $display("PASS seq_tb: %0d tiles, %0d pairs checked in order, %0d rejected descriptors, %0d of them tiles in turn, %0d words taken, %0d cycles",
+               tiles_finished, 512 * tiles_finished, rejected, skips_seen, words_taken, cycles);
     else
-      $display("FAIL seq_tb: %0d errors", errors);
+      $fatal(1, "FAIL seq_tb: %0d errors", errors);
     $finish;
   end
 
