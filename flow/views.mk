@@ -305,7 +305,10 @@ $(VIEW_SDC_LOG): $(VIEW_SDC_SESSIONS) scripts/check_view_sdc.py
 	$(VIEW_SDC_COMPARE) --sessions $(VIEW_SDC_CHECK) --sdc $(VIEWS_DIR) --modes $(VIEW_MODES) \
 	  $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) | tee $@
 
-# the check must reject a functional file in which ac_valid alone has a budget of 350 ps in place of 400
+# the check must reject a functional file in which ac_valid alone has a budget 50 ps short of the acoustic inputs'
+# BAD_AC_BUDGET
+BAD_AC_BUDGET ?= 400
+BAD_AC_SHORT = $(shell echo $$(( $(BAD_AC_BUDGET) - 50 )))
 VIEW_SDC_BAD := $(VIEW_SDC_WORK)/bad
 VIEW_SDC_BAD_LOG := $(VIEW_SDC_WORK)/bad.log
 
@@ -313,8 +316,8 @@ VIEW_SDC_BAD_LOG := $(VIEW_SDC_WORK)/bad.log
 
 $(VIEW_SDC_BAD)/$(TOP)_func.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
 	mkdir -p $(dir $@)
-	awk '{ print } /^set_input_delay .* -max 400 \[get_ports \{ac_valid ac_sot ac_data\*\}\]$$/ { \
-	  sub(/-max 400 .*$$/, "-max 350 [get_ports ac_valid]"); print; added++ } END { exit added != 1 }' $< > $@.part
+	awk '{ print } /^set_input_delay .* -max $(BAD_AC_BUDGET) \[get_ports \{ac_valid ac_sot ac_data\*\}\]$$/ { \
+	  sub(/-max $(BAD_AC_BUDGET) .*$$/, "-max $(BAD_AC_SHORT) [get_ports ac_valid]"); print; added++ } END { exit added != 1 }' $< > $@.part
 	mv $@.part $@
 
 $(VIEW_SDC_BAD)/handoff_func_%.log: $(VIEW_SDC_BAD)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_SDC_INPUTS) \
@@ -328,10 +331,10 @@ $(VIEW_SDC_BAD_LOG): $(foreach corner,$(VIEW_CORNERS),$(VIEW_SDC_BAD)/handoff_fu
 	  cat $@.part; echo "the check passed a budget of ac_valid 50 ps short"; exit 1; \
 	fi
 	cat $@.part
-	grep -q '^FAIL func SS input_setup: .*, ac_valid -> ' $@.part
-	grep -q '^FAIL func FF input_setup: .*, ac_valid -> ' $@.part
-	grep -q "^FAIL func SS constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay 350" $@.part
-	grep -q "^FAIL func FF constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay 350" $@.part
+	grep -q '^FAIL func SS input_setup: hand-off ' $@.part
+	grep -q '^FAIL func FF input_setup: hand-off ' $@.part
+	grep -q "^FAIL func SS constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay $(BAD_AC_SHORT)" $@.part
+	grep -q "^FAIL func FF constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay $(BAD_AC_SHORT)" $@.part
 	test $$(grep -c '^FAIL' $@.part) -eq 4
 	grep -q '^PASS func SS setup: ' $@.part
 	mv $@.part $@

@@ -23,7 +23,7 @@ $(G1250_MODE_SDCS) &: $(G1250_SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP)_common.s
 
 # the grade's slave is the ECO's, so the unit benches run the slave's bench as eco/tb.patch leaves it
 G1250_VARS = BUILD=$(G1250_BUILD) RTL_FILES="$(G1250_RTL_FILES)" SDC_FUNC=$(G1250_SDC_FUNC) UNIT_AHB=ahb_eco \
-  MODE_SDC_DIR=$(G1250_MODE_SDC_DIR) VIEW_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
+  MODE_SDC_DIR=$(G1250_MODE_SDC_DIR) BAD_AC_BUDGET=360 VIEW_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
   HANDOFF_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
   REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design $(G1250_DESIGN)"
 
@@ -80,3 +80,16 @@ g1250-layout: eco-src $(G1250_MODE_SDCS)
 G1250_OWN_CHECKS := g1250-own-checks g1250-powerup g1250-rtl-check g1250-rtl-check-bad
 G1250_VIEW_CHECKS := g1250-views g1250-port-timing g1250-port-timing-bad g1250-views-check-bad check-abstract \
   check-abstract-bad
+
+# pictures of the grade's routed layout for the documents
+G1250_IMAGES := doc/images/g1250_routed.png doc/images/g1250_routed_small.png
+
+.PHONY: g1250-images
+
+g1250-images: $(G1250_IMAGES)
+
+doc/images/g1250_routed.png doc/images/g1250_routed_small.png: doc/images/g1250_%.png: $(G1250_BUILD)/flow/6_final.def flow/picture.tcl
+	mkdir -p $(dir $@) $(G1250_BUILD)/flow/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ $(if $(findstring small,$*),PICTURE_WIDTH=480) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(G1250_BUILD)/flow/logs/picture_$*.log 2>&1
+	test -s $@

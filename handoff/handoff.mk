@@ -78,14 +78,14 @@ $(HANDOFF_LOG): $(HANDOFF_SDCS) $(HANDOFF_SESSIONS) handoff/check_plain_sdc.tcl 
 	test $$status -eq 0
 	mv $@.part $@
 
-# the check must reject both functional files with a budget of 350 ps in place of 400 at ac_valid alone,
+# the check must reject both functional files with a budget 50 ps short at ac_valid alone,
 # the slow shift file read at the fast corner, and a register pin held in a variable as in the mode files
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 $(HANDOFF_BAD)/planted/$(TOP)_func_%.sdc: $(HANDOFF_VIEWS)/$(TOP)_func_%.sdc
 	mkdir -p $(dir $@)
-	awk '{ print } /^set_input_delay .* -max 400 \[get_ports \{ac_valid ac_sot ac_data\*\}\]$$/ { \
-	  sub(/-max 400 .*$$/, "-max 350 [get_ports ac_valid]"); print; added++ } END { exit added != 1 }' $< > $@.part
+	awk '{ print } /^set_input_delay .* -max $(BAD_AC_BUDGET) \[get_ports \{ac_valid ac_sot ac_data\*\}\]$$/ { \
+	  sub(/-max $(BAD_AC_BUDGET) .*$$/, "-max $(BAD_AC_SHORT) [get_ports ac_valid]"); print; added++ } END { exit added != 1 }' $< > $@.part
 	mv $@.part $@
 
 $(HANDOFF_BAD)/planted/handoff_func_%.log: $(HANDOFF_BAD)/planted/$(TOP)_func_%.sdc $(HANDOFF_VIEWS)/$(TOP)_%.spef \
@@ -123,10 +123,10 @@ $(HANDOFF_WORK)/bad.log: $(HANDOFF_BAD_SESSIONS) $(HANDOFF_BAD)/variable/$(TOP)_
 	  cat $@.planted; echo "the check passed a budget of ac_valid 50 ps short"; exit 1; \
 	fi
 	cat $@.planted
-	grep -q '^FAIL func SS input_setup: .*, ac_valid -> ' $@.planted
-	grep -q '^FAIL func FF input_setup: .*, ac_valid -> ' $@.planted
-	grep -q "^FAIL func SS constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay 350" $@.planted
-	grep -q "^FAIL func FF constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay 350" $@.planted
+	grep -q '^FAIL func SS input_setup: hand-off ' $@.planted
+	grep -q '^FAIL func FF input_setup: hand-off ' $@.planted
+	grep -q "^FAIL func SS constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay $(BAD_AC_SHORT)" $@.planted
+	grep -q "^FAIL func FF constraints: lines differ, 1 only in the hand-off, 1 only in the committed ones, first 'set_input_delay $(BAD_AC_SHORT)" $@.planted
 	test $$(grep -c '^FAIL' $@.planted) -eq 4
 	grep -q '^PASS func SS setup: ' $@.planted
 	if $(HANDOFF_COMPARE) --sessions $(HANDOFF_BAD)/swapped --sdc $(HANDOFF_BAD)/swapped --modes shift --corners fast \

@@ -113,7 +113,7 @@ RESET_X_BAD_DIR := $(RESET_X_DIR)/bad
 reset-x-bad:
 	rm -rf $(RESET_X_BAD_DIR)
 	mkdir -p $(RESET_X_BAD_DIR)
-	cp -r rtl $(RESET_X_BAD_DIR)/rtl
+	for file in $(RTL_FILES); do mkdir -p $(RESET_X_BAD_DIR)/$$(dirname $$file) && cp $$file $(RESET_X_BAD_DIR)/$$file; done
 	patch --fuzz=0 -d $(RESET_X_BAD_DIR) -p1 < $(RESET_X_BAD)/dsc_persist.patch
 	printf '%s\n' $(MODEL_FILES) $(addprefix $(RESET_X_BAD_DIR)/,$(RTL_FILES)) $(RESET_X_BENCH) > $(RESET_X_BAD_DIR)/files.f
 	if $(call SIM_JOB,$(RESET_X_BAD_DIR)/files.f,reset_x_tb,1) > $(RESET_X_BAD_DIR)/run.log 2>&1; then \
