@@ -156,3 +156,38 @@ handoff-sdc-signoff: $(HANDOFF_SDCS) $(HANDOFF_SESSIONS) scripts/check_view_sdc.
 	$(HANDOFF_COMPARE) --sessions $(HANDOFF_CHECK) --sdc $(HANDOFF_VIEWS) --modes $(VIEW_MODES) --signoff $(HANDOFF_SIGNOFF_TIMING) \
 	  > $(HANDOFF_SIGNOFF_LOG) || { cat $(HANDOFF_SIGNOFF_LOG); exit 1; }
 	grep -E '^FAIL|against sign-off' $(HANDOFF_SIGNOFF_LOG)
+
+# both corners of a mode in one session, each plain file read after its own scene: the six figures of each
+# scene must equal those of the one-corner sessions to 0.1 ps. Read before the scenes, as the flow's own
+# sessions read their constraints, the files lose their port loads, which the comparison must reject.
+HANDOFF_TWO := $(HANDOFF_WORK)/two_corner
+HANDOFF_TWO_RUN = $(HANDOFF_ENV) FLOW_OUT=$(HANDOFF_TWO) $(VIEW_SDC_RUN) handoff/two_corner_session.tcl
+HANDOFF_TWO_COMPARE = python3 scripts/compare_two_corner.py --limit $(VIEW_SDC_LIMIT)
+
+.PHONY: handoff-two-corner handoff-two-corner-bad
+
+define handoff_two_session
+$(HANDOFF_TWO)/%_$(1).tsv: $(HANDOFF_VIEWS)/$(TOP)_%_slow.sdc $(HANDOFF_VIEWS)/$(TOP)_%_fast.sdc $(HANDOFF_INPUTS) \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(corner).spef) handoff/two_corner_session.tcl
+	mkdir -p $$(dir $$@)
+	VIEW_MODE=$$* SESSION_ORDER=$(1) SESSION_OUT=$$@ $$(HANDOFF_TWO_RUN) > $$(basename $$@).log 2>&1 \
+	  || { tail -n 5 $$(basename $$@).log; echo "FAIL two-corner session $$* $(1): see $$(basename $$@).log"; exit 1; }
+endef
+$(foreach order,scene_first sdc_first,$(eval $(call handoff_two_session,$(order))))
+
+handoff-two-corner: $(foreach mode,$(VIEW_MODES),$(HANDOFF_TWO)/$(mode)_scene_first.tsv) $(HANDOFF_SESSIONS) \
+    scripts/compare_two_corner.py
+	status=0; for mode in $(VIEW_MODES); do \
+	  $(HANDOFF_TWO_COMPARE) --mode $$mode --two $(HANDOFF_TWO)/$${mode}_scene_first.tsv \
+	    $(foreach corner,$(VIEW_CORNERS),--one $(corner)=$(HANDOFF_CHECK)/handoff_$${mode}_$(corner).tsv) || status=1; \
+	done | tee $(HANDOFF_TWO)/check.log; exit $$status
+
+handoff-two-corner-bad: $(HANDOFF_TWO)/func_sdc_first.tsv $(HANDOFF_SESSIONS) scripts/compare_two_corner.py
+	if $(HANDOFF_TWO_COMPARE) --mode func --two $< \
+	    $(foreach corner,$(VIEW_CORNERS),--one $(corner)=$(HANDOFF_CHECK)/handoff_func_$(corner).tsv) > $(HANDOFF_TWO)/bad.log; then \
+	  cat $(HANDOFF_TWO)/bad.log; echo "the comparison passed a session that lost the port loads"; exit 1; \
+	fi
+	cat $(HANDOFF_TWO)/bad.log
+	grep -q '^FAIL func FF output_setup: ' $(HANDOFF_TWO)/bad.log
+	grep -q '^FAIL func SS output_setup: ' $(HANDOFF_TWO)/bad.log
+	grep -q '^PASS func SS hold: ' $(HANDOFF_TWO)/bad.log
