@@ -73,8 +73,14 @@ include eco/picture.mk
 # unit benches of the modules, on the modules of RTL_FILES; the slave's patched bench comes from eco-src
 include tests/unit.mk
 
+# a COMMIT swept across the rise of rst_n on the slave of RTL_FILES, against the integration rule
+include tests/commit_core_reset.mk
+
 # the 1.25 GHz grade, built by the same make files in a folder of its own
 include grade_1250/grade.mk
+
+# the grade's bench at a clk period that walks through every alignment with hclk
+include tests/bench_spread.mk
 
 # footprint and pins of one abstract of the block against another
 include tests/abstract.mk
@@ -124,7 +130,8 @@ ci-floorplan:
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command on it,
 # then the project's own checks of what the command does not measure; outside CI
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad \
-  check-refill check-refill-bad scan-shift scan-shift-bad reset-x reset-x-bad unit-benches unit-benches-bad
+  check-refill check-refill-bad scan-shift scan-shift-bad reset-x reset-x-bad unit-benches unit-benches-bad \
+  commit-core-reset commit-core-reset-bad
 
 .PHONY: signoff signoff-release-1.2 own-checks
 

@@ -24,7 +24,7 @@ $(G1250_MODE_SDCS) &: $(G1250_SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP)_common.s
 # the grade's slave is the ECO's, so the unit benches run the slave's bench as eco/tb.patch leaves it
 G1250_VARS = BUILD=$(G1250_BUILD) RTL_FILES="$(G1250_RTL_FILES)" SDC_FUNC=$(G1250_SDC_FUNC) UNIT_AHB=ahb_eco \
   MODE_SDC_DIR=$(G1250_MODE_SDC_DIR) BAD_AC_BUDGET=360 VIEW_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
-  HANDOFF_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
+  HANDOFF_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) COMMIT_PERIOD_NS=0.800 \
   REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design $(G1250_DESIGN)"
 
 # the grade's bench is release 1.2's, the locked bench with the ECO's bench patch, which eco-src applies
@@ -77,9 +77,10 @@ g1250-rtl-check-bad: eco-src
 g1250-layout: eco-src $(G1250_MODE_SDCS)
 	$(MAKE) gds routed-picture $(G1250_VARS)
 
-G1250_OWN_CHECKS := g1250-own-checks g1250-powerup g1250-rtl-check g1250-rtl-check-bad
+G1250_OWN_CHECKS := g1250-own-checks g1250-powerup g1250-rtl-check g1250-rtl-check-bad g1250-bench-spread \
+  g1250-bench-spread-bad
 G1250_VIEW_CHECKS := g1250-views g1250-port-timing g1250-port-timing-bad g1250-views-check-bad check-abstract \
-  check-abstract-bad
+  check-abstract-bad g1250-handoff-two-corner g1250-handoff-two-corner-bad
 
 # pictures of the grade's routed layout for the documents
 G1250_IMAGES := doc/images/g1250_routed.png doc/images/g1250_routed_small.png
