@@ -188,3 +188,11 @@ from-route:
 from-finish:
 	rm -f $(FINAL).* $(FINAL)_*
 	$(MAKE) layout
+
+# slack after the first flop of each synchronizer at the slow corner, the time left for its resolution
+.PHONY: sync-slack
+
+sync-slack: $(FINAL).odb flow/report_sync_slack.tcl
+	$(STAGE_ENV) THREADS=4 $(ROUTER_RUN) flow/report_sync_slack.tcl > $(FLOW_DIR)/logs/sync_slack.log 2>&1 \
+	  || { tail -n 5 $(FLOW_DIR)/logs/sync_slack.log; exit 1; }
+	cat $(FLOW_DIR)/reports/6_final.sync_slack.rpt
