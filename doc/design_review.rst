@@ -16,8 +16,13 @@ the AMBA AHB protocol specification (section Reset). They are fixed by the
 functional ECO of release 1.2, and each was shown failing on the frozen RTL
 first. Findings 26 to 31 came from the review of that ECO's planned change,
 in which its reset cases were worked through cycle by cycle and simulated
-around the AHB-Lite slave. Every finding came with a case that fails on the
-plan or the design. The runs are testbench runs (``+test=NAME``), the assertions are in
+around the AHB-Lite slave. Findings 32 to 36 came from the review of the
+1.25 GHz grade, which keeps the RTL of release 1.2 with ``clk`` at 800 ps, in
+which the crossings, the counts in cycles and the constraints were worked
+through at the new ratio of the two clocks and the slave was simulated around
+a core reset. Finding 37 came from the search for the cause of the 4.9 ps
+left open in release 1.2. Every finding came with a case that fails on the
+plan or the design, or with the run that shows it. The runs are testbench runs (``+test=NAME``), the assertions are in
 the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
 
 .. list-table::
@@ -371,3 +376,61 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
        kept, as it is the safe side of what the RTL does and also covers the
        core reset.
      - the reset cases above
+   * - 32
+     - minor
+     - At 800 ps the bench's ``clk`` and ``hclk`` edges repeat every 4 ns, so
+       the locked runs meet each crossing at five alignments only.
+     - None in the design. The grade's bench also runs at 0.799 ns, at which
+       the edges take every alignment in 1 ps steps.
+     - ``make g1250-bench-spread`` (all twelve runs pass)
+   * - 33
+     - minor
+     - Each synchronizer on ``clk`` has 89 ps less for resolution, and no
+       mean time between failures is stated for either part.
+     - None in the design. The slack after each first flop is reported (613
+       to 660 ps on ``clk``, 1,836 to 1,860 ps on ``hclk``). No MTBF is
+       computed, because the kit gives no resolution constant for its flops.
+     - ``make g1250-sync-slack``
+   * - 34
+     - minor
+     - The documents gave the 889 ps figures only, so a top that took their
+       port budgets for the grade would spend 40, 35 and 45 ps that the
+       grade leaves to the block.
+     - The integration notes give the grade's budgets and times (section The
+       1.25 GHz grade).
+     - sign-off sdc, against the grade's locked shares
+   * - 35
+     - minor
+     - The interface specification's bound for the core to see a commit
+       withdrawn by a fabric reset was one ``hclk`` cycle short.
+     - Corrected in the interface specification (section Resets). The four
+       settling cycles still cover the longer bound, with 1.6 ns to spare at
+       800 ps.
+     - ``reset``
+   * - 36
+     - serious
+     - A COMMIT whose address phase comes within two (889 ps) or three
+       (800 ps) ``hclk`` edges after ``rst_n`` rises is taken before the core
+       has made its set pending again. COMMIT then reads 0 while the copy is
+       pending, and a second COMMIT can change the transfer registers while
+       the core may copy them, which the interface specification forbids
+       (section Resets, Core reset alone).
+     - None in the design: the RTL of releases 1.1 and 1.2 is frozen, and the
+       grade keeps release 1.2's function. Integration rule: no COMMIT write
+       while ``rst_n`` is 0 or before the eighth rising ``hclk`` edge after it
+       rises (integration notes, section Resets). Open for a later release.
+     - ``make commit-core-reset`` and ``make g1250-commit-core-reset``, a
+       listed miss on both slaves; every point that keeps the rule passes
+   * - 37
+     - minor
+     - Loaded as two modes of one OpenROAD session, the plain constraints gave
+       func FF setup to ``pi_ready`` 4.9 ps high. ``define_scene`` clears the
+       port loads of its mode, so files read before their scenes time every
+       port without its 6 fF.
+     - The integration notes say to read each file after its own scene, as
+       ``handoff/two_corner_session.tcl`` does. The flow's own sessions read
+       their constraints before their scenes too, but a probe of the grade's
+       final layout in the router's session found the 6 fF at ``pi_ready``
+       (6.77 fF on its output buffer), so the router keeps the loads.
+     - ``make handoff-two-corner`` (equal to 0.1 ps) and
+       ``make handoff-two-corner-bad``
