@@ -76,14 +76,14 @@ include tests/unit.mk
 # a COMMIT swept across the rise of rst_n on the slave of RTL_FILES, against the integration rule
 include tests/commit_core_reset.mk
 
+# footprint and pins of one abstract of the block against another
+include tests/abstract.mk
+
 # the 1.25 GHz grade, built by the same make files in a folder of its own
 include grade_1250/grade.mk
 
 # the grade's bench at a clk period that walks through every alignment with hclk
 include tests/bench_spread.mk
-
-# footprint and pins of one abstract of the block against another
-include tests/abstract.mk
 
 # continuous integration: the function checks in one lane, and synthesis, placement and the checks of the
 # placed layout in another, side by side with 11 and 4 threads; the first failure stops both. The 1.25 GHz

@@ -166,7 +166,12 @@ set_io_pin_constraint -pin_names [lmap port [get_ports ac_*] { get_full_name $po
 set_io_pin_constraint -pin_names [lmap port [get_ports {pi_* po_*}] { get_full_name $port }] -region bottom:$south_x0-$south_x1
 set_io_pin_constraint -pin_names [lmap port [get_ports {h* irq}] { get_full_name $port }] -region top:[expr {$pad * $um}]-$ahb_x1
 set_io_pin_constraint -pin_names [lmap port [get_ports {scan_* test_mode}] { get_full_name $port }] -region top:[expr {$ahb_x1 + 2.0}]-$north_x1
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# a part that must take a released part's place in the top gets that part's pins instead
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 # taps and end caps, rows cut around the macros
 set halo_um [expr {$halo * $um}]

@@ -22,13 +22,20 @@ $(G1250_MODE_SDCS) &: $(G1250_SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP)_common.s
 	cp $(SDC_SHIFT) constraints/$(TOP)_common.sdc $(G1250_MODE_SDC_DIR)/
 
 # the grade's slave is the ECO's, so the unit benches run the slave's bench as eco/tb.patch leaves it
-G1250_VARS = BUILD=$(G1250_BUILD) RTL_FILES="$(G1250_RTL_FILES)" SDC_FUNC=$(G1250_SDC_FUNC) UNIT_AHB=ahb_eco \
+# the pins of release 1.2, from its committed abstract, so that the grade takes its place in the top
+G1250_PINS := $(G1250_BUILD)/pins.tcl
+
+$(G1250_PINS): $(ABSTRACT_RELEASED) flow/pins_from_lef.py
+	mkdir -p $(dir $@)
+	python3 flow/pins_from_lef.py --lef $< --out $@
+
+G1250_VARS = BUILD=$(G1250_BUILD) PIN_PLACEMENT=$(G1250_PINS) RTL_FILES="$(G1250_RTL_FILES)" SDC_FUNC=$(G1250_SDC_FUNC) UNIT_AHB=ahb_eco \
   MODE_SDC_DIR=$(G1250_MODE_SDC_DIR) BAD_AC_BUDGET=360 VIEW_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) \
   HANDOFF_SIGNOFF_TIMING=$(G1250_SIGNOFF_TIMING) COMMIT_PERIOD_NS=0.800 \
   REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design $(G1250_DESIGN)"
 
 # the grade's bench is release 1.2's, the locked bench with the ECO's bench patch, which eco-src applies
-g1250-%: eco-src $(G1250_MODE_SDCS)
+g1250-%: eco-src $(G1250_MODE_SDCS) $(G1250_PINS)
 	$(MAKE) $* $(G1250_VARS) $(G1250_MAKE_ARGS)
 
 # the power-up check of release 1.2's ECO on the grade's register slave
@@ -74,7 +81,7 @@ g1250-rtl-check-bad: eco-src
 # the grade's layout to GDS with its picture, its own checks, and its views with their checks, for make signoff
 .PHONY: g1250-layout
 
-g1250-layout: eco-src $(G1250_MODE_SDCS)
+g1250-layout: eco-src $(G1250_MODE_SDCS) $(G1250_PINS)
 	$(MAKE) gds routed-picture $(G1250_VARS)
 
 G1250_OWN_CHECKS := g1250-own-checks g1250-powerup g1250-rtl-check g1250-rtl-check-bad g1250-bench-spread \
