@@ -46,6 +46,17 @@ input, and the timing views carry it. A top that asserts ``hresetn`` from an
 ``hready`` and ``hresp`` sinks as a single-cycle path, so that the forced
 response is there at the first edge after the fall.
 
+Software must not write COMMIT while ``rst_n`` is 0, nor with an address phase
+before the eighth rising edge of ``hclk`` after ``rst_n`` rises. A COMMIT in the
+first two (889 ps) or three (800 ps) edges after the rise can be taken before
+the core has made its set pending again, after which COMMIT reads 0 while the
+copy is still pending, and a second COMMIT can change the transfer registers
+while the core may copy them (design review, finding 36). Every COMMIT that
+keeps this rule behaves as the interface specification gives (``make
+commit-core-reset``). The SoC's reset controller can hold the AHB-Lite
+manager off the block for those eight edges, or software can wait 16 ns after
+it releases ``rst_n``.
+
 DMA and acoustic source
 =======================
 
@@ -253,11 +264,19 @@ of 350 ps in place of 400, and on the slow shift file read at FF.
      - to ``scan_out[1]``
 
 The plain files were read in OpenROAD only, and the pin names in braces may
-need escaping in other timers. On the layout of release 1.1, read as two
-modes of one OpenROAD session, each with its own corner's file, func FF setup
-to ``pi_ready`` came out 4.9 ps above the figure of a one-corner session, on a different delay of the
-``clk`` input, the output buffer and the port net. Time each corner in a
-session of its own, as sign-off does.
+need escaping in other timers. OpenROAD's ``define_scene`` clears the port
+loads (``set_load``) of its mode, so a session that times both corners must
+read each file after that corner's scene is defined, as
+``handoff/two_corner_session.tcl`` does: ``set_mode`` for each mode, then
+``define_scene`` and ``read_sdc`` for one corner after the other. Read this
+way, the files give the one-corner figures to 0.1 ps (``make
+handoff-two-corner``). Read before the scenes, every port loses its 6 fF, and
+func FF setup to ``pi_ready`` comes out 4.9 ps high, which was the difference
+left open in release 1.2. Note also that the kit's FF RVT library has one
+more arc on the inputs of its XOR2, XNOR2 and HAxp5 cells than the SS
+library, so in a two-corner session the corner whose library is not read
+first times some internal paths differently, while the block's worst figures
+stay the same.
 
 In the shift mode ``scan_en`` holds the SE pin of every clock gate at 1, which
 makes the condition of the kit's falling CLK to GCLK arc true, and OpenSTA then

@@ -94,37 +94,37 @@ max = 148.51
 [[fault]]
 name = "unload_waits_for_reload"
 patch = "tests/cases/unload_waits_for_reload/dsc_persist.patch"
-fails = "bench:run/test=passthrough+dma_serial+release +period_ns=0.800"
+fails = "bench:run/test=passthrough+dma_serial+release,period_ns=0.800"
 
 [[fault]]
 name = "config_ack_not_apart"
 patch = "tests/cases/config_ack_not_apart/grade_dsc_ahb_regs.patch"
-fails = "bench:run/test=commit_reset+config_restore +period_ns=0.800"
+fails = "bench:run/test=commit_reset+config_restore,period_ns=0.800"
 
 [[fault]]
 name = "rejected_tile_not_counted"
 patch = "tests/cases/rejected_tile_not_counted/dsc_tile_seq.patch"
-fails = "bench:run/test=passthrough+dma_serial+release +period_ns=0.800"
+fails = "bench:run/test=passthrough+dma_serial+release,period_ns=0.800"
 
 [[fault]]
 name = "eco_reset_unforced"
 patch = "tests/cases/eco_reset_unforced/grade_dsc_ahb_regs.patch"
-fails = "bench:run/test=reset +period_ns=0.800"
+fails = "bench:run/test=reset,period_ns=0.800"
 
 [[fault]]
 name = "eco_phase_dropped"
 patch = "tests/cases/eco_phase_dropped/grade_dsc_ahb_regs.patch"
-fails = "bench:run/test=reset +period_ns=0.800"
+fails = "bench:run/test=reset,period_ns=0.800"
 
 [[fault]]
 name = "eco_commit_not_held"
 patch = "tests/cases/eco_commit_not_held/grade_dsc_ahb_regs.patch"
-fails = "bench:run/test=reset +period_ns=0.800"
+fails = "bench:run/test=reset,period_ns=0.800"
 
 [[fault]]
 name = "eco_capture_on_hready"
 patch = "tests/cases/eco_capture_on_hready/grade_dsc_ahb_regs.patch"
-fails = "bench:run/test=reset +period_ns=0.800"
+fails = "bench:run/test=reset,period_ns=0.800"
 
 # own checks on planted bad inputs, on the grade's layout
 
