@@ -221,6 +221,11 @@ foreach inst $window_cells {
 puts [format "window fence: %d cells, %.1f um2 in %.1f um2" [llength $window_cells] $window_area \
   [expr {double($fence_x1 - $fence_x0) * ($fence_y1 - $fence_y0) / ($dbu * $dbu)}]]
 
+# additions of a part built by the same flow
+if {[info exists ::env(FLOORPLAN_EXTRA)] && $::env(FLOORPLAN_EXTRA) ne ""} {
+  source $::env(FLOORPLAN_EXTRA)
+}
+
 source [file join [file dirname [info script]] report_floorplan.tcl]
 
 write_db $out/$stage.odb

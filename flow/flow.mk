@@ -3,11 +3,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # a fixed thread count, so that a run repeats
 FLOW_THREADS := 8
 
-# PIN_PLACEMENT names place_pin commands that replace the pin placer, for a part that keeps another's pins
+# PIN_PLACEMENT names place_pin commands that replace the pin placer, for a part that keeps another's pins, and
+# FLOORPLAN_EXTRA a script that the floorplan sources last
 PIN_PLACEMENT ?=
+FLOORPLAN_EXTRA ?=
 
 FLOW_ENV = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) THREADS=$(FLOW_THREADS) \
-  SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) PIN_PLACEMENT=$(PIN_PLACEMENT)
+  SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) PIN_PLACEMENT=$(PIN_PLACEMENT) \
+  FLOORPLAN_EXTRA=$(FLOORPLAN_EXTRA)
 
 FLOOR_PLAN := $(FLOW_DIR)/1_floorplan
 POWER_GRID := $(FLOW_DIR)/2_power
@@ -23,7 +26,7 @@ place: $(PLACED).odb
 
 # each stage starts from the last one's checkpoint
 $(FLOOR_PLAN).odb $(FLOOR_PLAN).def &: $(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl \
-    flow/scan_swap.tcl flow/report_floorplan.tcl $(PIN_PLACEMENT)
+    flow/scan_swap.tcl flow/report_floorplan.tcl $(PIN_PLACEMENT) $(FLOORPLAN_EXTRA)
 	mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ENV) $(ROUTER_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/1_floorplan.log
 

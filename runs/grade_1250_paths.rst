@@ -135,4 +135,14 @@ bound, the stall paths and the frame count depend on, and no report asks for
 them, so the grade keeps release 1.2's RTL unchanged. The first full pass of
 the flow at 800 ps then reached +13.2 ps at global route with no overflow, and
 +17.1 ps of setup and +15.5 ps of hold (FF) in the flow's own final report.
-Sign-off figures are in the grade's sign-off record.
+
+That pass placed the pins with the pin placer, as release 1.2's flow does,
+and its abstract failed the comparison with release 1.2's on 256 of the 379
+signal pins (``make check-abstract``, for example ``FAIL pin hclk: M5 RECT
+87.024 148.416 87.048 148.5 only in ref, M5 RECT 87.12 148.416 87.144 148.5
+only in new``). The grade's floorplan now places every signal pin where
+release 1.2's committed abstract has it (commit 51f735a). With those pins the
+placed slack is +46.2 ps, global route +13.8 ps with no overflow, and the
+flow's final report +16.1 ps of setup and +15.2 ps of hold (FF). The abstract
+then equals release 1.2's in footprint and every pin (399 items). Sign-off
+figures are in the grade's sign-off record.
