@@ -28,6 +28,35 @@ mangart_dsc,setup_slack_ns,0.026329
 mangart_dsc,synth_cells,45935
 mangart_dsc,timed_endpoints,32180
 mangart_dsc,wire_length_um,318584
+mangart_dsc_1250,bench_commit_reset_copied,34
+mangart_dsc_1250,bench_commit_reset_kept,7
+mangart_dsc_1250,bench_config_restore_zero_distinct_words,2304
+mangart_dsc_1250,bench_core_reset_assert_edge,2
+mangart_dsc_1250,bench_core_reset_release_edge,3
+mangart_dsc_1250,bench_core_reset_withdrawn,4
+mangart_dsc_1250,bench_core_reset_words,15
+mangart_dsc_1250,bench_core_resets,10
+mangart_dsc_1250,bench_dma_serial_words_without_pi,3108
+mangart_dsc_1250,bench_fabric_reset_assert_edge,2
+mangart_dsc_1250,bench_fabric_reset_release_edge,3
+mangart_dsc_1250,bench_fabric_resets,43
+mangart_dsc_1250,bench_frame_cycles,34925
+mangart_dsc_1250,bench_passthrough_tiles,11
+mangart_dsc_1250,bench_passthrough_uncounted,6
+mangart_dsc_1250,bench_release_tiles,18
+mangart_dsc_1250,cell_area_um2,7702.98
+mangart_dsc_1250,core_area_um2,29981.6
+mangart_dsc_1250,die_area_um2,30744.8
+mangart_dsc_1250,excepted_endpoints,5990
+mangart_dsc_1250,exceptions,24
+mangart_dsc_1250,hold_slack_ns,0.012242
+mangart_dsc_1250,max_delays_ns,12.8
+mangart_dsc_1250,period_ns,0.8
+mangart_dsc_1250,power_mw,68.4688
+mangart_dsc_1250,setup_slack_ns,0.024432
+mangart_dsc_1250,synth_cells,47217
+mangart_dsc_1250,timed_endpoints,32164
+mangart_dsc_1250,wire_length_um,326785
 mangart_dsc_eco,bench_commit_reset_copied,35
 mangart_dsc_eco,bench_commit_reset_kept,6
 mangart_dsc_eco,bench_config_restore_zero_distinct_words,2304
