@@ -87,12 +87,13 @@ include tests/bench_spread.mk
 
 # continuous integration: the function checks in one lane, and synthesis, placement and the checks of the
 # placed layout in another, side by side with 11 and 4 threads; the first failure stops both. The 1.25 GHz
-# grade takes both lanes, and release 1.2 keeps the lock, design and bench of its two configurations.
+# grade takes both lanes, and release 1.2 keeps the lock, design and bench of its two configurations, one in
+# each lane once the grade's steps there are done.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_THREADS := 11
 CI_LAYOUT_THREADS := 4
-CI_FUNCTION_STEPS := ci-function ci-release-1.2
-CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan
+CI_FUNCTION_STEPS := ci-function ci-release-1.1
+CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan ci-release-1.2-eco
 
 .PHONY: ci $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -105,10 +106,12 @@ ci-function: eco-src
 	  -j $(CI_FUNCTION_THREADS)
 
 # release 1.2: the frozen RTL with its bench, and the ECO configuration on the patched copy
-ci-release-1.2: eco-src
+ci-release-1.1:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/signoff_function -j $(CI_FUNCTION_THREADS)
+
+ci-release-1.2-eco: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_function \
-	  -j $(CI_FUNCTION_THREADS)
+	  -j $(CI_LAYOUT_THREADS)
 
 # the grade's synthesis and the flow through global placement, then its gates; placement at 4 threads gives
 # the same DEF as at the flow's 8
