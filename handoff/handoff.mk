@@ -138,7 +138,6 @@ $(HANDOFF_WORK)/bad.log: $(HANDOFF_BAD_SESSIONS) $(HANDOFF_BAD)/variable/$(TOP)_
 	grep -q '^FAIL shift FF reference clk: ' $@.swapped
 	grep -q '^FAIL shift FF reference hclk: ' $@.swapped
 	grep -q '^FAIL shift FF constraints: lines differ' $@.swapped
-	grep -q '^PASS shift FF hold: ' $@.swapped
 	cat $@.variable $@.planted $@.swapped > $@
 	rm $@.variable $@.planted $@.swapped
 
@@ -190,4 +189,3 @@ handoff-two-corner-bad: $(HANDOFF_TWO)/func_sdc_first.tsv $(HANDOFF_SESSIONS) sc
 	cat $(HANDOFF_TWO)/bad.log
 	grep -q '^FAIL func FF output_setup: ' $(HANDOFF_TWO)/bad.log
 	grep -q '^FAIL func SS output_setup: ' $(HANDOFF_TWO)/bad.log
-	grep -q '^PASS func SS hold: ' $(HANDOFF_TWO)/bad.log

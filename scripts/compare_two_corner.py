@@ -26,13 +26,17 @@ def read_figures(path, scene_column):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--two", required=True, help="table of the two-corner session")
-    parser.add_argument("--one", required=True, nargs="+", help="CORNER=TABLE of each one-corner session")
+    parser.add_argument("--one", required=True, action="append", help="CORNER=TABLE of a one-corner session, once for each")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--limit", type=float, default=0.1, help="largest difference in ps")
     arguments = parser.parse_args()
 
     two = read_figures(arguments.two, True)
     failed = 0
+    corners = [item.split("=", 1)[0] for item in arguments.one]
+    if sorted(corners) != sorted(PROCESS):
+        print(f"FAIL {arguments.mode}: one-corner tables for {', '.join(corners)}, expected {', '.join(PROCESS)}")
+        return 1
     for item in arguments.one:
         corner, path = item.split("=", 1)
         one = read_figures(path, False)
