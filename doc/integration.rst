@@ -712,3 +712,76 @@ whole sign-off run). A tile without refill misses takes 512 cycles (two pixels a
 cycle, tile 7 of that run), and a tile that misses on nearly every pair up to
 615. The frame period rests on the RTL and does not depend on the SRAMs'
 views.
+
+The 1.25 GHz grade
+==================
+
+The grade is the same block with ``clk`` at 800 ps (1.25 GHz) at SS, built
+from release 1.2's RTL with its own constraints and layout (``make signoff``;
+sign-off configuration ``signoff/mangart_dsc_1250.toml``). It takes the place
+of release 1.2 in the SoC unchanged: the top module, outline, notch and every
+pin, supply pins included, are release 1.2's (``make check-abstract``
+compares the two abstracts and fails on a pin moved by 300 nm). The ports,
+registers and function are those of the interface specification, and every
+count in cycles stays as it is there.
+
+What differs for the SoC is the core clock and what follows from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.2
+     - 1.25 GHz grade
+   * - ``clk`` at SS
+     - 889 ps
+     - 800 ps
+   * - delay the top may use before ``ac_`` inputs and after ``ac_ready``
+     - 400 ps
+     - 360 ps
+   * - delay the top may use before ``pi_valid``, ``pi_data``, ``po_ready``
+     - 355 ps
+     - 320 ps
+   * - delay the top may use after ``pi_ready``, ``po_valid``, ``po_data``
+     - 445 ps
+     - 400 ps
+   * - AHB-Lite and ``irq`` (``hclk`` at 2.0 ns), scan shift (10 ns)
+     - 1.0 ns, 4.0 ns
+     - 1.0 ns, 4.0 ns
+   * - frame bound (40,960 cycles)
+     - 36.4 µs
+     - 32.8 µs
+   * - reference frame (34,925 cycles)
+     - 31.0 µs, 2.11 Gpixel/s
+     - 27.9 µs, 2.35 Gpixel/s
+   * - each persistence stream at its peak (half a 64-bit word a cycle)
+     - 4.5 GB/s
+     - 5.0 GB/s
+   * - acoustic stream at its peak (one 128-bit word a cycle)
+     - 18 GB/s
+     - 20 GB/s
+
+The outside logic of the acoustic and persistence interfaces runs on the
+faster clock and keeps its share of the cycle (45%, 40% and 50%). The DMA
+and the acoustic source must supply 12.5% more bytes a second for the frame
+to stay within its bound; a slower supply lengthens tiles and loses no word.
+The SRAMs' power figures scale with the clock (4.45 mW for each 256x128 and
+2.78 mW for each 256x64 macro), and the block's own power and static drop
+are given in the README's status table. The rule for COMMIT after a core
+reset (section Resets) holds for the grade too; there the window is one
+``hclk`` edge longer.
+
+The grade's hand-off views are the set of release 1.2 and are made the same
+way, from the grade's layout, into ``build/g1250/views/`` (``make
+g1250-views``): GDS, the abstract, Liberty of each mode at SS and FF, the
+routed netlist, SPEF of each corner, the plain constraints of each mode and
+corner and the per-mode files. The plain functional files carry the 800 ps
+clock and the budgets above. ``make g1250-port-timing`` times the models
+against the block's own timing, and ``make g1250-handoff-two-corner`` reads
+both corners' plain files in one session.
+
+The grade's synchronizers on ``clk`` have 613 to 660 ps of slack after their
+first flop at SS (``make g1250-sync-slack``), in a period 89 ps shorter than
+release 1.2's. No mean time between failures is stated for either part,
+because the kit gives no resolution constant for its flops.

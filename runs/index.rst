@@ -253,3 +253,47 @@ minutes later with small edits, so they repeat only approximately.
      - 46,227 synthesized (patched), 52,773 placed
      - 7,548 placed
      - ``release_1_2.rst``
+   * - grade-paths
+     - af60a0e, main checkout
+     - release 1.2's RTL synthesized and placed at 800 ps, endpoints by unit
+     - +38.1 (SS, placed)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 47,223 synthesized, 49,125 placed
+     - 7,239 placed
+     - ``grade_1250_paths.rst``
+   * - grade-first
+     - af60a0e to 4392589, main checkout
+     - first layout at 800 ps to GDS, first whole sign-off run (faults and record failed), views
+     - +21.0 (SS)
+     - 0
+     - +15.2 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 47,217 synthesized, 54,250 routed
+     - 7,687 routed
+     - ``grade_1250.rst``
+   * - grade-pins-ir
+     - 51f735a to 40e6312, main checkout
+     - release 1.2's pins (abstract comparison), then the notch row left without logic after a drop of 3.02%
+     - +24.4 (SS)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 router violations
+     - 47,217 synthesized, 54,250 routed
+     - 7,703 routed
+     - ``grade_1250.rst``
+   * - release-2.0-first
+     - 9cbe688, new clone
+     - make signoff with --release, SIGNOFF PASS, own checks pass, two views' bad-input checks failed
+     - +24.4 (SS)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 47,217 synthesized, 54,250 routed
+     - 7,703 routed
+     - ``grade_1250.rst``

@@ -4,94 +4,117 @@ Mangart-DSC is the curvilinear scan converter with frame persistence of a cart
 ultrasound imaging SoC. It maps 32 x 32-pixel display tiles back onto beam and
 range samples, interpolates two pixels a cycle from a register-file window
 refilled out of double-buffered acoustic SRAMs, and blends each new frame into
-the persisted one. It is hardened as one flat block, `mangart_dsc`, on ASAP7 at
-889 ps (1.125 GHz) at the slow corner, with six SRAM macros in an L-shaped
-outline whose northeast corner is left to the display controller.
+the persisted one. It is hardened as one flat block, `mangart_dsc`, on ASAP7,
+with six SRAM macros in an L-shaped outline whose northeast corner is left to
+the display controller. It comes in two parts that take the same place in the
+SoC: release 1.2 with `clk` at 889 ps (1.125 GHz) at the slow corner, and the
+1.25 GHz grade with `clk` at 800 ps.
 
-![routed layout](doc/images/routed_small.png)
+![routed layout of the 1.25 GHz grade](doc/images/g1250_routed_small.png)
 
-**Release 1.2 is commit 537583b.** It adds a functional ECO on the signed-off
-layout of release 1.1 for the fabric reset at the AHB-Lite port, and plain
-hand-off constraints for each mode and corner. In a new clone of that commit
-with an empty build folder,
-`make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=12`
-rebuilt the layout of release 1.1 from synthesis to GDS, applied the ECO to
-it, wrote and read back both sets of views, and ran the whole sign-off with
-the release bars on both configurations, one after the other, with the
-project's own checks beside each. Both gave SIGNOFF PASS: "SIGNOFF PASS
-mangart_dsc_eco: 31 passed; not applicable: antenna, rebuilt, levels" for the
-ECO layout, with faults (4 of 4) and record (31 of 31) judged, and "SIGNOFF
-PASS mangart_dsc: 30 passed; not applicable: frozen, antenna, rebuilt,
-levels" for the layout of release 1.1, which was rebuilt byte for byte. Every
-own check passed, and `make` exited with 0 after 9,719 s
-([runs/release_1_2](runs/release_1_2.rst)).
+The picture is the grade's routed layout. Release 1.2's ECO layout, with the
+62 cells that its ECO added marked, is in
+[doc/images/eco_routed.png](doc/images/eco_routed.png) and
+[doc/images/eco_detail.png](doc/images/eco_detail.png).
 
-The ECO makes the slave keep the protocol's reset rules (review findings 23 to
-31, [runs/eco_fabric_reset](runs/eco_fabric_reset.rst)). `hreadyout` is 1 and
-`hresp` OKAY at every `hclk` edge at which `hresetn` is 0, from power-up on,
-because the raw `hresetn` forces them through two gates. Every address phase
-that a manager presents after `hresetn` rises completes with its effect, with
-wait states while the internal reset is still asserted or, for COMMIT, while
-the four settling cycles after it run. A phase left in the capture flops at
-power-up is replaced during the reset. The RTL, bench, constraints and flow of
-release 1.1 stay as they are; the changes are patches in `eco/` that make
-applies to a copy, and `eco/eco.tcl` builds the 51 changed cells into free
-sites of the routed database with 11 hold buffers, removes 47 cells, moves
-none, and routes 93 nets again. `signoff/mangart_dsc.toml` still signs off the layout of release 1.1,
-which make rebuilds byte for byte, and `signoff/mangart_dsc_eco.toml` the ECO
-layout. The layout picture above is of release 1.1; the ECO's cells lie
-under the AHB-Lite pins on the north edge. Commits after the release commit
-change only documents and run records.
+**The 1.25 GHz grade** keeps release 1.2's RTL, fabric-reset ECO included,
+which placed at 800 ps with +38.1 ps to spare at SS, so no pipeline stage was
+added ([runs/grade_1250_paths](runs/grade_1250_paths.rst)). It has its own
+functional constraints (`clk` at 800 ps, port budgets at the same share of
+the cycle), release 1.2's pins and outline, and its own layout and views,
+signed off by `signoff/mangart_dsc_1250.toml`
+([runs/grade_1250](runs/grade_1250.rst)). The release run of commit 9cbe688 in a
+new clone, `make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=12`,
+gave "SIGNOFF PASS mangart_dsc_1250: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels" with faults (13 of 13) and record (31 of 31) judged,
+and every own check passed, but two of the views' bad-input checks expected
+release 1.2's figures and failed, so that make exited with an error; commit
+83782f2 corrected them.
+
+**Release 1.2 is commit 537583b**, signed off with the release bars on both
+its configurations ([runs/release_1_2](runs/release_1_2.rst)): the layout of
+release 1.1 (`signoff/mangart_dsc.toml`) and the functional ECO of the fabric
+reset on it (`signoff/mangart_dsc_eco.toml`), which is the release. Its RTL,
+sign-off bench, constraints and ECO are unchanged since, and make still
+rebuilds both of its layouts. On commit 83782f2, `make eco-layout` in an empty build folder rebuilt the
+layout of release 1.1 and the ECO layout byte for byte (DEF md5 afaf0720 and
+0ddaa481, as in the release run of 537583b). Release 1.2's two
+configurations have not been signed off again on the grade's commits;
+`make signoff-release-1.2` does it in a run of its own, and is open.
+
+## How the two parts are built
+
+Release 1.2's RTL is `rtl/` with the ECO's patch `eco/rtl.patch`, which make
+applies to a copy in `build/eco/src`. The grade's file list,
+`grade_1250/design.json`, takes the modules that the ECO left alone from
+`rtl/` and the two that it changed as RTL files in `grade_1250/rtl/`, which
+`make g1250-rtl-check` holds equal to the patched copy. The grade's functional
+constraints are `constraints/mangart_dsc_1250_func.sdc`, which share the
+common and shift-mode files. Both parts run the same flow scripts and make
+files: `make g1250-TARGET` runs `make TARGET` for the grade in `build/g1250`,
+with its file list, its constraints, release 1.2's pins from the committed
+abstract `handoff/release_1_2/mangart_dsc.lef` (`PIN_PLACEMENT`), and one
+floorplan addition, `grade_1250/floorplan.tcl`. Both parts use the locked
+bench, the grade at `+period_ns=0.800`.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes, with
-the hand-off, are [doc/integration.rst](doc/integration.rst). Runs that decided
-something are recorded in [runs/](runs/index.rst), with the sign-off figures in
-[runs/signoff.csv](runs/signoff.csv).
+the hand-off of both parts, are [doc/integration.rst](doc/integration.rst).
+Runs that decided something are recorded in [runs/](runs/index.rst), with the
+sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-Figures come from the release run on commit 537583b and the own checks beside
-it, unless a row says otherwise. "1.2" is the ECO layout
-(`signoff/mangart_dsc_eco.toml`), the release; "1.1" is the layout of release
-1.1 (`signoff/mangart_dsc.toml`), which the same run rebuilt and signed off
-again. Figures that rest on the SRAMs' typical-only views (timing through the
-macros, power, IR drop) are estimates.
+The grade's figures come from the release run of commit 9cbe688 and the own
+checks beside it, on a layout byte for byte the same as that of the sign-off
+record (DEF md5 64d92ea8), unless a row says otherwise. Figures that rest on the SRAMs' typical-only views (timing
+through the macros, power, IR drop) are estimates. The 1.2 column is the ECO
+layout of release 1.2, from its release run on commit 537583b.
 
-| target | required | measured | run | state |
+| target | required | 1.25 GHz grade | release 1.2 | state (grade) |
 |---|---|---|---|---|
-| frame period, 256 x 256 reference frame | at most 40,960 cycles | 34,925 cycles (1.88 pixels a cycle, 2.11 Gpixel/s at 1.125 GHz), both | sign-off bench, `+test=workload` | closed |
-| cells | about 52,000 (estimate) | 1.2: 46,227 in the resynthesized patched netlist, 52,773 placed and routed; 1.1: 45,935 synthesized (45,680 logic cells) at `WINDOW_DEPTH` 16, the largest depth, 52,758 placed | sign-off size; [runs/synthesis_depth](runs/synthesis_depth.rst) | closed (depth set) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | 1.2: func +26.1 ps SS, +182.2 ps TT, +239.1 ps FF; shift +5,729.6 ps SS. 1.1: func +26.3, +181.9, +240.7 ps; shift +5,729.5 ps | sign-off slack | closed |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +36.2 ps SS, +24.9 ps TT, +12.4 ps FF in both; shift the same | sign-off slack; flow margin 15 ps ([runs/closure_layout](runs/closure_layout.rst)) | closed |
-| port budgets, skew at port registers | as the limits give | pass in both; port-register skew 10.7 ps (`clk`, SS) and 2.7 ps (`hclk`, SS) in 1.1, 10.7 ps (`clk`, SS) and 2.8 ps (`hclk`, SS) in 1.2 | sign-off sdc, clocks | closed |
-| refill address path (review finding 10) | slack >= 0 | +103.6 ps setup (SS), +33.7 ps hold (FF) at `addr_in`, layout of 1.1, which the ECO does not touch | flow report of the final stage | closed |
-| static IR drop | within 3% per rail | 2.00% (14 mV) on VDD, 1.02% on VSS, both | sign-off ir | estimate (typical-only SRAM views) |
-| power | reported | 61.1 mW at TT on the workload, 40.0 mW of it in the SRAMs, both | sign-off power | estimate (typical-only SRAM views) |
-| DRC, LVS, routing | no violation | pass in both; DRC sampled on 63 of 315 windows; SRAMs as black boxes | sign-off drc, lvs, routing | closed |
-| clock-domain and reset crossings | every crossing verified | both resets under scheme `reset` in func mode, `hresetn` reaching only its synchronizer and, in 1.2, the two gates of the forced response; shift keeps `other` for the test-mode bypass | sign-off crossings; [runs/reset_sync](runs/reset_sync.rst) | closed |
-| netlist against RTL | every register partnered | 1.2: the ECO netlist proved equal to the resynthesized patched netlist (equiv), and 783 of 23,779 compare points against the patched RTL on random cycles; 1.1: 788 of 23,791 | sign-off equiv, rtl; [runs/rtl_naming](runs/rtl_naming.rst) | closed |
-| the ECO on the routed layout | within the plan's bounds, no start cell moved | 62 cells added (51 in the patched cones, 11 hold buffers), 47 removed, 0 moved, 0 resized, 165 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept | sign-off frozen, goals; [runs/eco_fabric_reset](runs/eco_fabric_reset.rst) | closed |
-| the project's own faults | each caught | 1.2: 4 of 4, each fix undone fails the bench; 1.1: 9 of 9 | sign-off faults | closed |
-| utilization over the L-shaped core | 52% | 52.05% synthesized, 54.84% placed (1.1); 56.52% with the ECO's cells in the routed layout | `make check-floorplan`, `make eco-check-floorplan` | closed |
-| outline | 1.4:1, notch 0.35 W x 0.40 H, fixed at freeze | die 207.036 x 148.500 um (30,745 um2), notch 71.712 x 58.590 um | sign-off goals, `make check-floorplan` | closed |
-| register-file region | one region, at most 15% of the core | 8.2%, x 27.756 to 81.162 um, y 89.640 to 129.060 um | `make check-floorplan` | closed |
-| SLVT share | at most 28% of cells | 7.4% routed, both | `make check-slvt` | closed |
-| miss to refilled entries readable | at most 5 cycles | worst 5 cycles, asserted in every run | `make check-refill` | closed |
-| scan | 8 chains, 7 on `clk`, 1 on `hclk` | all 8 shift correctly on the routed netlists (1,045 flops on chains 0 to 5, 1,044 on 6; chain 7 has 339 in 1.2, where the ECO removed four registers, and 343 in 1.1) | `make scan-shift` | closed |
-| control outputs after reset, four-state | never unknown | pass, three seeds, both | `make reset-x` | closed |
-| AHB-Lite reset rules (findings 23 to 31) | as the interface specification, section Resets | pass in 1.2: the bench's `reset` run and `make eco-powerup`; each failed on 1.1 first | sign-off bench; [runs/eco_fabric_reset](runs/eco_fabric_reset.rst) | closed |
-| coverage | 90% of lines and branches | 1.2: 99.3% of lines (1,332 of 1,341), 99.0% of branches (568 of 574); 1.1: 99.3% and 99.0%; no exclusion | sign-off coverage | closed |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control, both | sign-off mutants | closed |
-| hand-off views | built, read back, port timing within 5 ps, usable at a top | 1.2 views from the ECO layout: all load; every port figure within 3.2 ps of the block's own timing; a top with two SRAM macros in the notch places legally and routes globally without overflow; each plain SDC file gives the signed-off worst setup and hold of its corner to 0.01 ps | `make eco-views`, `make port-timing` ([runs/hand_off_views](runs/hand_off_views.rst)) | closed |
-| design review findings 13 to 31 | a directed run or check each | all pass | [doc/design_review](doc/design_review.rst) | closed |
+| setup, func, at SS (0.63 V, 100 C), TT and FF; 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | +24.4 ps SS, +191.7 ps TT, +243.2 ps FF; shift +5,749.0 ps SS | +26.1, +182.2, +239.1 ps; shift +5,729.6 ps | closed |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +29.3 ps SS, +22.6 ps TT, +12.2 ps FF; shift +29.3, +18.9, +13.1 ps | +36.2, +24.9, +12.4 ps; shift the same | closed |
+| frame period, 256 x 256 reference frame | at most 40,960 cycles (32.8 µs at 800 ps, 36.4 µs at 889 ps) | 34,925 cycles, 27.9 µs (2.35 Gpixel/s) | 34,925 cycles, 31.0 µs (2.11 Gpixel/s) | closed |
+| cells | about 52,000 (estimate) | 47,217 synthesized (46,956 without buffers and ties, sign-off size), 54,250 in the routed layout | 46,227 synthesized (patched netlist), 52,773 in the routed layout | closed (`WINDOW_DEPTH` 16, the largest) |
+| utilization over the L-shaped core | 52% at the start | 52.59% synthesized, 55.40% placed, 57.57% routed | 52.05% synthesized, 54.84% placed, 56.92% routed (layout of 1.1) | closed |
+| SLVT share | at most 28% of cells | 14.5% routed | 7.4% routed | closed |
+| static IR drop | within 3% per rail, SRAMs at 4.45 and 2.78 mW (grade) | 1.28% (9.0 mV) on VDD, 1.23% on VSS | 2.00% on VDD, 1.02% on VSS | estimate (typical-only SRAM views) |
+| power at TT on the workload | reported | 68.5 mW | 61.1 mW | estimate (typical-only SRAM views) |
+| outline, notch and pins | release 1.2's | abstract equal to release 1.2's in footprint and every pin, 399 items (`make check-abstract`) | die 207.036 x 148.500 um, notch 71.712 x 58.590 um | closed |
+| register-file region | one region beside both lanes, at most 15% of the core, read in one cycle | 8.1%, x 27.756 to 81.162 um, y 89.640 to 128.790 um | 8.2%, x 27.756 to 81.162 um, y 89.640 to 129.060 um | closed |
+| miss to refilled entries readable | at most 5 cycles | worst 5 cycles, asserted in every run at 800 ps | worst 5 cycles | closed |
+| port budgets, skew at port registers | as the locked limits give | pass; port-register skew 18.3 ps (`clk`, SS), 2.9 ps (`hclk`, SS) | pass; 10.7 ps and 2.8 ps | closed |
+| scan | 8 chains, 7 on `clk`, 1 on `hclk` | all 8 shift on the routed netlist (1,045 flops on chains 0 to 5, 1,044 on 6, 339 on 7) | the same | closed |
+| function | release 1.2's | the locked bench's twelve runs pass at 800 ps on the RTL and the netlists (sign-off bench, gatesim), and again at 0.799 ns (`make g1250-bench-spread`); the grade's RTL files equal release 1.2's (`make g1250-rtl-check`) | the twelve runs at 889 ps | closed |
+| unit benches | each passes or is a listed miss | 7 of 7 pass | 6 of 7 on release 1.1's RTL, the slave's a listed miss | closed |
+| COMMIT after a core reset (review finding 36) | interface specification, section Resets | listed miss: a COMMIT up to 3 `hclk` edges after `rst_n` rises is taken early; every COMMIT from the eighth edge passes | the same, up to 2 edges | open |
+| DRC, LVS, routing | no violation | pass; DRC sampled on 63 of 315 windows; SRAMs as black boxes | pass | closed |
+| clock-domain and reset crossings | every crossing verified | pass: both resets under `reset` in func mode, the handshakes as synchronizer and qualified crossings | pass | closed |
+| netlist against RTL | every register partnered | equiv: all 7,657 registers proved against the synthesized netlist; rtl: 6,877 proved, 780 compare points on random cycles (64 runs, no difference) | the same, 783 on random cycles | closed |
+| the project's own faults | each caught | 13 of 13: release 1.1's and the ECO's RTL faults carried to the grade's files, and the own checks' bad inputs on its layout | 4 of 4 (ECO), 9 of 9 (1.1) | closed |
+| coverage | 90% of lines and branches | 99.2% of lines (1,330 of 1,341), 98.8% of branches (567 of 574) | 99.3%, 99.0% | closed |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | closed |
+| hand-off views | the set of 1.2, read back, port timing within 5 ps, notch top, abstract against 1.2's | all written and read back; every port figure within 5 ps; notch top passes; plain files equal to sign-off to 0.1 ps, also with both corners in one session | the same | closed |
+| design review findings 32 to 37 | a test or a run each | all run; finding 36 open (above) | findings 13 to 31 closed | see finding 36 |
 
 [signoff/pending](signoff/pending) is empty. The locked limits give
 `cells = 52000`, so the size bar is 78,000 cells ([runs/lock_sync](runs/lock_sync.rst)).
 
 Known limits, each written down where it applies:
 
+* A COMMIT whose address phase comes within two (release 1.2) or three (the
+  grade) `hclk` edges after `rst_n` rises is taken before the core has made its
+  set pending again. COMMIT then reads 0 while the copy is pending, and a
+  second COMMIT can change the transfer registers while the core may copy
+  them, against the interface specification (section Resets, Core reset
+  alone). This is serious and open: the RTL of releases 1.1 and 1.2 is frozen
+  and the grade keeps release 1.2's function. `make commit-core-reset` and
+  `make g1250-commit-core-reset` show it as a listed miss and show that every
+  COMMIT from the eighth `hclk` edge after the rise on behaves as specified,
+  which is the integration rule (review finding 36; integration notes,
+  section Resets).
 * A footprint cut short by its source swallows the next descriptor as samples,
   so that tile is lost from the persistence streams' count until the next core
   reset (STATUS.SOT_IN_FOOTPRINT flags it; interface specification, section
@@ -116,9 +139,11 @@ Known limits, each written down where it applies:
   up by the bench, which cannot reach the capture flops; `make eco-powerup`
   places the power-up states itself. On release 1.1 it shows the phase
   holding the bus after the rise, but no register changing (review finding 25).
-* The unit bench of the register slave (`tb/unit/ahb_tb.sv`) expects the ID
-  of depth 12 and the settling of release 1.0 and fails on both RTLs; no make
-  target runs it.
+* `make unit-benches` runs the seven unit benches. All pass on the grade's
+  RTL. On release 1.1's RTL the register slave's bench is a listed miss,
+  because that slave's capture flops keep `hreadyout` unknown in four states
+  from power-up, and from a zero start it shows the fabric-reset faults that
+  the ECO mends.
 * A seeded fault that releases an acoustic buffer without waiting for its
   refill reads goes unseen, because the release latency alone keeps the next
   footprint write off the last refill read ([runs/review_cases](runs/review_cases.rst)),
@@ -138,13 +163,28 @@ Known limits, each written down where it applies:
   project's check compares the macros with the footprint on its own
   (integration notes, section Abstract).
 * The plain hand-off SDC files (one for each mode and corner) were read in
-  OpenROAD only. Loaded as two modes of one session, they gave func FF setup
-  4.9 ps above a one-corner session on the layout of release 1.1, for a cause
-  not found; each corner is timed in a session of its own. The per-mode files
+  OpenROAD only. OpenROAD's `define_scene` clears the port loads of its mode,
+  which was the cause of the 4.9 ps left open in release 1.2: a session that
+  times both corners must read each file after its own scene
+  (`handoff/two_corner_session.tcl`, `make handoff-two-corner`). In such a
+  session the kit's FF RVT library, which has one more arc on its XOR2, XNOR2
+  and HAxp5 inputs than the SS library, times some internal paths
+  differently; the block's worst figures do not change. The per-mode files
   of release 1.1 are still written and hold both corners' registers in Tcl.
   Timing the shift mode needs the kit's clock-gate cells without the
   condition on their falling GCLK arc, as sign-off reads them (integration
   notes, section Constraints).
+* At 800 ps the bench's clocks repeat every 4 ns, so the locked runs meet
+  each crossing at five alignments; `make g1250-bench-spread` runs the twelve
+  runs again at 0.799 ns, which walks through every alignment (review
+  finding 32). The synchronizers have 613 to 660 ps after their first flop on
+  `clk` in the grade, and no mean time between failures is stated, because
+  the kit gives no resolution constant for its flops (finding 33).
+* The last row under the notch has its VDD rail on the notch's edge, where no
+  strap reaches it inside the outline. The grade keeps logic out of that row
+  east of the notch's corner (`grade_1250/floorplan.tcl`), after its drop
+  there reached 3.02%. Release 1.2's layout, whose flow is frozen, has cells
+  in that row; its signed-off drop is 2.00%.
 * DRC runs on sampled windows (63 of 315), which need not include the ECO's
   cells; the router reported no violation on the ECO's nets.
 * Estimates: the SRAM views are typical only (timing derated by 10%, power
@@ -158,45 +198,47 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what it needs. It runs the sign-off
-function checks (lock, design, bench, coverage, mutants), synthesis and the
-flow through placement with its gates (unconstrained endpoints, constraints
-that match nothing, illegal macros, unconnected supplies), the equivalence
-proof of the placed netlist against the RTL, the early sign-off run on the
-placed layout, the floorplan target check, and the ECO configuration's lock,
-design and bench on the patched copy. The function checks run in one lane
-with 11 threads, and synthesis, placement, the checks of the placed layout and
-then the ECO's checks in another with 4, side by side; the first failing step
-stops both and is named. The ECO configuration's coverage and mutants run in
-`make signoff` only, to keep CI within its aim of 20 minutes. It passed in 929 s on a clean checkout of commit 2ca8d44 with an empty HOME,
-at low priority while another run shared the machine; the ECO lane's steps
-took 650 s of it ([runs/release_1_2](runs/release_1_2.rst), section CI).
+which `.ci/run` calls after installing what it needs. For the 1.25 GHz grade
+it runs the sign-off function checks (lock, design, bench, coverage, mutants),
+synthesis and the flow through placement with its gates (unconstrained
+endpoints, constraints that match nothing, illegal macros, unconnected
+supplies), the equivalence proof of the placed netlist against the RTL, the
+early sign-off run on the placed layout and the floorplan target check. For
+release 1.2 it runs the lock, design and bench of both configurations. The
+function checks run in one lane with 11 threads, and synthesis, placement and
+the checks of the placed layout in another with 4, side by side; the first
+failing step stops both and is named. On commit 53f1ad7, with release 1.2's
+two configurations in the function lane, CI passed in 2,118 s in a clean
+clone with an empty HOME, at low priority while a release run used the
+machine; the function lane took 782 s for the grade and 1,336 s for release
+1.2, and the layout lane 370 s. Commit 734ab7e moved release 1.2's ECO
+configuration to the layout lane.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, applies the ECO, and runs the whole sign-off of both
-configurations, one after the other, with the project's own checks beside
-each (`make own-checks`, `make eco-own-checks`);
-`make signoff SIGNOFF_ARGS=--release` adds the release bars. The ECO's steps
-are `make eco-src` (the patched copy in `build/eco/src`), `make eco-synth`,
-`make eco-change` (the changed endpoints and cones), `make eco-layout` and
-`make eco` (GDS and picture), `make eco-views`, `make eco-own-checks` and
-`make eco-powerup`. Other targets: `make lint`, `make synth counts`,
-`make place`, `make layout`, `make views`, `make images`, and
-`tests/run_bench.sh` for the bench alone. The hand-off views (GDS, an LEF
-abstract with the L-shaped footprint and the notch open, Liberty for each mode
-at SS and FF, each written with one corner loaded, the routed netlist, SPEF of
-each corner, a plain SDC file for each mode and corner, and the per-mode files
-of release 1.1) are written to `build/eco/views/` for the ECO layout and to
-`build/views/` for the layout of release 1.1, and read back by
-`make eco-views` and `make views`, which also place the abstract in a small
-top with two SRAM macros in the notch and route to it (`make notch-top`), and
-time the block with each constraints file against the committed constraints
-(`make handoff-sdc` for the plain files alone). `make port-timing` compares
-the models with the block's own timing, port by port, and
-`make views-check-bad`, `make notch-top-bad`, `make views-sdc-bad`,
-`make handoff-sdc-bad`, `make port-timing-bad` and `make eco-powerup-bad`
-show the checks failing on a bad input. The integration notes (section
-Hand-off) describe the views.
+`make signoff` builds the grade from a clean checkout to GDS and its hand-off
+views, and runs the whole sign-off of `signoff/mangart_dsc_1250.toml` with
+the project's own checks and the views' checks beside it;
+`make signoff SIGNOFF_ARGS=--release` adds the release bars. The grade's own
+checks are the floorplan, SLVT, port clock, refill, scan-shift and four-state
+checks of release 1.2 on its layout, the unit benches, the COMMIT sweep
+across a core reset, release 1.2's power-up check on its slave
+(`make g1250-powerup`), the equality of its RTL files with release 1.2's
+(`make g1250-rtl-check`), the bench at 0.799 ns (`make g1250-bench-spread`),
+the abstract against release 1.2's (`make check-abstract`), and the views'
+read-back, port timing, notch top, plain constraints and two-corner session,
+each with the bad input it must reject. `make signoff-release-1.2` rebuilds
+release 1.2's two layouts and signs off both configurations, one after the
+other, with their own checks and views (`make own-checks`,
+`make eco-own-checks`, `make eco-views`). Other targets: `make lint`,
+`make synth counts`, `make g1250-place`, `make g1250-place-endpoints`,
+`make g1250-sync-slack`, `make g1250-images`, `make eco-images`,
+`make unit-benches`, and `tests/run_bench.sh` for release 1.1's bench alone.
+The hand-off views of each part (GDS, an LEF abstract with the L-shaped
+footprint and the notch open, Liberty for each mode at SS and FF, each written
+with one corner loaded, the routed netlist, SPEF of each corner, a plain SDC
+file for each mode and corner, and the per-mode files) are written to
+`build/g1250/views/` for the grade, `build/eco/views/` for release 1.2 and
+`build/views/` for the layout of release 1.1. The integration notes (sections
+Hand-off and The 1.25 GHz grade) describe them.
 
 ## Tools
 
@@ -215,13 +257,14 @@ team's in-house tools, described with their versions in
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model (SystemVerilog package) |
 | tb/ | top-level testbench, unit benches, scan and four-state benches, own simulation models of the macros and the clock-gate cell |
-| constraints/ | SDC by mode (func, shift), in ps and fF |
+| constraints/ | SDC by mode (func, shift) for release 1.2, the grade's functional SDC, in ps and fF |
 | flow/ | floorplan, power grid, placement, scan, clock tree, routing, GDS and view scripts, one a stage |
-| handoff/ | writer, make file and plainness check of the plain hand-off constraints, one file for each mode and corner |
-| eco/ | the ECO: RTL, constraints and bench patches, the netlist comparison, the stage on the routed layout, its make file and design description |
+| handoff/ | writer, make file and plainness check of the plain hand-off constraints, one file for each mode and corner, the two-corner session, and release 1.2's abstract as the grade's reference |
+| eco/ | the ECO: RTL, constraints and bench patches, the netlist comparison, the stage on the routed layout, its make file and design description, the pictures of its new cells |
+| grade_1250/ | the 1.25 GHz grade: its design description, its two RTL files, its make file and its floorplan addition |
 | tools/ | synthesis script, equivalence job, tool variables |
 | scripts/ | generators and the project's own checks |
-| signoff/ | sign-off configurations of release 1.1 and of the ECO, locked limits, pending items |
+| signoff/ | sign-off configurations of release 1.1, of the ECO and of the 1.25 GHz grade, locked limits, pending items |
 | doc/ | specification, interface, review table, integration notes, layout pictures |
 | runs/ | table of runs, run records, sign-off figures |
-| tests/ | bench runner, own checks' make files, the ECO's power-up check, own test inputs in tests/cases/ |
+| tests/ | bench runner, own checks' make files, the ECO's power-up check, the COMMIT sweep, the unit benches' and the abstract comparison's make files, own test inputs in tests/cases/ |
