@@ -207,12 +207,13 @@ early sign-off run on the placed layout and the floorplan target check. For
 release 1.2 it runs the lock, design and bench of both configurations. The
 function checks run in one lane with 11 threads, and synthesis, placement and
 the checks of the placed layout in another with 4, side by side; the first
-failing step stops both and is named. On commit 53f1ad7, with release 1.2's
-two configurations in the function lane, CI passed in 2,118 s in a clean
-clone with an empty HOME, at low priority while a release run used the
-machine; the function lane took 782 s for the grade and 1,336 s for release
-1.2, and the layout lane 370 s. Commit 734ab7e moved release 1.2's ECO
-configuration to the layout lane.
+failing step stops both and is named. On commit 83782f2 CI passed in 1,445 s
+in a clean clone with an empty HOME, at low priority while a release run used
+twelve threads of the machine, which is over its aim of 20 minutes; it was not
+timed on an idle machine. The function lane took 882 s for the grade and 563 s
+for release 1.1's configuration, and the layout lane 424 s for the grade and
+677 s for release 1.2's ECO configuration. On commit 53f1ad7, before the ECO
+configuration moved to the layout lane, it took 2,118 s under the same load.
 
 `make signoff` builds the grade from a clean checkout to GDS and its hand-off
 views, and runs the whole sign-off of `signoff/mangart_dsc_1250.toml` with
