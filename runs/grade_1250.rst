@@ -128,6 +128,21 @@ The layout is the same in every run from commit 40e6312 on (DEF md5
 64d92ea8, rebuilt in the main checkout and in both new clones), so the
 figures of the record run and of the release runs agree.
 
+Views
+=====
+
+In the main checkout on commit 83782f2, the grade's views of this layout were
+written and read back, the port timing of the models was within 5 ps of the
+block's own timing (``PASS every figure within 5 ps``), the notch-top check
+and every bad-input check of the views passed, the abstract equalled release
+1.2's in 399 items, and both corners in one session gave the one-corner
+figures to 0.1 ps. ``make g1250-views-sdc-signoff`` against the timing of the
+record run held the plain and per-mode constraints to its worst slacks, for
+example::
+
+   PASS func SS setup against sign-off: hand-off 24.43 ps, sign-off 24.43 ps, +0.00 ps (limit 0.10)
+   PASS func FF hold against sign-off: hand-off 12.24 ps, sign-off 12.24 ps, +0.00 ps (limit 0.10)
+
 RTL freeze
 ==========
 
