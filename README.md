@@ -85,7 +85,7 @@ layout of release 1.2, from its release run on commit 537583b.
 | outline, notch and pins | release 1.2's | abstract equal to release 1.2's in footprint and every pin, 399 items (`make check-abstract`) | die 207.036 x 148.500 um, notch 71.712 x 58.590 um | closed |
 | register-file region | one region beside both lanes, at most 15% of the core, read in one cycle | 8.1%, x 27.756 to 81.162 um, y 89.640 to 128.790 um | 8.2%, x 27.756 to 81.162 um, y 89.640 to 129.060 um | closed |
 | miss to refilled entries readable | at most 5 cycles | worst 5 cycles, asserted in every run at 800 ps | worst 5 cycles | closed |
-| port budgets, skew at port registers | as the locked limits give | pass; port-register skew 18.3 ps (`clk`, SS), 2.9 ps (`hclk`, SS) | pass; 10.7 ps and 2.8 ps | closed |
+| port budgets, skew at port registers | as the locked limits give | pass; port-register skew 16.6 ps (`clk`, SS) and 2.7 ps (`hclk`, SS), sign-off clocks | pass; 10.7 ps and 2.8 ps | closed |
 | scan | 8 chains, 7 on `clk`, 1 on `hclk` | all 8 shift on the routed netlist (1,045 flops on chains 0 to 5, 1,044 on 6, 339 on 7) | the same | closed |
 | function | release 1.2's | the locked bench's twelve runs pass at 800 ps on the RTL and the netlists (sign-off bench, gatesim), and again at 0.799 ns (`make g1250-bench-spread`); the grade's RTL files equal release 1.2's (`make g1250-rtl-check`) | the twelve runs at 889 ps | closed |
 | unit benches | each passes or is a listed miss | 7 of 7 pass | 6 of 7 on release 1.1's RTL, the slave's a listed miss | closed |
