@@ -48,7 +48,9 @@ Runs
        83782f2
    * - release run, new clone
      - commit 83782f2, the same DEF
-     - running when this record was written
+     - SIGNOFF PASS, 30 passed (faults 13 of 13, record 31 of 31); own
+       checks and views' checks pass, the hand-off constraints equal sign-off's
+       worst slacks to 0.00 ps; make exited with 0 after 5,063 s
      - release 2.0
 
 Static drop at the notch
@@ -75,7 +77,13 @@ and its sign-off gave 2.00%.
 Figures
 =======
 
-The release run of commit 9cbe688 ended with::
+The release run of commit 83782f2 ended with::
+
+   PASS  faults       13 of 13 items passed, 1458 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mangart_dsc_1250: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and that of commit 9cbe688 with::
 
    PASS  faults       13 of 13 items passed, 1501 s
    PASS  record       31 of 31 items passed, 0 s

@@ -297,3 +297,14 @@ minutes later with small edits, so they repeat only approximately.
      - 47,217 synthesized, 54,250 routed
      - 7,703 routed
      - ``grade_1250.rst``
+   * - release-2.0
+     - 83782f2, new clone
+     - make signoff with --release, SIGNOFF PASS, own checks and views pass
+     - +24.4 (SS)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 47,217 synthesized, 54,250 routed
+     - 7,703 routed
+     - ``grade_1250.rst``

@@ -23,7 +23,14 @@ added ([runs/grade_1250_paths](runs/grade_1250_paths.rst)). It has its own
 functional constraints (`clk` at 800 ps, port budgets at the same share of
 the cycle), release 1.2's pins and outline, and its own layout and views,
 signed off by `signoff/mangart_dsc_1250.toml`
-([runs/grade_1250](runs/grade_1250.rst)). The release run of commit 9cbe688 in a
+([runs/grade_1250](runs/grade_1250.rst)). **Release 2.0, the grade, is commit
+83782f2.** In a new clone of it with an empty build folder,
+`make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=12` gave
+"SIGNOFF PASS mangart_dsc_1250: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels", with faults (13 of 13) and record (31 of 31) judged, and
+every own check and every check of the views passed; make exited with 0 after
+5,063 s. Commits after 83782f2 change only documents
+and run records. The release run of commit 9cbe688 in a
 new clone, `make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=12`,
 gave "SIGNOFF PASS mangart_dsc_1250: 30 passed; not applicable: frozen,
 antenna, rebuilt, levels" with faults (13 of 13) and record (31 of 31) judged,
@@ -66,8 +73,8 @@ sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-The grade's figures come from the release run of commit 9cbe688 and the own
-checks beside it, on a layout byte for byte the same as that of the sign-off
+The grade's figures come from the release runs of commits 9cbe688 and 83782f2,
+which gave the same figures, and the own checks beside them, on a layout byte for byte the same as that of the sign-off
 record (DEF md5 64d92ea8), unless a row says otherwise. Figures that rest on the SRAMs' typical-only views (timing
 through the macros, power, IR drop) are estimates. The 1.2 column is the ECO
 layout of release 1.2, from its release run on commit 537583b.
