@@ -76,6 +76,9 @@ include tests/unit.mk
 # a COMMIT swept across the rise of rst_n on the slave of RTL_FILES, against the integration rule
 include tests/commit_core_reset.mk
 
+# the FIFO pointers of the window controller and the persistence unit stay inside their arrays
+include tests/pointer_range.mk
+
 # footprint and pins of one abstract of the block against another
 include tests/abstract.mk
 
@@ -93,7 +96,7 @@ CI_DIR := $(BUILD)/ci
 CI_FUNCTION_THREADS := 11
 CI_LAYOUT_THREADS := 4
 CI_FUNCTION_STEPS := ci-function ci-release-1.1
-CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan ci-release-1.2-eco
+CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan ci-pointers ci-release-1.2-eco
 
 .PHONY: ci $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -130,11 +133,15 @@ ci-early:
 ci-floorplan:
 	$(MAKE) g1250-check-floorplan g1250-check-floorplan-bad
 
+# the FIFO pointers of every part, whose RTL is shared
+ci-pointers:
+	$(MAKE) pointer-range pointer-range-bad POINTER_DIR=$(CI_DIR)/pointer_range
+
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command on it,
 # then the project's own checks of what the command does not measure; outside CI
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad \
   check-refill check-refill-bad scan-shift scan-shift-bad reset-x reset-x-bad unit-benches unit-benches-bad \
-  commit-core-reset commit-core-reset-bad
+  commit-core-reset commit-core-reset-bad pointer-range pointer-range-bad
 
 .PHONY: signoff signoff-release-1.2 own-checks
 

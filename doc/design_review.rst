@@ -21,7 +21,8 @@ around the AHB-Lite slave. Findings 32 to 36 came from the review of the
 which the crossings, the counts in cycles and the constraints were worked
 through at the new ratio of the two clocks and the slave was simulated around
 a core reset. Finding 37 came from the search for the cause of the 4.9 ps
-left open in release 1.2. Every finding came with a case that fails on the
+left open in release 1.2. Finding 38 came from the warnings of synthesis,
+which were read again after release 2.0. Every finding came with a case that fails on the
 plan or the design, or with the run that shows it. The runs are testbench runs (``+test=NAME``), the assertions are in
 the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
 
@@ -434,3 +435,16 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
        (6.77 fF on its output buffer), so the router keeps the loads.
      - ``make handoff-two-corner`` (equal to 0.1 ps) and
        ``make handoff-two-corner-bad``
+   * - 38
+     - minor
+     - Synthesis warns that three reads can pass the end of their arrays:
+       ``queue_q`` (3 entries) and ``store_q`` (5) in ``dsc_win_ctrl``, and
+       ``old_data`` (3) in ``dsc_persist``. A pointer past the end would read
+       X in simulation and any value from the netlist.
+     - None needed. Each read and write pointer is cleared by reset and wraps
+       at its last entry, and a proof by induction shows all six inside
+       their arrays from the first reset on, in every part, since the two
+       modules are shared. Before the first reset they are unknown, as is
+       every other register.
+     - ``make pointer-range``, and ``make pointer-range-bad``, in which each
+       bound lowered by one fails at its own assertion
