@@ -104,7 +104,7 @@ layout of release 1.2, from its release run on commit 537583b.
 | coverage | 90% of lines and branches | 99.2% of lines (1,330 of 1,341), 98.8% of branches (567 of 574) | 99.3%, 99.0% | closed |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | closed |
 | hand-off views | the set of 1.2, read back, port timing within 5 ps, notch top, abstract against 1.2's | all written and read back; every port figure within 5 ps; notch top passes; plain files equal to sign-off to 0.1 ps, also with both corners in one session | the same | closed |
-| design review findings 32 to 37 | a test or a run each | all run; finding 36 open (above) | findings 13 to 31 closed | see finding 36 |
+| design review findings 32 to 38 | a test or a run each | all run; finding 36 open (above) | findings 13 to 31 closed | see finding 36 |
 
 [signoff/pending](signoff/pending) is empty. The locked limits give
 `cells = 52000`, so the size bar is 78,000 cells ([runs/lock_sync](runs/lock_sync.rst)).
@@ -231,7 +231,9 @@ checks of release 1.2 on its layout, the unit benches, the COMMIT sweep
 across a core reset, release 1.2's power-up check on its slave
 (`make g1250-powerup`), the equality of its RTL files with release 1.2's
 (`make g1250-rtl-check`), the bench at 0.799 ns (`make g1250-bench-spread`),
-the abstract against release 1.2's (`make check-abstract`), and the views'
+the abstract against release 1.2's (`make check-abstract`), the proof that
+the window controller's and persistence unit's FIFO pointers stay inside their
+arrays (`make pointer-range`, shared by every part), and the views'
 read-back, port timing, notch top, plain constraints and two-corner session,
 each with the bad input it must reject. `make signoff-release-1.2` rebuilds
 release 1.2's two layouts and signs off both configurations, one after the
@@ -251,7 +253,8 @@ Hand-off and The 1.25 GHz grade) describe them.
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only
-SIGNOFF PASS signs the block off), Verilator, Yosys, OpenROAD, KLayout, Python 3
+SIGNOFF PASS signs the block off), Verilator, Yosys, SymbiYosys (`sby`, for the
+pointer proof), OpenROAD, KLayout, Python 3
 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Synthesis,
 the router, the four-state simulator and the equivalence checker are the
 team's in-house tools, described with their versions in
