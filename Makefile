@@ -88,20 +88,21 @@ include grade_1250/grade.mk
 # the grade's bench at a clk period that walks through every alignment with hclk
 include tests/bench_spread.mk
 
-# continuous integration: the function checks in one lane, and synthesis, placement and the checks of the
-# placed layout in another, side by side with 11 and 4 threads; the first failure stops both. The 1.25 GHz
-# grade takes both lanes, and release 1.2 keeps the lock, design and bench of its two configurations, one in
-# each lane once the grade's steps there are done.
+# continuous integration in four lanes side by side; the first failure stops them all. The grade's bench,
+# coverage and mutants take 11 threads, and synthesis, placement and the placed layout's checks take 4. Release
+# 1.2 keeps the lock, design and bench of its two configurations, one lane each with 2 threads, since each of
+# those runs waits mostly on one compile of its bench. The ECO's copy of the sources is written first, because
+# two lanes read it.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_THREADS := 11
 CI_LAYOUT_THREADS := 4
-CI_FUNCTION_STEPS := ci-function ci-release-1.1
-CI_LAYOUT_STEPS := ci-place ci-equiv ci-early ci-floorplan ci-pointers ci-release-1.2-eco
+CI_RELEASE_THREADS := 2
+CI_LANES := ci-function "ci-place ci-equiv ci-early ci-floorplan ci-pointers" ci-release-1.1 ci-release-1.2-eco
 
-.PHONY: ci $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-pointers ci-release-1.1 ci-release-1.2-eco
 
-ci:
-	scripts/ci_lanes.sh $(CI_DIR)/logs "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
+ci: eco-src
+	scripts/ci_lanes.sh $(CI_DIR)/logs $(CI_LANES)
 
 # the grade's bench, coverage and mutants on its RTL; its bench is release 1.2's, which eco-src writes
 ci-function: eco-src
@@ -110,11 +111,11 @@ ci-function: eco-src
 
 # release 1.2: the frozen RTL with its bench, and the ECO configuration on the patched copy
 ci-release-1.1:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/signoff_function -j $(CI_FUNCTION_THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/signoff_function -j $(CI_RELEASE_THREADS)
 
 ci-release-1.2-eco: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_function \
-	  -j $(CI_LAYOUT_THREADS)
+	  -j $(CI_RELEASE_THREADS)
 
 # the grade's synthesis and the flow through global placement, then its gates; placement at 4 threads gives
 # the same DEF as at the flow's 8
