@@ -253,6 +253,17 @@ minutes later with small edits, so they repeat only approximately.
      - 46,227 synthesized (patched), 52,773 placed
      - 7,548 placed
      - ``release_1_2.rst``
+   * - release-1.2-again
+     - c2aa0c3, new clone
+     - make signoff-release-1.2 with --release on the grade's commit, SIGNOFF PASS on both configurations, views and their checks, make exit 0
+     - +26.1 (SS)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 46,227 synthesized (patched), 52,773 placed
+     - 7,548 placed
+     - ``release_1_2.rst``
    * - grade-paths
      - af60a0e, main checkout
      - release 1.2's RTL synthesized and placed at 800 ps, endpoints by unit

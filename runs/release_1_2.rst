@@ -153,6 +153,53 @@ ci-function 628 s, and in the other lane ci-place 46 s, ci-equiv 15 s,
 ci-early 215 s, ci-floorplan 3 s and ci-eco-function 650 s. Commit 537583b
 adds only the sign-off record to that commit.
 
+Signed off again on the grade's commit
+======================================
+
+Release 2.0 is commit 83782f2. Commit c2aa0c3 adds only the grade's release
+record to it, and its RTL, bench, constraints, flow and ECO are release 1.2's.
+In a new clone of c2aa0c3 with an empty build folder and an empty HOME,
+``make signoff-release-1.2 SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=12``
+rebuilt the layout of release 1.1 and the ECO layout, ran
+``signoff run signoff/mangart_dsc.toml -j 12 --release`` with the own checks,
+the views of both layouts and their checks beside it, held the 1.1 views'
+constraints to that run's worst slacks, then ran
+``signoff run signoff/mangart_dsc_eco.toml -j 12 --release`` with the ECO's
+own checks beside it, and held the ECO's plain constraints to that run's
+worst slacks. ``make`` exited with 0 after 14,746 s (4 h 6 min): synthesis
+and the layout of release 1.1 took 4 minutes, the first sign-off run 79 (58
+in the run of 537583b), the own checks, the views and the ECO with its views
+beside it 153, and the ECO configuration's run 89 (59). A try in the same clone a minute
+earlier stopped at synthesis, because it was started with an environment
+that named no kit (``FLOW_HOME`` unset), and the build folder was emptied
+before the run above. An earlier try on the same commit was ended by a
+restart of the machine during the ECO configuration's run, and gave no
+verdict.
+
+Verdict lines (``build/logs/signoff.log`` and ``build/logs/signoff_eco.log``)::
+
+   PASS  faults       9 of 9 items passed, 1880 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mangart_dsc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  frozen       7 of 7 items passed, 383 s
+   PASS  faults       4 of 4 items passed, 1600 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mangart_dsc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both final DEF files have the MD5 sums of the release run of 537583b
+(afaf0720... for the layout of release 1.1, 0ddaa481... for the ECO layout),
+and the figures are those of that run: setup +26.33 ps (1.1) and +26.10 ps
+(ECO) at SS, hold +12.37 ps at FF on both, 45,935 and 46,227 synthesized
+cells, power 61.144 and 61.143 mW, frame 34,925 cycles. The own checks of
+both layouts passed with the same figures as above, and each rejected its
+bad input; the only MISS lines are the listed ones, the register slave's unit
+bench on release 1.1's RTL and the COMMIT sweep across a core reset (review
+finding 36). Every check of both sets of views passed, and the plain
+constraints gave each run's worst setup and hold to 0.00 ps (for example
+func FF setup 240.70 ps on 1.1 and 239.13 ps on the ECO). ``signoff/pending``
+was empty.
+
 Not checked
 ===========
 

@@ -29,8 +29,11 @@ signed off by `signoff/mangart_dsc_1250.toml`
 "SIGNOFF PASS mangart_dsc_1250: 30 passed; not applicable: frozen, antenna,
 rebuilt, levels", with faults (13 of 13) and record (31 of 31) judged, and
 every own check and every check of the views passed; make exited with 0 after
-5,063 s. Commits after 83782f2 change only documents
-and run records. The release run of commit 9cbe688 in a
+5,063 s. Commits after 83782f2 leave the RTL, the bench, the constraints,
+the flow and the ECO as they are: they add run records and documents, the
+pointer proof among the own checks (commit 9e2f11e, review finding 38, which
+the release run did not include; it passes on its own in CI) and CI's four
+lanes (commit 32ffdcd). The release run of commit 9cbe688 in a
 new clone, `make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=12`,
 gave "SIGNOFF PASS mangart_dsc_1250: 30 passed; not applicable: frozen,
 antenna, rebuilt, levels" with faults (13 of 13) and record (31 of 31) judged,
@@ -46,8 +49,17 @@ sign-off bench, constraints and ECO are unchanged since, and make still
 rebuilds both of its layouts. On commit 83782f2, `make eco-layout` in an empty build folder rebuilt the
 layout of release 1.1 and the ECO layout byte for byte (DEF md5 afaf0720 and
 0ddaa481, as in the release run of 537583b). Release 1.2's two
-configurations have not been signed off again on the grade's commits;
-`make signoff-release-1.2` does it in a run of its own, and is open.
+configurations were signed off again in a run of their own on commit c2aa0c3,
+which adds only the grade's release record to 83782f2: in a new clone with an
+empty build folder, `make signoff-release-1.2 SIGNOFF_ARGS=--release THREADS=8
+SIGNOFF_THREADS=12` rebuilt both layouts byte for byte and gave "SIGNOFF PASS
+mangart_dsc: 30 passed; not applicable: frozen, antenna, rebuilt, levels"
+and "SIGNOFF PASS mangart_dsc_eco: 31 passed; not applicable: antenna,
+rebuilt, levels", with faults and record judged, every own check and every
+check of the views passing, and make exited with 0 after 14,746 s
+([runs/release_1_2](runs/release_1_2.rst), section Signed off again on the
+grade's commit). The two runs that the release names are therefore that of
+83782f2 for the grade and that of c2aa0c3 for release 1.2.
 
 ## How the two parts are built
 
@@ -77,7 +89,8 @@ The grade's figures come from the release runs of commits 9cbe688 and 83782f2,
 which gave the same figures, and the own checks beside them, on a layout byte for byte the same as that of the sign-off
 record (DEF md5 64d92ea8), unless a row says otherwise. Figures that rest on the SRAMs' typical-only views (timing
 through the macros, power, IR drop) are estimates. The 1.2 column is the ECO
-layout of release 1.2, from its release run on commit 537583b.
+layout of release 1.2, from its release run on commit 537583b; the run of
+commit c2aa0c3 gave the same sign-off figures on the same layouts.
 
 | target | required | 1.25 GHz grade | release 1.2 | state (grade) |
 |---|---|---|---|---|
@@ -211,16 +224,18 @@ synthesis and the flow through placement with its gates (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the equivalence proof of the placed netlist against the RTL, the
 early sign-off run on the placed layout and the floorplan target check. For
-release 1.2 it runs the lock, design and bench of both configurations. The
-function checks run in one lane with 11 threads, and synthesis, placement and
-the checks of the placed layout in another with 4, side by side; the first
-failing step stops both and is named. On commit 83782f2 CI passed in 1,445 s
-in a clean clone with an empty HOME, at low priority while a release run used
-twelve threads of the machine, which is over its aim of 20 minutes; it was not
-timed on an idle machine. The function lane took 882 s for the grade and 563 s
-for release 1.1's configuration, and the layout lane 424 s for the grade and
-677 s for release 1.2's ECO configuration. On commit 53f1ad7, before the ECO
-configuration moved to the layout lane, it took 2,118 s under the same load.
+release 1.2 it runs the lock, design and bench of both configurations. It
+also runs the pointer proof (`make pointer-range`). The steps run in four
+lanes side by side: the grade's function checks with 11 threads; synthesis,
+placement, the checks of the placed layout and the pointer proof with 4; and
+the bench of each of release 1.2's two configurations with 2 each, since each
+waits mostly on one compile of the bench. The ECO's patched copy of the
+sources is written before the lanes start. The first failing step stops the
+others and is named. On commit 32ffdcd CI passed in 939 s in a clean clone
+with an empty HOME (`.ci/run`), while the ECO views of a release run used one
+or two threads of the machine: the function lane took 938 s, of which 829 s
+went to the bench, the layout lane 467 s, and the benches of release 1.1's
+layout and of the ECO 710 s and 827 s. It was not timed on an idle machine.
 
 `make signoff` builds the grade from a clean checkout to GDS and its hand-off
 views, and runs the whole sign-off of `signoff/mangart_dsc_1250.toml` with
