@@ -1,7 +1,20 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_STAMP := $(ECO_SRC)/.patched
+
+# what an ECO on another part sets in its own make file: its patches, the folders of the frozen sources that
+# the copy starts from, a bench already patched for that part, its design file and its sign-off configuration
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_COPY_DIRS ?= rtl tb model constraints
+ECO_COPY_BENCH ?=
+ECO_BENCH_BASE ?= tb/mangart_dsc_tb.sv
+ECO_DESIGN ?= eco/design.json
+ECO_CONFIG ?= $(TOP)_eco
+# with the routed netlist of the start layout, the comparison gives shared changed nets a new driver; new
+# registers take the clock and scan chain of the donor of their clock (pairs of clock port and name pattern)
+ECO_LAYOUT_NETLIST ?=
+ECO_REGISTER_DONORS ?=
 
 .PHONY: eco-src
 
@@ -10,10 +23,11 @@ eco-src: $(ECO_STAMP)
 
 # the copy is made aside and only files whose content changed are replaced, so that a bench patch does not
 # remake the ECO layout
-$(ECO_STAMP): $(ECO_PATCHES) $(RTL_FILES) tb/mangart_dsc_tb.sv model/dsc_model_pkg.sv $(SDC_FILES)
+$(ECO_STAMP): $(ECO_PATCHES) $(RTL_FILES) $(ECO_BENCH_BASE) model/dsc_model_pkg.sv $(SDC_FILES)
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb model constraints $(ECO_SRC).new/
+	cp -r --parents $(ECO_COPY_DIRS) $(ECO_SRC).new/
+	$(if $(ECO_COPY_BENCH),cp -r $(ECO_COPY_BENCH) $(ECO_SRC).new/)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch < $$patch; done
 	mkdir -p $(ECO_SRC)
 	rsync -r --checksum --delete --exclude .patched $(ECO_SRC).new/ $(ECO_SRC)/
@@ -22,7 +36,7 @@ $(ECO_STAMP): $(ECO_PATCHES) $(RTL_FILES) tb/mangart_dsc_tb.sv model/dsc_model_p
 
 # the patched RTL, synthesized as the frozen RTL was
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_RTL_SOURCES := eco/rtl.patch eco/constraints.patch $(RTL_FILES) $(SDC_FILES)
+ECO_RTL_SOURCES := $(filter-out %/tb.patch,$(ECO_PATCHES)) $(RTL_FILES) $(SDC_FILES)
 ECO_SDC_FUNC := $(ECO_SRC)/$(SDC_FUNC)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
@@ -46,9 +60,10 @@ eco-change: $(ECO_CHANGE)
 
 # rewritten only when its content changes, so that a synthesis run that gives the same change keeps the layout;
 # the comparison then runs again at each call
-$(ECO_CHANGE): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/netlist_diff.py
+$(ECO_CHANGE): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_NETLIST) eco/netlist_diff.py
 	python3 eco/netlist_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --out $(ECO_DIR)/change.json --tcl $@.new | tee $(ECO_DIR)/change.log
+	  $(if $(ECO_LAYOUT_NETLIST),--layout $(ECO_LAYOUT_NETLIST)) --out $(ECO_DIR)/change.json --tcl $@.new \
+	  | tee $(ECO_DIR)/change.log
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the stage on the routed database of the frozen flow
@@ -56,13 +71,15 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_FINAL := $(ECO_FLOW_DIR)/6_final
 ECO_FINAL_FILES := $(addprefix $(ECO_FINAL),.odb .def .v _func.sdc _shift.sdc .spef)
 ECO_STAGE_ENV = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(ECO_FLOW_DIR) THREADS=$(FLOW_THREADS) \
-  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) ECO_START_DIR=$(FLOW_DIR) ECO_CHANGE=$(ECO_CHANGE)
+  SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) ECO_START_DIR=$(FLOW_DIR) ECO_CHANGE=$(ECO_CHANGE) \
+  ECO_REGISTER_DONORS='$(ECO_REGISTER_DONORS)'
 
 eco-layout: $(ECO_FINAL).odb
 
 # a sub-make with FLOW_DIR set to the ECO folder, for the views and checks, sees the ECO layout as the final one
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR)))
-$(ECO_FINAL_FILES) &: $(FINAL).odb $(ECO_CHANGE) eco/constraints.patch $(SDC_FILES) eco/eco.tcl $(STAGE_SCRIPTS)
+$(ECO_FINAL_FILES) &: $(FINAL).odb $(ECO_CHANGE) $(filter-out %/tb.patch,$(ECO_PATCHES)) $(SDC_FILES) eco/eco.tcl \
+  $(STAGE_SCRIPTS)
 	mkdir -p $(ECO_FLOW_DIR)/logs
 	$(ECO_STAGE_ENV) $(ROUTER_RUN) eco/eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/6_eco.log
 
@@ -94,7 +111,7 @@ ECO_CHECK_VARS = SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIF
   PORT_CLOCK_LAYOUT=$(ECO_FINAL).odb PORT_CLOCK_DIR=$(ECO_DIR)/port_clocks \
   SCAN_NETLIST=$(ECO_FINAL).v SCAN_REPORT=$(ECO_FLOW_DIR)/reports/scan_chains.rpt SCAN_ORDER=$(ECO_FLOW_DIR)/scan_chains.txt \
   SCAN_DIR=$(ECO_DIR)/scan RTL_FILES="$(ECO_RTL_FILES)" RESET_X_DIR=$(ECO_DIR)/reset_x REFILL_DIR=$(ECO_DIR)/refill_check \
-  REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design eco/design.json"
+  REFILL_CHECK="python3 scripts/check_refill.py --depth $(WINDOW_DEPTH) --jobs $(CHECK_THREADS) --design $(ECO_DESIGN)"
 ECO_OWN_CHECKS := check-slvt check-slvt-bad check-port-clocks check-port-clocks-bad check-refill check-refill-bad \
   scan-shift scan-shift-bad reset-x
 
@@ -103,8 +120,11 @@ ECO_OWN_CHECKS := check-slvt check-slvt-bad check-port-clocks check-port-clocks-
 eco-check-floorplan: $(ECO_FINAL).def $(ECO_SYNTH_NETLIST)
 	$(FLOORPLAN_CHECK) --def $(ECO_FINAL).def --netlist $(ECO_SYNTH_NETLIST)
 
-# the four-state check's bad input patches a copy of the frozen RTL, so it runs without the ECO's file list
-eco-own-checks: eco-check-floorplan eco-powerup eco-powerup-bad
+# the four-state check's bad input patches a copy of the frozen RTL, so it runs without the ECO's file list;
+# the power-up check's bad input is release 1.1's slave
+ECO_POWERUP_BAD ?= eco-powerup-bad
+
+eco-own-checks: eco-check-floorplan eco-powerup $(ECO_POWERUP_BAD)
 	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)
 	$(MAKE) reset-x-bad RESET_X_DIR=$(ECO_DIR)/reset_x
 
@@ -113,7 +133,7 @@ eco-own-checks: eco-check-floorplan eco-powerup eco-powerup-bad
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_VIEW_WORK := $(ECO_DIR)/view_work
 ECO_SDC_FILES := $(addprefix $(ECO_SRC)/,$(SDC_FILES))
-ECO_SIGNOFF_TIMING := $(BUILD)/signoff/$(TOP)_eco/timing
+ECO_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(ECO_CONFIG)/timing
 ECO_VIEW_VARS = FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS) VIEW_WORK=$(ECO_VIEW_WORK) HANDOFF_WORK=$(ECO_DIR)/handoff \
   SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) SDC_FILES="$(ECO_SDC_FILES)" \
   HANDOFF_SIGNOFF_TIMING=$(ECO_SIGNOFF_TIMING) $(addprefix -o ,$(ECO_FINAL_FILES) $(ECO_FINAL).gds)

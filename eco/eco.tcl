@@ -12,6 +12,11 @@ set reports $out/reports
 file mkdir $reports
 
 source $::env(ECO_CHANGE)
+foreach list {eco_drivers eco_added} {
+  if {![info exists $list]} {
+    set $list {}
+  }
+}
 set db [ord::get_db]
 set log [open $reports/eco_changes.rpt w]
 
@@ -79,18 +84,36 @@ proc new_net {name} {
   return [odb::dbNet_create $block $full]
 }
 
-# the cones' gates, named after the patched netlist with an eco_ prefix
+# a net that keeps its loads and takes its driver from the patched netlist: the patched net maps to it
+set old_drivers {}
+set swapped_nets {}
+foreach swap $eco_drivers {
+  lassign $swap name pin patched_net
+  set iterm [[find_inst $name] findITerm $pin]
+  dict set net_map $patched_net [$iterm getNet]
+  puts $log "new driver for [[$iterm getNet] getName], driven by $name/$pin"
+  lappend old_drivers $iterm
+  lappend swapped_nets [$iterm getNet]
+}
+
+# the cones' gates, named after the patched netlist with an eco_ prefix; new registers keep the patched
+# netlist's names, as the equivalence check and the crossings name them, and are scan flops
 set new_insts {}
 foreach cell $eco_cells {
   lassign $cell name master_name pins
+  set inst_name eco_$name
+  if {$name in $eco_added} {
+    set master_name $scan_master
+    set inst_name $name
+  }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "no master $master_name"
   }
-  if {[$block findInst eco_$name] ne "NULL"} {
-    error "instance eco_$name is already in the database"
+  if {[$block findInst $inst_name] ne "NULL"} {
+    error "instance $inst_name is already in the database"
   }
-  set inst [odb::dbInst_create $block $master eco_$name]
+  set inst [odb::dbInst_create $block $master $inst_name]
   lappend new_insts $inst
   foreach pair $pins {
     lassign $pair pin net
@@ -100,9 +123,15 @@ foreach cell $eco_cells {
     }
   }
 }
+foreach iterm $old_drivers {
+  $iterm disconnect
+}
 foreach inst $new_insts cell $eco_cells {
   foreach pair [lindex $cell 2] {
     lassign $pair pin net
+    if {[lindex $cell 0] in $eco_added && $pin eq "CLK"} {
+      continue
+    }
     if {![dict exists $net_map $net]} {
       error "net $net of [$inst getName]/$pin has no driver in the change"
     }
@@ -167,6 +196,59 @@ proc scan_path {iterm} {
   return 1
 }
 
+# the gates that lost their nets to new drivers go, and their inputs are swept with the rest below
+set old_gates {}
+foreach iterm $old_drivers {
+  set inst [$iterm getInst]
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend left_nets [$input getNet]
+    }
+  }
+  lappend old_gates $inst
+}
+lappend touched_nets {*}$swapped_nets
+
+# a new register takes the clock net and the scan enable of a register of its own clock, given by
+# ECO_REGISTER_DONORS as pairs of clock port and instance name pattern, and follows it in its chain, so the
+# clock tree keeps its branches and the chain its order around the new flops
+set donors [expr {[info exists ::env(ECO_REGISTER_DONORS)] ? $::env(ECO_REGISTER_DONORS) : {}}]
+set chain_after [dict create]
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  if {$name ni $eco_added} {
+    continue
+  }
+  set clock [lindex [lsearch -inline -index 0 $pins CLK] 1]
+  if {![dict exists $donors $clock]} {
+    error "register $name on $clock has no donor in ECO_REGISTER_DONORS"
+  }
+  set matches [lmap inst [$block getInsts] { expr {[string match [dict get $donors $clock] [$inst getName]] && $inst ni $new_insts ? $inst : [continue]} }]
+  if {[llength $matches] != 1 || [[[lindex $matches 0] getMaster] getName] ne $scan_master} {
+    error "the donor pattern of $clock matches [llength $matches] instances, not one scan flop"
+  }
+  set donor [lindex $matches 0]
+  set inst [$block findInst $name]
+  [$inst findITerm CLK] connect [[$donor findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$donor findITerm SE] getNet]
+  if {![dict exists $chain_after [$donor getName]]} {
+    dict set chain_after [$donor getName] {}
+  }
+  set before [lindex [concat [list [$donor getName]] [dict get $chain_after [$donor getName]]] end]
+  set before_out [[[$block findInst $before] findITerm QN] getNet]
+  set flop_out [[$inst findITerm QN] getNet]
+  foreach iterm [$before_out getITerms] {
+    if {[$iterm isInputSignal] && [scan_path $iterm]} {
+      reconnect $iterm $flop_out
+      puts $log "scan: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] -> [$flop_out getName] (was [$before_out getName])"
+    }
+  }
+  [$inst findITerm SI] connect $before_out
+  lappend touched_nets $before_out $flop_out [[$donor findITerm CLK] getNet]
+  dict lappend chain_after [$donor getName] $name
+  puts $log "new register $name on $clock after $before in its chain"
+}
+
 # removed registers leave their scan chain, whose next element takes their scan input
 set removed_insts {}
 foreach name $eco_removed {
@@ -226,6 +308,11 @@ proc sweep {net} {
     }
   }
 }
+foreach inst $old_gates {
+  lappend removed_insts [$inst getName]
+  puts $log "removed gate [$inst getName] ([[$inst getMaster] getName])"
+  odb::dbInst_destroy $inst
+}
 foreach net [lsort -unique $left_nets] {
   if {![catch {$net getName}]} {
     sweep $net
@@ -259,15 +346,24 @@ proc connected_centre {inst} {
     }
   }
   if {[llength $xs] == 0} {
-    error "[$inst getName] connects to nothing placed"
+    return {}
   }
   return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
+# a cell that connects only to new cells waits for a later pass
 foreach pass {1 2 3} {
   foreach inst $new_insts {
-    lassign [connected_centre $inst] x y
-    $inst setLocation $x $y
+    set centre [connected_centre $inst]
+    if {$centre eq {}} {
+      continue
+    }
+    $inst setLocation {*}$centre
     $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_insts {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "[$inst getName] connects to nothing placed"
   }
 }
 set statuses [dict create]
@@ -474,6 +570,10 @@ set gone_flops [lmap name $eco_removed { plain $name }]
 set chains [dict create]
 set order_in [open $::env(ECO_START_DIR)/scan_chains.txt]
 set order_out [open $out/scan_chains.txt w]
+set added_after [dict create]
+dict for {donor names} $chain_after {
+  dict set added_after [plain $donor] $names
+}
 while {[gets $order_in line] >= 0} {
   lassign [split $line " "] chain flop
   if {[plain $flop] in $gone_flops} {
@@ -481,6 +581,13 @@ while {[gets $order_in line] >= 0} {
   }
   puts $order_out $line
   dict lappend chains $chain $flop
+  if {[dict exists $added_after [plain $flop]]} {
+    foreach name [dict get $added_after [plain $flop]] {
+      set escaped [string map {\[ \\\[ \] \\\]} $name]
+      puts $order_out "$chain $escaped"
+      dict lappend chains $chain $escaped
+    }
+  }
 }
 close $order_in
 close $order_out

@@ -13,8 +13,11 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 CELL_RE = re.compile(r'^  (\S+) (\\?\S+)\s+\($')
 PIN_RE = re.compile(r'^\s+\.(\w+)\((.*)\),?$')
@@ -109,6 +112,19 @@ class Netlist:
         return points
 
 
+def layout_masters(path):
+    """Instance to master in a netlist written by the router, which puts the first pin on the cell's line."""
+    masters = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'^\s*(\w+)\s+(\\?\S+)\s+\(', line)
+            if match and match.group(1) not in ('module', 'input', 'output', 'inout', 'wire', 'assign'):
+                masters[unescape(match.group(2))] = match.group(1)
+    if not masters:
+        sys.exit(f'no cells read from {path}')
+    return masters
+
+
 def liberty_functions(paths):
     """Output pin functions of every cell in the Liberty files, as Python expressions over the input pins."""
     functions = {}
@@ -130,19 +146,125 @@ def liberty_functions(paths):
                 if match and cell and pin:
                     expression = match.group(1).replace('!', '~').replace('*', '&').replace('+', '|')
                     functions[cell][pin] = compile(expression, f'{cell}/{pin}', 'eval')
+                    EXPRESSIONS.setdefault(cell, {})[pin] = expression
     return functions
+
+
+# the same functions as text, for the cell models of the proof
+EXPRESSIONS = {}
+
+
+class Miter:
+    """A proof, by a SAT solver in Yosys, that endpoints of the frozen netlist with some nets driven from the
+    patched netlist equal the same endpoints of the patched netlist, for every value at the cones' inputs.
+
+    Random patterns seldom meet a decode such as an address compare, so a new driver that they accept is
+    proved before it is taken.
+    """
+
+    def __init__(self, frozen, patched):
+        self.frozen = frozen
+        self.patched = patched
+        self.pins = {}
+        for netlist in (frozen, patched):
+            for master, pins in netlist.cells.values():
+                self.pins.setdefault(master, set()).update(p for p in pins if not netlist.is_output(master, p))
+
+    def cone(self, netlist, nets, stop):
+        gates = []
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in stop:
+                continue
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] == 'PORT':
+                continue
+            master, pins = netlist.cells[driver[0]]
+            if netlist.is_boundary(master) or driver[0] in seen:
+                continue
+            seen.add(driver[0])
+            gates.append(driver[0])
+            stack.extend(n for p, n in pins.items() if not netlist.is_output(master, p))
+        return gates
+
+    def proves(self, overrides, frozen_points, patched_points):
+        """overrides: frozen net -> patched net; the points: endpoint -> net on each side."""
+        names = {}
+        inputs = {}
+
+        def source(netlist, net):
+            if net in ("1'b0", "1'h0"):
+                return "1'b0"
+            if net in ("1'b1", "1'h1"):
+                return "1'b1"
+            driver = netlist.driver.get(net)
+            key = 'undriven:' + net if driver is None else (
+                'port:' + driver[1] if driver[0] == 'PORT' else f'cell:{driver[0]}/{driver[1]}')
+            return inputs.setdefault(key, f'i{len(inputs)}')
+
+        def wire(side, netlist, net, stop=()):
+            if side == 'f' and net in overrides:
+                return wire('p', self.patched, overrides[net])
+            driver = netlist.driver.get(net)
+            if net.startswith("1'") or driver is None or driver[0] == 'PORT' \
+                    or netlist.is_boundary(netlist.cells[driver[0]][0]):
+                return source(netlist, net)
+            return names.setdefault((side, net), f'{side}{len(names)}')
+
+        lines = []
+        masters = set()
+        for side, netlist, points, stop in (('f', self.frozen, frozen_points, set(overrides)),
+                                            ('p', self.patched, patched_points, set())):
+            nets = list(points.values()) + (list(overrides.values()) if side == 'p' else [])
+            for index, gate in enumerate(self.cone(netlist, nets, stop)):
+                master, pins = netlist.cells[gate]
+                if master not in EXPRESSIONS:
+                    return False
+                masters.add(master)
+                connections = ', '.join(f'.{pin}({wire(side, netlist, net)})' for pin, net in sorted(pins.items()))
+                lines.append(f'  {master} {side}g{index} ({connections});')
+        checks = [f'({wire("f", self.frozen, frozen_points[point])} == {wire("p", self.patched, patched_points[point])})'
+                  for point in sorted(frozen_points)]
+        text = []
+        for master in sorted(masters):
+            pins = sorted(self.pins[master])
+            outputs = sorted(EXPRESSIONS[master])
+            ports = ', '.join(pins + outputs)
+            text.append(f'module {master} ({ports});')
+            text.extend(f'  input {pin};' for pin in pins)
+            text.extend(f'  output {pin};' for pin in outputs)
+            text.extend(f'  assign {pin} = {EXPRESSIONS[master][pin]};' for pin in outputs)
+            text.append('endmodule')
+        wires = sorted(set(names.values()))
+        text.append(f'module miter ({", ".join(sorted(set(inputs.values())))}{", " if inputs else ""}ok);')
+        text.extend(f'  input {name};' for name in sorted(set(inputs.values())))
+        text.append('  output ok;')
+        text.extend(f'  wire {name};' for name in wires)
+        text.extend(lines)
+        every = ' & '.join(checks) if checks else "1'b1"
+        text.append(f'  assign ok = {every};')
+        text.append('endmodule')
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, 'miter.v')
+            with open(path, 'w') as handle:
+                handle.write('\n'.join(text) + '\n')
+            result = subprocess.run(['yosys', '-q', '-p', f'read_verilog {path}; hierarchy -top miter; flatten; '
+                                     'opt_clean; sat -prove ok 1 -verify'], capture_output=True, text=True)
+        return result.returncode == 0
 
 
 class Simulation:
     """Values of every net on the same random patterns at the cones' inputs in both netlists."""
 
-    WIDTH = 4096
+    WIDTH = 16384
     MASK = (1 << WIDTH) - 1
 
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, override=None):
         self.netlist = netlist
         self.functions = functions
-        self.memo = {}
+        self.memo = dict(override or {})
 
     def source(self, key):
         digest = hashlib.shake_256(key.encode()).digest(self.WIDTH // 8)
@@ -211,6 +333,109 @@ class Simulation:
         return gates
 
 
+    def cone_inputs(self, net):
+        """Nets at the boundary of the fan-in cone of net: register, macro and port outputs."""
+        inputs = set()
+        for gate in self.cone(net):
+            master, pins = self.netlist.cells[gate]
+            for pin, pin_net in pins.items():
+                if self.netlist.is_output(master, pin):
+                    continue
+                driver = self.netlist.driver.get(pin_net)
+                if driver is None or driver[0] == 'PORT' or self.netlist.is_boundary(self.netlist.cells[driver[0]][0]):
+                    inputs.add(pin_net)
+        driver = self.netlist.driver.get(net)
+        if driver is not None and driver[0] != 'PORT' and self.netlist.is_boundary(self.netlist.cells[driver[0]][0]):
+            inputs.add(net)
+        return inputs
+
+    def cone_nets(self, net):
+        """Nets driven by the gates of the fan-in cone of net, net included when a gate drives it."""
+        return {pin_net for gate in self.cone(net)
+                for pin, pin_net in self.netlist.cells[gate][1].items()
+                if self.netlist.is_output(self.netlist.cells[gate][0], pin)}
+
+
+def fed_endpoints(netlist, net):
+    """Endpoints in the fan-out of net, through gates up to the boundary."""
+    points = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in netlist.outputs:
+            points.add(current)
+        for instance, pin in netlist.loads.get(current, []):
+            master, pins = netlist.cells[instance]
+            if netlist.is_boundary(master):
+                points.add(f'{instance}/{pin}')
+                continue
+            stack.extend(n for p, n in pins.items() if netlist.is_output(master, p))
+    return points
+
+
+def rectify(frozen, patched, functions, old_sig, new_sig, changed, old_points, new_points, layout):
+    """Nets of the frozen netlist whose driver can take a net of the patched one.
+
+    Where many changed endpoints share one changed net (the enable of a register bank, say), giving that
+    net a new driver mends them all and keeps their own gates, where rebuilding each endpoint's cone would
+    copy those gates too. A frozen net n takes the patched net m when every endpoint in the fan-out of n,
+    simulated with n set to m's values, equals its patched function, or else is a changed endpoint whose
+    own cone is built anyway, so that no unchanged endpoint changes. Only nets whose driving gate stands in
+    the routed netlist under the same name and master are tried.
+    """
+    old_cones = {point: old_sig.cone_nets(old_points[point]) for point in changed if point in old_points}
+    counts = {}
+    for nets in old_cones.values():
+        for net in nets:
+            counts[net] = counts.get(net, 0) + 1
+    candidates = []
+    for net, count in counts.items():
+        instance, pin = frozen.driver[net]
+        if count < 2 or instance not in layout \
+                or function(layout[instance]) != function(frozen.cells[instance][0]):
+            continue
+        candidates.append((-count, len(old_sig.cone(net)), net))
+    patches = []
+    fixed = set()
+    overrides = {}
+    drivers = {}
+    miter = Miter(frozen, patched)
+    for _, _, net in sorted(candidates):
+        group = [point for point, nets in old_cones.items() if point not in fixed and net in nets]
+        if len(group) < 2:
+            continue
+        fanout = sorted((set(fed_endpoints(frozen, net)) & set(new_points)) | fixed)
+        shared = {}
+        for point in group:
+            for new_net in new_sig.cone_nets(new_points[point]):
+                shared[new_net] = shared.get(new_net, 0) + 1
+        tries = sorted((-count, len(new_sig.cone(m)), m) for m, count in shared.items() if count >= 2)[:60]
+        for _, size, new_net in tries:
+            # earlier new drivers stay in place, so that the drivers found are right together
+            trial = Simulation(frozen, functions, {**overrides, net: new_sig.of(new_net)})
+            good = {point for point in fanout if trial.of(old_points[point]) == new_sig.of(new_points[point])}
+            missed = set(fanout) - good
+            mends = (good & set(changed)) - fixed
+            if len(mends) < 2 or not fixed <= good or not missed <= set(changed):
+                continue
+            if not miter.proves({**drivers, net: new_net}, {point: old_points[point] for point in good},
+                                {point: new_points[point] for point in good}):
+                print(f'  not proved: {net} driven as {new_net}, which the patterns passed')
+                continue
+            instance, pin = frozen.driver[net]
+            patches.append({'frozen_net': net, 'instance': instance, 'pin': pin, 'patched_net': new_net,
+                            'endpoints': sorted(mends), 'cone': size})
+            overrides[net] = new_sig.of(new_net)
+            drivers[net] = new_net
+            fixed |= mends
+            break
+    return patches, fixed
+
+
 def braced(items):
     return ' '.join('{' + item + '}' for item in items)
 
@@ -236,6 +461,12 @@ def write_tcl(path, change, patched):
             handle.write(f'  {{{{{point}}} {{{net}}}}}\n')
         handle.write('}\n')
         handle.write(f"set eco_removed {{{braced(change['removed_registers'])}}}\n")
+        if change['drivers'] or change['added_registers']:
+            handle.write('set eco_drivers {\n')
+            for patch in change['drivers']:
+                handle.write(f"  {{{{{patch['instance']}}} {patch['pin']} {{{patch['patched_net']}}}}}\n")
+            handle.write('}\n')
+            handle.write(f"set eco_added {{{braced(change['added_registers'])}}}\n")
 
 
 def main():
@@ -245,6 +476,8 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files that give the cells\' functions')
     parser.add_argument('--out', required=True, help='change list (JSON)')
     parser.add_argument('--tcl', required=True, help='the same change as Tcl lists, for the ECO stage')
+    parser.add_argument('--layout', help='routed netlist of the start layout; with it, changed nets that many '
+                        'endpoints share take a new driver where that mends them')
     args = parser.parse_args()
 
     frozen = Netlist(args.frozen)
@@ -259,6 +492,23 @@ def main():
     new_points = patched.endpoints()
     changed = sorted(point for point, net in new_points.items()
                      if point not in old_points or new_sig.of(net) != old_sig.of(old_points[point]))
+
+    # an endpoint that reads a new register can change with it though random patterns do not show it, since
+    # its effect can hide behind a decode that they seldom meet (an address compare, say): such an endpoint
+    # stays as it is only where the proof shows it equal
+    new_outputs = {net for instance in set(patched.cells) - set(frozen.cells)
+                   if patched.is_boundary(patched.cells[instance][0])
+                   for pin, net in patched.cells[instance][1].items()
+                   if patched.is_output(patched.cells[instance][0], pin)}
+    if new_outputs:
+        reads_new = [point for point, net in new_points.items() if point not in changed
+                     and new_outputs & (new_sig.cone_inputs(net))]
+        miter = Miter(frozen, patched)
+        unproved = [point for point in reads_new
+                    if not miter.proves({}, {point: old_points[point]}, {point: new_points[point]})]
+        print(f'{len(reads_new)} endpoints read a new register and agree on the patterns; '
+              f'{len(reads_new) - len(unproved)} proved equal, {len(unproved)} taken as changed')
+        changed = sorted(set(changed) | set(unproved))
     removed_points = sorted(set(old_points) - set(new_points))
 
     boundary = lambda netlist: {i for i, (m, _) in netlist.cells.items() if netlist.is_boundary(m)}
@@ -270,10 +520,19 @@ def main():
         if function(frozen.cells[instance][0]) != function(patched.cells[instance][0]):
             sys.exit(f'{instance} changes its function; this stage keeps every register as it is')
 
-    # gates to build: the patched cones of the changed endpoints
+    # nets that take a new driver, and the endpoints that this mends
+    drivers, mended = [], set()
+    if args.layout:
+        drivers, mended = rectify(frozen, patched, functions, old_sig, new_sig, changed, old_points, new_points,
+                                  layout_masters(args.layout))
+
+    # gates to build: the patched cones of the new drivers and of the other changed endpoints
     gates = set()
+    for patch in drivers:
+        gates.update(new_sig.cone(patch['patched_net']))
     for point in changed:
-        gates.update(new_sig.cone(new_points[point]))
+        if point not in mended:
+            gates.update(new_sig.cone(new_points[point]))
     for register in added:
         for pin, net in patched.cells[register][1].items():
             if not patched.is_output(patched.cells[register][0], pin):
@@ -302,10 +561,13 @@ def main():
             sources[net] = {'port': driver[1]} if driver[0] == 'PORT' else {'instance': driver[0], 'pin': driver[1]}
 
     change = {
-        'changed_endpoints': {point: new_points[point] for point in changed},
+        'changed_endpoints': {point: new_points[point] for point in changed
+                              if point not in mended and point.rsplit('/', 1)[0] not in added},
+        'mended_endpoints': sorted(mended),
         'removed_endpoints': removed_points,
         'removed_registers': removed,
         'added_registers': added,
+        'drivers': drivers,
         'build': build,
         'sources': sources,
         'frozen_gates': len(frozen.cells),
@@ -316,6 +578,9 @@ def main():
     write_tcl(args.tcl, change, patched)
     print(f'changed endpoints {len(changed)}, removed registers {len(removed)}, added registers {len(added)}, '
           f'cells to build {len(build)}, cone inputs {len(sources)}')
+    for patch in drivers:
+        print(f"  new driver for {patch['instance']}/{patch['pin']} ({patch['frozen_net']}): patched net "
+              f"{patch['patched_net']}, a cone of {patch['cone']} gates, mends {len(patch['endpoints'])} endpoints")
     for point in changed:
         print(f'  changed {point}')
     for register in removed:

@@ -6,6 +6,7 @@ import sys
 def report_cells(path):
     added = None
     cells = []
+    repair = []
     with open(path) as handle:
         for line in handle:
             if match := re.match(r"added (\d+) cells$", line):
@@ -13,8 +14,8 @@ def report_cells(path):
             elif match := re.match(r"placed (\S+) \(", line):
                 cells.append(match.group(1))
             elif match := re.match(r"repair added (\S+) \(", line):
-                cells.append(match.group(1))
-    return added, cells
+                repair.append(match.group(1))
+    return added, cells, repair
 
 
 def def_components(path):
@@ -27,7 +28,7 @@ def def_components(path):
             elif line.startswith("END COMPONENTS"):
                 return names
             elif inside and (match := re.match(r"\s*- (\S+) ", line)):
-                names.add(match.group(1))
+                names.add(match.group(1).replace("\\", ""))
     sys.exit(f"FAIL new cells: {path} has no complete COMPONENTS section")
 
 
@@ -38,10 +39,11 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    added, cells = report_cells(args.report)
+    added, cells, repair = report_cells(args.report)
     if added is None:
         sys.exit(f"FAIL new cells: {args.report} gives no count of added cells")
-    placed = sum(1 for name in cells if name.startswith("eco_"))
+    placed = len(cells)
+    cells += repair
     if placed != added:
         sys.exit(f"FAIL new cells: {args.report} adds {added} cells but places {placed}")
     if not cells:
