@@ -85,29 +85,42 @@ include tests/abstract.mk
 # the 1.25 GHz grade, built by the same make files in a folder of its own
 include grade_1250/grade.mk
 
+# release 2.1, the grade's functional ECO, by the ECO's make rules in the grade's folder
+include eco_1250/eco.mk
+
+# COMMIT around core and fabric resets on an ECO's slave, with synchronizers that can resolve late
+include tests/eco_reset_order.mk
+
 # the grade's bench at a clk period that walks through every alignment with hclk
 include tests/bench_spread.mk
 
-# continuous integration in four lanes side by side; the first failure stops them all. The grade's bench,
+# continuous integration in five lanes side by side; the first failure stops them all. The grade's bench,
 # coverage and mutants take 11 threads, and synthesis, placement and the placed layout's checks take 4. Release
-# 1.2 keeps the lock, design and bench of its two configurations, one lane each with 2 threads, since each of
-# those runs waits mostly on one compile of its bench. The ECO's copy of the sources is written first, because
-# two lanes read it.
+# 2.1's ECO configuration and release 1.2's two configurations keep their lock, design and bench, one lane each
+# with 2 threads, since each of those runs waits mostly on one compile of its bench. The ECOs' copies of the
+# sources are written first, because three lanes read them.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_THREADS := 11
 CI_LAYOUT_THREADS := 4
 CI_RELEASE_THREADS := 2
-CI_LANES := ci-function "ci-place ci-equiv ci-early ci-floorplan ci-pointers" ci-release-1.1 ci-release-1.2-eco
+CI_LANES := ci-function "ci-place ci-equiv ci-early ci-floorplan ci-pointers" ci-release-2.1-eco ci-release-1.1 \
+  ci-release-1.2-eco
 
-.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-pointers ci-release-1.1 ci-release-1.2-eco
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-pointers ci-release-2.1-eco ci-release-1.1 \
+  ci-release-1.2-eco
 
-ci: eco-src
+ci: eco-src g1250-eco-src
 	scripts/ci_lanes.sh $(CI_DIR)/logs $(CI_LANES)
 
 # the grade's bench, coverage and mutants on its RTL; its bench is release 1.2's, which eco-src writes
 ci-function: eco-src
 	signoff run signoff/$(TOP)_1250.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_1250_function \
 	  -j $(CI_FUNCTION_THREADS)
+
+# release 2.1: the grade's ECO configuration on its patched copy, with the further bench patch
+ci-release-2.1-eco: g1250-eco-src
+	signoff run signoff/$(G1250_ECO_CONFIG).toml --only lock,design,bench --out $(CI_DIR)/signoff_1250_eco_function \
+	  -j $(CI_RELEASE_THREADS)
 
 # release 1.2: the frozen RTL with its bench, and the ECO configuration on the patched copy
 ci-release-1.1:
@@ -153,18 +166,27 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad chec
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 
-# the 1.25 GHz grade
+# the 1.25 GHz grade and its ECO, release 2.1. The ECO layout, its picture and its views are made beside the
+# grade's sign-off run, and the ECO configuration follows on the ECO layout with its own checks beside it, one
+# whole sign-off at a time.
 signoff: g1250-layout
 	mkdir -p $(BUILD)/logs
 	status=0; \
 	signoff run signoff/$(TOP)_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_1250.log 2>&1 & command=$$!; \
 	$(MAKE) -k $(G1250_OWN_CHECKS) > $(BUILD)/logs/g1250_own_checks.log 2>&1 || status=1; \
 	$(MAKE) $(G1250_VIEW_CHECKS) > $(BUILD)/logs/g1250_views.log 2>&1 || status=1; \
+	$(MAKE) g1250-eco g1250-eco-images $(G1250_ECO_VIEW_CHECKS) > $(BUILD)/logs/g1250_eco_views.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
 	$(MAKE) g1250-views-sdc-signoff > $(BUILD)/logs/g1250_views_sdc_signoff.log 2>&1 || status=1; \
-	cat $(BUILD)/logs/signoff_1250.log; \
+	signoff run signoff/$(G1250_ECO_CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_1250_eco.log 2>&1 & \
+	  command=$$!; \
+	$(MAKE) -k $(G1250_ECO_OWN_CHECKS) > $(BUILD)/logs/g1250_eco_own_checks.log 2>&1 || status=1; \
+	wait $$command || status=$$?; \
+	$(MAKE) g1250-eco-views-signoff > $(BUILD)/logs/g1250_eco_views_signoff.log 2>&1 || status=1; \
+	cat $(BUILD)/logs/signoff_1250.log $(BUILD)/logs/signoff_1250_eco.log; \
 	grep -E '^(PASS|FAIL)' $(BUILD)/logs/g1250_own_checks.log $(BUILD)/logs/g1250_views.log \
-	  $(BUILD)/logs/g1250_views_sdc_signoff.log; \
+	  $(BUILD)/logs/g1250_views_sdc_signoff.log $(BUILD)/logs/g1250_eco_views.log $(BUILD)/logs/g1250_eco_own_checks.log \
+	  $(BUILD)/logs/g1250_eco_views_signoff.log; \
 	exit $$status
 
 # release 1.2: the layout of release 1.1 and its ECO. The ECO layout and its views are made beside the first
