@@ -138,10 +138,23 @@ module commit_core_reset_tb;
   realtime copy_time;
   set_t    working;
   set_t    expected;
-  int      broken [1:3];
+  int      broken [1:4];
   int      details;
   logic    swept_read;
   bit      swept_done;
+
+  // Release 2.1 refuses a COMMIT write with ERROR while the core is in reset or leaving it (rule 4).
+  // Edges count from the rise of rst_n as edge_index does, and first_slot places the fall.
+  bit           refusal;
+  int           current_edge;
+  int           point_first_slot;
+  string        swept_resp;
+  bit           flight_held;
+  logic         flight_first_mux;
+  int           flight_edge;
+  logic [122:0] flight_transfer;
+  bit           refused_check;
+  logic [122:0] refused_transfer;
 
   function automatic logic [122:0] full_set(input set_t set);
     return {1'b0, set.apex_x, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 9'd0, 9'd0, set.alpha};
@@ -154,6 +167,19 @@ module commit_core_reset_tb;
 
   function automatic int edge_after_rise(input realtime edge_time);
     return int'($ceil((edge_time - rise_time) / HCLK_PERIOD));
+  endfunction
+
+  // 2 where a COMMIT write must be refused, 1 where it may be, 0 where it must complete with OKAY
+  function automatic int refusal_region(input int edge_index);
+    int after_fall;
+    after_fall = edge_index + point_first_slot - 1;
+    if (after_fall >= 6 && edge_index <= 7) begin
+      return 2;
+    end
+    if (after_fall >= 2 && edge_index <= 10) begin
+      return 1;
+    end
+    return 0;
   endfunction
 
   task automatic report(input int rule, input string text);
@@ -185,7 +211,7 @@ module commit_core_reset_tb;
   int          wait_states;
   logic [31:0] last_commit_read;
 
-  task automatic complete(input logic [31:0] read_value, input logic mux_commit);
+  task automatic complete(input logic [31:0] read_value, input logic mux_commit, input logic response);
     logic value;
     if (!flight_valid) begin
       return;
@@ -205,12 +231,39 @@ module commit_core_reset_tb;
 
     // a write reads what a read in its data phase would return
     value = flight_write ? mux_commit : read_value[0];
-    if (flight_write && value === 1'b0) begin
+    if (flight_write && value === 1'b0 && !(refusal && response === 1'b1)) begin
       expected = working;
     end
     if (flight_write && measuring && !swept_done) begin
       swept_read = value;
       swept_done = 1'b1;
+      swept_resp = response === 1'b1 ? "ERROR" : "OKAY";
+    end
+
+    // rule 4: ERROR in two cycles and no effect where the core may be in reset, COMMIT reads 1 there
+    if (refusal) begin
+      if (flight_write && response === 1'b1) begin
+        if (refusal_region(flight_edge) == 0) begin
+          report(4, $sformatf("COMMIT write at edge %0d refused with ERROR where it must be taken", flight_edge));
+        end
+        if (value !== 1'b1) begin
+          report(4, $sformatf("COMMIT write at edge %0d refused with ERROR while COMMIT reads %b", flight_edge, value));
+        end
+        if (!flight_held) begin
+          report(4, $sformatf("COMMIT write at edge %0d refused without the first cycle of its ERROR response", flight_edge));
+        end
+        refused_check    = 1'b1;
+        refused_transfer = flight_transfer;
+      end else if (flight_write) begin
+        if (flight_held) begin
+          report(4, $sformatf("COMMIT write at edge %0d ends OKAY after a cycle with hresp ERROR", flight_edge));
+        end
+        if (refusal_region(flight_edge) == 2) begin
+          report(4, $sformatf("COMMIT write at edge %0d ends OKAY where it must be refused with ERROR", flight_edge));
+        end
+      end else if (refusal_region(flight_edge) == 2 && value !== 1'b1) begin
+        report(4, $sformatf("COMMIT reads %b at edge %0d, where a COMMIT write must be refused", value, flight_edge));
+      end
     end
 
     // rule 1: COMMIT reads 1 from the bound until the copy
@@ -221,10 +274,13 @@ module commit_core_reset_tb;
     end
   endtask
 
+  // The first cycle of an ERROR response holds the data phase, so its write data stays, and the
+  // address phase of the slot is not taken.
   task automatic slot(input bit valid, input bit write, input logic [11:0] address, input logic [31:0] data);
     logic [31:0] read_value;
     logic        mux_commit;
     logic        ready;
+    logic        response;
     hsel   = valid;
     htrans = valid ? 2'b10 : 2'b00;
     hwrite = write;
@@ -233,18 +289,34 @@ module commit_core_reset_tb;
     ready      = hready;
     read_value = hrdata;
     mux_commit = dut.read_data[0];
+    response   = hresp;
+    if (refused_check) begin
+      if (dut.transfer_set !== refused_transfer) begin
+        report(4, $sformatf("transfer registers changed from alpha %h to %h by a COMMIT write refused with ERROR",
+                            refused_transfer[7:0], dut.transfer_set[7:0]));
+      end
+      refused_check = 1'b0;
+    end
     @(posedge hclk);
-    if (!ready) begin
+    if (!ready && refusal && response === 1'b1 && flight_valid && !flight_held) begin
+      flight_held      = 1'b1;
+      flight_first_mux = mux_commit;
+    end else if (!ready) begin
       wait_states++;
     end else begin
-      complete(read_value, mux_commit);
-      flight_valid = valid;
-      flight_write = write;
-      flight_addr  = address;
-      flight_data  = data;
+      complete(read_value, flight_held ? flight_first_mux : mux_commit, response);
+      flight_valid    = valid;
+      flight_write    = write;
+      flight_addr     = address;
+      flight_data     = data;
+      flight_edge     = current_edge;
+      flight_held     = 1'b0;
+      flight_transfer = dut.transfer_set;
     end
     #0.2;
-    hwdata = write ? data : 32'd0;
+    if (ready || !refusal) begin
+      hwdata = write ? data : 32'd0;
+    end
   endtask
 
   task automatic read_commit();
@@ -319,8 +391,10 @@ module commit_core_reset_tb;
     details     = 0;
     swept_done  = 1'b0;
     swept_read  = 1'bx;
+    swept_resp  = "none";
     wait_states = 0;
-    broken      = '{0, 0, 0};
+    current_edge = 1000;
+    broken      = '{0, 0, 0, 0};
     working     = '0;
     rules       = "";
 
@@ -342,6 +416,7 @@ module commit_core_reset_tb;
     start      = $realtime - 0.2;
     rise_time  = start + RESET_LOW + phase;
     first_slot = int'($floor((RESET_LOW + phase) / HCLK_PERIOD)) + 1;
+    point_first_slot = first_slot;
     measuring  = 1'b1;
     fork
       begin
@@ -360,6 +435,7 @@ module commit_core_reset_tb;
         for (int slot_index = 1; slot_index <= first_slot + SLOT_END - 1; slot_index++) begin
           int edge_index;
           edge_index = slot_index - first_slot + 1;
+          current_edge = edge_index;
           if (edge_index == commit_edge) begin
             slot(1'b1, 1'b1, COMMIT, 32'd1);
           end else if (edge_index == SLOT_SET_D) begin
@@ -377,6 +453,7 @@ module commit_core_reset_tb;
             read_commit();
           end
         end
+        current_edge = 1000;
         idle(1);
       end
     join
@@ -401,7 +478,7 @@ module commit_core_reset_tb;
       report(3, $sformatf("%0d wait states", wait_states));
     end
 
-    for (int rule = 1; rule <= 3; rule++) begin
+    for (int rule = 1; rule <= 4; rule++) begin
       if (broken[rule] != 0) begin
         rules = {rules, rules == "" ? "" : ",", $sformatf("%0d", rule)};
       end
@@ -411,9 +488,15 @@ module commit_core_reset_tb;
       failing++;
     end
     delay = start + (first_slot + commit_edge - 1) * HCLK_PERIOD - rise_time;
-    $display("point parity=%0d phase=%0.3f edge=%0d delay=%0.3f bound=%0d reads=%b taken=%s result=%s",
-             parity, phase, commit_edge, delay, bound_edge, swept_read,
-             expected == SET_D ? "D" : expected == SET_C ? "C" : "B", rules == "" ? "pass" : {"rules", rules});
+    if (refusal) begin
+      $display("point parity=%0d phase=%0.3f edge=%0d delay=%0.3f bound=%0d reads=%b taken=%s resp=%s result=%s",
+               parity, phase, commit_edge, delay, bound_edge, swept_read,
+               expected == SET_D ? "D" : expected == SET_C ? "C" : "B", swept_resp, rules == "" ? "pass" : {"rules", rules});
+    end else begin
+      $display("point parity=%0d phase=%0.3f edge=%0d delay=%0.3f bound=%0d reads=%b taken=%s result=%s",
+               parity, phase, commit_edge, delay, bound_edge, swept_read,
+               expected == SET_D ? "D" : expected == SET_C ? "C" : "B", rules == "" ? "pass" : {"rules", rules});
+    end
   endtask
 
   initial begin
@@ -428,6 +511,10 @@ module commit_core_reset_tb;
     points    = 0;
     failing   = 0;
     flight_valid = 1'b0;
+    flight_held  = 1'b0;
+    refused_check = 1'b0;
+    current_edge = 1000;
+    refusal = $test$plusargs("refusal");
     @(posedge hclk);
     #0.2;
 

@@ -25,7 +25,7 @@ function show(text) {
   next
 }
 
-/^  rule [123]: / {
+/^  rule [1234]: / {
   details[++detail_count] = $0
   next
 }
@@ -36,13 +36,27 @@ function show(text) {
   delay = field("delay") + 0
   bound = field("bound") + 0
   result = field("result")
+  if (refuse) {
+    resp = field("resp")
+    if (resp == "ERROR") {
+      refused++
+      if (refused == 1 || edge < refused_min) refused_min = edge
+      if (refused == 1 || edge > refused_max) refused_max = edge
+    } else if (resp == "OKAY") {
+      okay++
+      if (okay == 1 || edge < okay_min) okay_min = edge
+    } else {
+      unparsed = unparsed ? unparsed : NR ": " $0
+      next
+    }
+  }
   if (bound > bound_max) bound_max = bound
   if (result == "pass") {
     if (edge >= rule) kept_pass++
     detail_count = 0
     next
   }
-  if (result !~ /^rules[123](,[123])*$/) {
+  if (result !~ (refuse ? "^rules[1234](,[1234])*$" : "^rules[123](,[123])*$")) {
     unparsed = unparsed ? unparsed : NR ": " $0
     next
   }
@@ -78,7 +92,7 @@ END {
   else if (!done) problem = "the sweep did not finish"
   else if (points != planned || done_points != planned || done_failing != failing + 0) \
     problem = points " point lines, " planned " planned, the bench counts " done_points " and " done_failing " failing"
-  else if (kept_pass + kept_fail == 0) problem = "no point keeps the integration rule"
+  else if (!refuse && kept_pass + kept_fail == 0) problem = "no point keeps the integration rule"
   if (problem != "") {
     print "FAIL " name ": " problem
     exit 1
@@ -86,6 +100,26 @@ END {
 
   printf "%s: clk %s ns, %d points, %d break a rule; COMMIT must read 1 in data phases ending at hclk edge %d after the rise or later\n", \
     name, clk, points, failing, bound_max + 1
+  if (refuse) {
+    if (refused > 0) {
+      printf "%s: %d points refuse the swept COMMIT with ERROR, address phase at hclk edge %d to %d after the rise of rst_n; %d end OKAY, from edge %d\n", \
+        name, refused, refused_min, refused_max, okay + 0, okay_min
+    } else {
+      printf "%s: no point refuses the swept COMMIT; %d end OKAY, from edge %d\n", name, okay + 0, okay_min
+    }
+    if (failing > 0) {
+      print "FAIL " name ": a COMMIT across the rise of rst_n breaks release 2.1's rules at " failing " points"
+      for (i = 1; i <= window_line_count; i++) show(window_lines[i])
+      for (i = 1; i <= kept_line_count; i++) show(kept_lines[i])
+      exit 1
+    }
+    if (refused == 0) {
+      print "FAIL " name ": no COMMIT write was refused, so the sweep does not reach the core reset"
+      exit 1
+    }
+    print "PASS " name ": every COMMIT across the rise of rst_n keeps release 2.1's rules (" points " points)"
+    exit 0
+  }
   if (failing > 0) {
     printf "%s: window from address phase at hclk edge %d to edge %d after the rise of rst_n, %.3f to %.3f ns from the rise\n", \
       name, edge_min, edge_max, delay_min, delay_max
