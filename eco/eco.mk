@@ -146,15 +146,18 @@ eco-views: eco
 eco-views-signoff:
 	$(MAKE) handoff-sdc-signoff $(ECO_VIEW_VARS)
 
+# each mode's patched constraints, named $(TOP)_MODE.sdc
+ECO_MODE_SDC_DIR ?= $(ECO_SRC)/constraints
+
 ifeq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR)))
 define eco_view_sdc
-$(VIEW_SDC_WORK)/draft_$(1).sdc: $(ECO_SRC)/constraints/$(TOP)_$(1).sdc $(SDC_FILES) flow/view_sdc.tcl
+$(VIEW_SDC_WORK)/draft_$(1).sdc: $(ECO_MODE_SDC_DIR)/$(TOP)_$(1).sdc $(SDC_FILES) flow/view_sdc.tcl
 	mkdir -p $$(dir $$@)
 	tclsh flow/view_sdc.tcl -sdc $$< -out $$@
 
 $(VIEWS_DIR)/$(TOP)_$(1).sdc: $(VIEW_SDC_WORK)/arrivals_$(1)_slow.tsv $(VIEW_SDC_WORK)/arrivals_$(1)_fast.tsv flow/view_sdc.tcl
 	mkdir -p $$(dir $$@)
-	tclsh flow/view_sdc.tcl -sdc $(ECO_SRC)/constraints/$(TOP)_$(1).sdc -slow $$(word 1,$$^) -fast $$(word 2,$$^) \
+	tclsh flow/view_sdc.tcl -sdc $(ECO_MODE_SDC_DIR)/$(TOP)_$(1).sdc -slow $$(word 1,$$^) -fast $$(word 2,$$^) \
 	  -netlist $(VIEWS_DIR)/$(TOP).v -parasitics '$(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef' -out $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call eco_view_sdc,$(mode))))

@@ -97,14 +97,16 @@ foreach swap $eco_drivers {
 }
 
 # the cones' gates, named after the patched netlist with an eco_ prefix; new registers keep the patched
-# netlist's names, as the equivalence check and the crossings name them, and are scan flops
+# netlist's names, as the equivalence check and the crossings name them, with their brackets escaped as
+# the database holds every other name, since the layout's readers take a bare bracket for a bus bit, and
+# they are scan flops
 set new_insts {}
 foreach cell $eco_cells {
   lassign $cell name master_name pins
   set inst_name eco_$name
   if {$name in $eco_added} {
     set master_name $scan_master
-    set inst_name $name
+    set inst_name [string map {[ \\[ ] \\]} $name]
   }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
