@@ -22,8 +22,18 @@ which the crossings, the counts in cycles and the constraints were worked
 through at the new ratio of the two clocks and the slave was simulated around
 a core reset. Finding 37 came from the search for the cause of the 4.9 ps
 left open in release 1.2. Finding 38 came from the warnings of synthesis,
-which were read again after release 2.0. Every finding came with a case that fails on the
-plan or the design, or with the run that shows it. The runs are testbench runs (``+test=NAME``), the assertions are in
+which were read again after release 2.0. Findings 39 and 40 came from working
+through every port of release 2.1, the grade with its functional ECO, at each
+reset alone, at both together, at both overlapping in either order and at the
+first access after each, against the RTL and the interface specification,
+with the register slave simulated alone around both resets. Finding 41 came
+from a review of release 2.1's slave by a reviewer who had no part in it, who
+worked cycle by cycle around the rise and fall of ``rst_n`` at 800 ps and at
+every alignment of the 0.799 ns bench, with core resets of one and two edges,
+fabric resets inside them and COMMITs in traffic, and simulated the slave
+with the first flop of each synchronizer resolving early or late. Every finding
+came with a case that fails on the plan or the design, or with the run that
+shows it. The runs are testbench runs (``+test=NAME``), the assertions are in
 the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
 
 .. list-table::
@@ -416,12 +426,20 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
        pending, and a second COMMIT can change the transfer registers while
        the core may copy them, which the interface specification forbids
        (section Resets, Core reset alone).
-     - None in the design: the RTL of releases 1.1 and 1.2 is frozen, and the
-       grade keeps release 1.2's function. Integration rule: no COMMIT write
-       while ``rst_n`` is 0 or before the eighth rising ``hclk`` edge after it
-       rises (integration notes, section Resets). Open for a later release.
-     - ``make commit-core-reset`` and ``make g1250-commit-core-reset``, a
-       listed miss on both slaves; every point that keeps the rule passes
+     - Fixed in release 2.1 by the functional ECO (``eco_1250/``). The core
+       takes no copy and keeps its acknowledge rule for 16 ``clk`` cycles
+       after its reset, and the slave refuses a COMMIT write with ERROR until
+       it has seen the core come back (interface specification, section
+       Resets, Core reset alone). Open in releases 1.2 and 2.0, whose RTL is
+       frozen, with the integration rule: no COMMIT write while ``rst_n`` is 0
+       or before the eighth rising ``hclk`` edge after it rises (integration
+       notes, section Resets).
+     - ``+test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse``, which
+       fails on the grade's frozen RTL, ``make g1250-eco-commit-core-reset``,
+       the COMMIT sweep on the release 2.1 slave with no listed miss, and
+       ``make g1250-eco-reset-order``; fault ``commit_taken_in_reset``. ``make commit-core-reset`` and ``make
+       g1250-commit-core-reset`` stay listed misses on the slaves of 1.2 and
+       2.0, where every point that keeps the rule passes.
    * - 37
      - minor
      - Loaded as two modes of one OpenROAD session, the plain constraints gave
@@ -448,3 +466,70 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
        every other register.
      - ``make pointer-range``, and ``make pointer-range-bad``, in which each
        bound lowered by one fails at its own assertion
+   * - 39
+     - serious
+     - In release 2.1 a fabric reset in the core's 16 cycles after a core
+       reset can leave COMMIT pending for good. Two sets have been committed
+       and copied, so request and acknowledge are 0 and a set is valid.
+       ``rst_n`` rises, and at ``clk`` edge 3 after the rise the core sets its
+       acknowledge apart (1). ``hresetn`` falls 2 ns after the rise and is 0
+       at two ``hclk`` edges. The fabric side resets at ``hclk`` edge 4 (request
+       0, set withdrawn) and settles at edges 5 to 9, its request following the
+       synchronized acknowledge, so it takes the stale 1 at edges 6 and 7 and
+       returns to 0 at edge 8. The core follows the request in turn, to 0 at
+       ``clk`` edge 12 once it sees the withdrawal and back to 1 at edge 17,
+       and its live flag rises at edge 18 and freezes the acknowledge at 1.
+       Settling ends at ``hclk`` edge 9 with request 0 and acknowledge 1.
+       COMMIT[0] then reads 1 with nothing pending, every COMMIT write is
+       ignored with OKAY and no copy follows, until the next reset of either
+       domain. Release 2.0 follows the request in the core's first cycle
+       only, so its two sides form no loop.
+     - Fixed in the same ECO. In the 16 cycles the core's acknowledge
+       follows the request in the first cycle, as in release 1.2, and after
+       it only while the set-valid level is 1, so that after a fabric reset
+       only the fabric side follows and it settles on the core's last
+       acknowledge.
+     - ``make g1250-eco-reset-order`` (fabric resets across the core's 16
+       cycles, after which a COMMIT must be taken and copied); fault
+       ``ack_follows_always``
+   * - 40
+     - minor
+     - In release 2.1 a COMMIT with its address phase at ``hclk`` edges 1 to 4
+       after ``rst_n`` falls can be taken after the internal core reset has
+       asserted, since the fabric side has not yet seen the live flag fall. If
+       it carries the first set since the last fabric reset and the core reset
+       is two ``clk`` edges long, its set-valid level can reach the core as
+       late as ``clk`` edge 8 or 9 after the fall. The internal core reset
+       releases just after edge 4, a first-tile descriptor is taken at edge 5,
+       and the tile sequencer decides on the copy at edge 7, so the first frame
+       after the reset runs with zero shadows.
+     - None needed. The commit is fabric state and is not lost. The core
+       copies it at its first frame start after the reset, or at the next
+       one in this case, which the order of a commit and a frame start
+       allows (interface specification, section Concurrent requests).
+     - ``make g1250-eco-reset-order``, whose random resets take COMMITs at
+       edges 1 to 4 after the fall, count them among the cases that must be
+       reached, and require each to be copied after the reset. The
+       frame that runs with zero shadows in the case above is not checked
+       by it
+   * - 41
+     - serious
+     - In release 2.1 the core reset cleared the acknowledge and the live flag
+       at the same ``clk`` edge, and the two cross to ``hclk`` in synchronizers
+       of their own, which can resolve one edge apart. At 0.799 ns, with a set
+       committed and not yet copied (request 0, acknowledge 1), the reset
+       clears both 2.4 ns after ``rst_n`` falls, at an ``hclk`` edge that the
+       acknowledge's first flop takes on time and the flag's late. For one
+       ``hclk`` cycle the fabric side sees the new acknowledge with the flag
+       still 1, so COMMIT[0] reads 0 and a second COMMIT is taken and
+       replaces the pending set, which never reaches the core. With nothing
+       pending (request 1, acknowledge 1) the same skew makes a COMMIT write
+       end OKAY with no effect.
+     - Fixed in the same ECO. The core reset clears the acknowledge only once
+       the flag is 0, one cycle after it, and a reset of one cycle leaves the
+       acknowledge to the first cycle after the release, so every change of
+       the acknowledge that a reset causes reaches the fabric no earlier than
+       the flag's. The power-up rule counts five ``clk`` edges instead of four.
+     - ``make g1250-eco-reset-order`` with first-flop resolution chosen for
+       each synchronizer, and ``make g1250-eco-reset-order-bad``; fault
+       ``ack_cleared_with_live``

@@ -46,16 +46,88 @@ input, and the timing views carry it. A top that asserts ``hresetn`` from an
 ``hready`` and ``hresp`` sinks as a single-cycle path, so that the forced
 response is there at the first edge after the fall.
 
-Software must not write COMMIT while ``rst_n`` is 0, nor with an address phase
-before the eighth rising edge of ``hclk`` after ``rst_n`` rises. A COMMIT in the
-first two (889 ps) or three (800 ps) edges after the rise can be taken before
-the core has made its set pending again, after which COMMIT reads 0 while the
-copy is still pending, and a second COMMIT can change the transfer registers
-while the core may copy them (design review, finding 36). Every COMMIT that
-keeps this rule behaves as the interface specification gives (``make
-commit-core-reset``). The SoC's reset controller can hold the AHB-Lite
-manager off the block for those eight edges, or software can wait 16 ns after
-it releases ``rst_n``.
+In releases 1.2 and 2.0, software must not write COMMIT while ``rst_n`` is 0,
+nor with an address phase before the eighth rising edge of ``hclk`` after
+``rst_n`` rises. A COMMIT in the first two (release 1.2, 889 ps) or three
+(release 2.0, 800 ps) edges after the rise can be taken before the core has
+made its set pending again, after which COMMIT reads 0 while the copy is still
+pending, and a second COMMIT can change the transfer registers while the core
+may copy them (design review, finding 36). Every COMMIT that keeps this rule
+behaves as the interface specification gives (``make commit-core-reset`` and
+``make g1250-commit-core-reset``). The SoC's reset controller can hold the
+AHB-Lite manager off the block for those eight edges, or software can wait
+16 ns after it releases ``rst_n``. Release 2.1 drops the rule (section COMMIT
+at a core reset in release 2.1).
+
+COMMIT at a core reset in release 2.1
+-------------------------------------
+
+Release 2.1 is the 1.25 GHz grade with a functional ECO of its register slave,
+which refuses a COMMIT while the core is in reset or has not yet settled after
+it. The ECO is the fix for finding 36, so the rule above is dropped for
+release 2.1 and kept for releases 1.2 and 2.0. The handshake is otherwise
+unchanged. Software writes the working set, polls COMMIT[0] until it reads 0,
+and then writes COMMIT, as in every release.
+
+.. list-table:: COMMIT in release 2.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - state of the block
+     - COMMIT[0] reads
+     - a COMMIT write
+   * - core in reset or settling, from shortly after ``rst_n`` falls until
+       16 ``clk`` cycles after the internal core reset releases, plus the
+       crossing to ``hclk``
+     - 1
+     - ERROR response, no effect
+   * - first four ``hclk`` cycles after a fabric reset, core settled
+     - 1
+     - held with wait states until they pass, then taken or ignored by the
+       rules below
+   * - core settled, a set committed since the last fabric reset and not yet
+       copied again by the core
+     - 1
+     - ignored (OKAY, no effect)
+   * - core settled, nothing pending
+     - 0
+     - taken
+
+The ERROR response lasts two cycles (``hreadyout`` 0 with ``hresp`` ERROR,
+then ``hreadyout`` 1 with ``hresp`` ERROR), whatever data the write carries,
+and neither the transfer registers nor the request toggle change. A write
+refused in its first data cycle stays refused in the second, even if the core
+settles between them. The slave answers with ERROR rather than wait states
+because ``rst_n`` can stay 0 for any time, and unbounded wait states would hold
+the AHB-Lite layer and every other slave on it. Software that polls COMMIT[0]
+for 0 before it writes COMMIT meets the ERROR only when a core reset falls
+between the read and the write, since COMMIT[0] reads 1 over the same
+interval. A COMMIT write that ends with ERROR was not taken and is written
+again once COMMIT[0] reads 0. Reads of COMMIT and every other register access
+are unchanged and end OKAY. A COMMIT write sees at most six wait states (up to
+two while the internal fabric reset releases and the four settling cycles
+after it), and a refusal at their end adds the first cycle of its ERROR
+response, so ``hreadyout`` is 0 for at most seven cycles of one COMMIT write.
+
+A COMMIT that the slave took just before it saw the reset is not lost. The
+transfer registers hold the new set, COMMIT[0] reads 1, and the core copies
+that set at its first frame start after the reset. A frame start that the tile
+sequencer requests while the core settles waits for the copy until the core
+has settled, and the copy timing is otherwise as before. The 16 settling
+cycles cover the request of such a COMMIT only while the ``hclk`` period is at
+most three ``clk`` periods (2.4 ns at 800 ps), and the fabric's 2.0 ns is
+within that. The interface specification (section Resets) gives the ``hclk``
+edges at which a COMMIT around the fall and the rise of ``rst_n`` is taken or
+refused.
+
+At power-up, ``hresetn`` must stay 0 until ``clk`` has run five rising edges
+and then ``hclk`` three with ``rst_n`` at 0, because the fabric side's view of
+the core's state is unknown until the core reset has asserted and crossed to
+``hclk``. The earlier rule, ``rst_n`` at 0 until ``hclk`` has run three rising
+edges with ``hresetn`` at 0, also stands.
+
+Release 2.1 has not been signed off. Its COMMIT sweep across a core reset and
+its sign-off figures are R21-PENDING.
 
 DMA and acoustic source
 =======================
@@ -661,6 +733,76 @@ power checks, runs/signoff_run.rst). The power and the drop rest on the
 SRAMs' typical-only views and are estimates. The supply pins are 10 VDD and 10
 VSS straps of 1.6 µm on M9, across the L-shaped footprint.
 
+The grid has M1 and M2 rails of 18 nm along the rows, vertical M5 straps of
+120 nm and horizontal M6 straps of 288 nm at a pitch of 5.4 µm, M7 straps of
+544 nm at 10.8 µm, and the M8 and M9 mesh of 1.6 µm at 21.6 µm
+(``flow/power.tcl``). At each pitch the grid places one VDD and one VSS
+strap.
+
+Last row under the notch
+------------------------
+
+The last row under the notch runs to the core's east edge, and its VDD rail
+lies on the notch's edge, at y 88.830 µm. West of the notch's corner (x
+134.244 µm) the M5 straps cross that rail and join it through via stacks, the
+last of them at x 131.172 µm. East of the corner no strap reaches the rail
+inside the outline, since the notch is blocked on every layer. In the grade's
+routed layout (DEF md5 64d92ea8) the 13 VDD straps on M5 there, at x 136.572
+to 201.372 µm, end at y 88.521 µm on their via to the M6 VDD strap at y
+88.377 µm, and their last stacks down to the rails are on the VDD rail of the
+row below (y 88.290 µm). The rail on the notch's edge is therefore fed along
+M1 and M2 from the west alone.
+
+The grade keeps logic out of that row east of the notch's corner
+(``grade_1250/floorplan.tcl``), which leaves the row to its taps, its end cap
+and fill:
+
+.. list-table:: Static drop on VDD at the last row under the notch (sign-off ir check)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layout
+     - row east of the corner
+     - worst drop on VDD
+   * - grade, commit 51f735a (second whole run)
+     - lane 0's registers, placed there with release 1.2's pins
+     - 3.02% (21.1 mV), at that rail
+   * - grade from commit 40e6312 (``--only power,ir`` run, release runs of
+       9cbe688 and 83782f2)
+     - taps and fill
+     - 1.28% (9.0 mV), inside the core
+   * - release 1.2, frozen flow (release run of 537583b)
+     - cells
+     - 2.00% (14 mV)
+
+With logic in the row, the drop along the rail rose from 0.8% at x 130 µm to
+3.02% at x 170 µm. The ECO of release 2.1 must not change the grid, so the row
+stays empty in release 2.1.
+
+A later base that needs the row for logic must feed that rail from inside the
+outline. The two ways below are a proposal, and neither has been built or
+measured:
+
+* M3 stubs. At each of the 13 VDD straps east of the corner, a vertical M3
+  stub runs from the stack on the VDD rail at y 88.290 µm up to the rail on
+  the notch's edge, with a VIA23 at each end. The stubs tie the edge rail to
+  the rail below every 5.4 µm, pass over the VSS rail between the two without
+  contact, and take one M3 track (36 nm pitch) for 0.54 µm each.
+* Short M5 segments. Each VDD strap east of the corner continues from y
+  88.521 µm to the notch's edge, or a segment between two straps starts on the
+  M6 VDD strap at y 88.377 µm, which runs under the whole row to x 201.432 µm.
+  Each segment ends on the rail with a stack of VIA45, VIA34 and VIA23, as the
+  straps west of the corner do. The segment, its vias and their landing pads
+  must stay inside the outline and keep the M5 spacing to the notch's routing
+  obstructions, which start one site (54 nm) above the edge.
+
+The base's sign-off ir check must then show the drop on VDD within the
+specification's 3% with logic placed in the row, on a placement that puts cells
+there as release 1.2's pins did, and the drop along the rail must no longer
+rise towards the east. The notch-top check and ``make check-abstract`` must
+still pass, so that nothing of the new metal lies over the notch, and the
+floorplan addition's blockage of the row is removed in that base alone.
+
 Scan
 ====
 
@@ -768,9 +910,9 @@ and the acoustic source must supply 12.5% more bytes a second for the frame
 to stay within its bound; a slower supply lengthens tiles and loses no word.
 The SRAMs' power figures scale with the clock (4.45 mW for each 256x128 and
 2.78 mW for each 256x64 macro), and the block's own power and static drop
-are given in the README's status table. The rule for COMMIT after a core
-reset (section Resets) holds for the grade too; there the window is one
-``hclk`` edge longer.
+are given in the README's table of targets. The rule for COMMIT after a core
+reset (section Resets) holds for release 2.0, where the window is one ``hclk``
+edge longer, and release 2.1 drops it.
 
 The grade's hand-off views are the set of release 1.2 and are made the same
 way, from the grade's layout, into ``build/g1250/views/`` (``make
@@ -785,3 +927,241 @@ The grade's synchronizers on ``clk`` have 613 to 660 ps of slack after their
 first flop at SS (``make g1250-sync-slack``), in a period 89 ps shorter than
 release 1.2's. No mean time between failures is stated for either part,
 because the kit gives no resolution constant for its flops.
+
+Building and checking
+=====================
+
+Release 1.2's RTL is ``rtl/`` with the ECO's patch ``eco/rtl.patch``, which
+make applies to a copy in ``build/eco/src``. The grade's file list,
+``grade_1250/design.json``, takes the modules that the ECO left alone from
+``rtl/`` and the two that it changed as RTL files in ``grade_1250/rtl/``, which
+``make g1250-rtl-check`` holds equal to the patched copy. The grade's
+functional constraints are ``constraints/mangart_dsc_1250_func.sdc``, which
+share the common and shift-mode files. Both parts run the same flow scripts and
+make files. ``make g1250-TARGET`` runs ``make TARGET`` for the grade in
+``build/g1250``, with its file list, its constraints, release 1.2's pins from
+the committed abstract ``handoff/release_1_2/mangart_dsc.lef``
+(``PIN_PLACEMENT``), and one floorplan addition, ``grade_1250/floorplan.tcl``.
+Both parts use the locked bench, the grade at ``+period_ns=0.800``. Release
+2.1's RTL change is ``eco_1250/rtl.patch``, which make applies to a copy of the
+grade's sources in ``build/g1250/eco/src``.
+
+The test command is ``make ci``, which ``.ci/run`` calls after installing what
+it needs. For the 1.25 GHz grade it runs the sign-off function checks (lock,
+design, bench, coverage, mutants), synthesis and the flow through placement
+with its gates (unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies), the equivalence proof of the placed
+netlist against the RTL, the early sign-off run on the placed layout and the
+floorplan target check. For release 1.2 it runs the lock, design and bench of
+both configurations. It also runs the pointer proof (``make pointer-range``).
+The steps run in four lanes side by side: the grade's function checks with 11
+threads, then synthesis, placement, the checks of the placed layout and the
+pointer proof with 4, and the bench of each of release 1.2's two
+configurations with 2 each, since each waits mostly on one compile of the
+bench. The ECO's patched copy of the sources is written before the lanes
+start. The first failing step stops the others and is named.
+
+``make signoff`` builds the grade from a clean checkout to GDS and its hand-off
+views, and runs the whole sign-off of ``signoff/mangart_dsc_1250.toml`` with
+the project's own checks and the views' checks beside it.
+``make signoff SIGNOFF_ARGS=--release`` adds the release bars. The grade's own
+checks are the floorplan, SLVT, port clock, refill, scan-shift and four-state
+checks of release 1.2 on its layout, the unit benches, the COMMIT sweep across
+a core reset, release 1.2's power-up check on its slave (``make
+g1250-powerup``), the equality of its RTL files with release 1.2's (``make
+g1250-rtl-check``), the bench at 0.799 ns (``make g1250-bench-spread``), the
+abstract against release 1.2's (``make check-abstract``), the proof that the
+window controller's and persistence unit's FIFO pointers stay inside their
+arrays (``make pointer-range``, shared by every part), and the views'
+read-back, port timing, notch top, plain constraints and two-corner session,
+each with the bad input it must reject. ``make signoff-release-1.2`` rebuilds
+release 1.2's two layouts and signs off both configurations, one after the
+other, with their own checks and views (``make own-checks``, ``make
+eco-own-checks``, ``make eco-views``).
+
+Other targets are ``make lint``, ``make synth counts``, ``make g1250-place``,
+``make g1250-place-endpoints``, ``make g1250-sync-slack``, ``make
+g1250-images``, ``make eco-images``, ``make unit-benches``, and
+``tests/run_bench.sh`` for release 1.1's bench alone. The hand-off views of
+each part (section Hand-off) are written to ``build/g1250/views/`` for the
+grade, ``build/eco/views/`` for release 1.2 and ``build/views/`` for the layout
+of release 1.1.
+
+.. list-table:: Repository
+   :header-rows: 1
+   :widths: 20 80
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - SystemVerilog RTL, one module per file
+   * - ``model/``
+     - bit-exact reference model (SystemVerilog package)
+   * - ``tb/``
+     - top-level testbench, unit benches, scan and four-state benches, own
+       simulation models of the macros and the clock-gate cell
+   * - ``constraints/``
+     - SDC by mode (func, shift) for release 1.2, the grade's functional SDC,
+       in ps and fF
+   * - ``flow/``
+     - floorplan, power grid, placement, scan, clock tree, routing, GDS and
+       view scripts, one a stage
+   * - ``handoff/``
+     - writer, make file and plainness check of the plain hand-off
+       constraints, one file for each mode and corner, the two-corner session,
+       and release 1.2's abstract as the grade's reference
+   * - ``eco/``
+     - the ECO of release 1.2: RTL, constraints and bench patches, the netlist
+       comparison, the stage on the routed layout, its make file and design
+       description, the pictures of its new cells
+   * - ``eco_1250/``
+     - the ECO of release 2.1 on the grade
+   * - ``grade_1250/``
+     - the 1.25 GHz grade: its design description, its two RTL files, its make
+       file and its floorplan addition
+   * - ``tools/``
+     - synthesis script, equivalence job, tool variables
+   * - ``scripts/``
+     - generators and the project's own checks
+   * - ``signoff/``
+     - sign-off configurations of release 1.1, of the ECO and of the 1.25 GHz
+       grade, locked limits, pending items
+   * - ``doc/``
+     - specification, interface, review table, integration notes, layout
+       pictures
+   * - ``runs/``
+     - table of runs, run records, sign-off figures
+   * - ``tests/``
+     - bench runner, own checks' make files, the ECO's power-up check, the
+       COMMIT sweep, the unit benches' and the abstract comparison's make
+       files, own test inputs in ``tests/cases/``
+
+Known limits
+============
+
+COMMIT after a core reset, releases 1.2 and 2.0 (review finding 36)
+   A COMMIT whose address phase comes within two (release 1.2) or three
+   (release 2.0) ``hclk`` edges after ``rst_n`` rises is taken before the core
+   has made its set pending again, against the interface specification
+   (section Resets, Core reset alone), with the effects given in section
+   Resets. This is serious and open for those releases, because the RTL of
+   releases 1.1 and 1.2 is frozen and the grade keeps release 1.2's function.
+   ``make commit-core-reset`` and ``make g1250-commit-core-reset`` show it as a
+   listed miss, and show that every COMMIT from the eighth ``hclk`` edge after
+   the rise on behaves as specified, which is the integration rule. It is to
+   be fixed in release 2.1, which has not been signed off (section COMMIT at a
+   core reset in release 2.1).
+
+COMMIT in release 2.1
+   The settling cycles of release 2.1 cover a COMMIT taken just before the
+   slave saw a core reset only while the ``hclk`` period is at most three
+   ``clk`` periods (section COMMIT at a core reset in release 2.1).
+
+Footprint cut short
+   A footprint cut short by its source swallows the next descriptor as
+   samples, so that tile is lost from the persistence streams' count until the
+   next core reset. STATUS.SOT_IN_FOOTPRINT flags it (interface specification,
+   section Tile count).
+
+COMMIT after a fabric reset
+   COMMIT reads 1 for four ``hclk`` cycles after every fabric reset, and a
+   COMMIT write in them is held with wait states (release 1.2 and later).
+
+Layout of release 1.1
+   The layout of release 1.1 (``signoff/mangart_dsc.toml``) keeps that
+   release's fabric reset. After a reset of two edges, an access at the first
+   edge after the rise ends with OKAY and no effect, and ``hreadyout`` can be
+   0 in reset. Release 1.2 is the ECO layout (``signoff/mangart_dsc_eco.toml``).
+
+Fabric reset
+   The ECO's reset rules rest on the fabric keeping the protocol's (section
+   Resets): ``htrans`` IDLE and ``hready`` 1 while ``hresetn`` is 0, a pin free
+   of glitches, and at power-up ``rst_n`` held at 0 until ``hclk`` has run
+   three edges with ``hresetn`` at 0 (review finding 27). The forced response
+   reaches the ports through a combinational arc of about 90 to 100 ps at SS,
+   so it is there only at edges that come that long, plus the fabric's own
+   delay, after the fall. A bad-size transfer whose ERROR response reaches an
+   edge at which ``hresetn`` is 0 ends OKAY with no effect (finding 30).
+
+Late synchronizer resolution
+   Late resolution of a synchronizer cannot occur in zero-delay simulation.
+   The bench stands in for it with the pin's timing, and the review's harness
+   chose it directly.
+
+Power-up phase (fault c)
+   Fault c, a phase left at power-up that outlives a short reset, could not be
+   set up by the bench, which cannot reach the capture flops. ``make
+   eco-powerup`` places the power-up states itself. On release 1.1 it shows
+   the phase holding the bus after the rise, but no register changing (review
+   finding 25).
+
+Unit benches
+   ``make unit-benches`` runs the seven unit benches, and all pass on the
+   grade's RTL. On release 1.1's RTL the register slave's bench is a listed
+   miss, because that slave's capture flops keep ``hreadyout`` unknown in four
+   states from power-up, and from a zero start it shows the fabric-reset faults
+   that the ECO mends.
+
+Early buffer release
+   A seeded fault that releases an acoustic buffer without waiting for its
+   refill reads goes unseen, because the release latency alone keeps the next
+   footprint write off the last refill read (run record Second reading of the
+   plan: five cases), so it has no fault entry.
+
+Assertions
+   The RTL's immediate assertions are evaluated in the first edges after
+   power-up, before the internal reset acts, and can fire from a random start.
+   The sign-off bench starts from zeros, and the gate-level runs have no
+   assertions.
+
+Four-state reset check
+   The check starts through the test-mode bypass, because the synchronizer
+   flops have no reset and stay unknown in four states until clocked.
+
+Abstract on the OVERLAP layer
+   The abstract gives the L-shaped footprint on the OVERLAP layer, which the
+   kit's technology LEF leaves out, so a top must create that layer in its
+   database before it reads the abstract. OpenROAD's global placer still
+   counts the whole bounding box as taken, and its placement check lets macros
+   overlap a block, so the top places what goes into the notch itself, and the
+   project's check compares the macros with the footprint on its own (section
+   Abstract).
+
+Plain constraints
+   The plain hand-off SDC files (one for each mode and corner) were read in
+   OpenROAD only. OpenROAD's ``define_scene`` clears the port loads of its
+   mode, which was the cause of the 4.9 ps left open in release 1.2, so a
+   session that times both corners must read each file after its own scene
+   (``handoff/two_corner_session.tcl``, ``make handoff-two-corner``). In such a
+   session the kit's FF RVT library, which has one more arc on its XOR2, XNOR2
+   and HAxp5 inputs than the SS library, times some internal paths
+   differently, while the block's worst figures do not change. The per-mode
+   files of release 1.1 are still written and hold both corners' registers in
+   Tcl. Timing the shift mode needs the kit's clock-gate cells without the
+   condition on their falling GCLK arc, as sign-off reads them (section
+   Constraints).
+
+Crossings at 800 ps
+   At 800 ps the bench's clocks repeat every 4 ns, so the locked runs meet
+   each crossing at five alignments. ``make g1250-bench-spread`` runs the
+   twelve runs again at 0.799 ns, which walks through every alignment (review
+   finding 32). The synchronizers have 613 to 660 ps after their first flop on
+   ``clk`` in the grade, and no mean time between failures is stated, because
+   the kit gives no resolution constant for its flops (finding 33).
+
+Last row under the notch
+   The grade keeps logic out of the last row under the notch east of its
+   corner (``grade_1250/floorplan.tcl``), after its drop there reached 3.02%.
+   Release 1.2's layout, whose flow is frozen, has cells in that row, and its
+   signed-off drop is 2.00% (section Last row under the notch).
+
+Sampled DRC
+   DRC runs on sampled windows (63 of 315), which need not include the ECO's
+   cells. The router reported no violation on the ECO's nets.
+
+Estimates
+   The SRAM views are typical only (timing derated by 10%, power from the
+   specification's figures), so timing through the macros, power and IR drop
+   are estimates. The fakeram macros are black boxes in the GDS, DRC and LVS.
+   ASAP7 has no LVS deck and no antenna rules, and the slow and fast SPEF are
+   the same because the kit has one set of extraction rules.

@@ -449,6 +449,8 @@ AHB-Lite requires for a word size.
    * - address phase taken while the slave's internal reset is asserted
      - wait states until that reset releases, then the response above
        (section Transfers at reset edges)
+   * - COMMIT write while the core's synchronized live flag is 0, release 2.1
+     - ERROR in two cycles, no effect (section Resets, Core reset alone)
    * - any edge at which ``hresetn`` is 0
      - ``hreadyout`` 1 and ``hresp`` OKAY (section Resets)
 
@@ -718,7 +720,13 @@ pin enters only the first of the two flops.
        with ``hresetn`` at 0, because a phase left in the AHB-Lite capture
        flops can complete at the first of them if the synchronizer powers up
        released, and a COMMIT write among them would otherwise reach a
-       running core
+       running core. In release 2.1 ``hresetn`` must also stay 0 until
+       ``clk`` has run five rising edges and then ``hclk`` three with
+       ``rst_n`` at 0. The synchronizer that carries the core's live flag
+       (section Core reset alone) has no reset, and its output is known only
+       once the internal core reset has cleared the flag and two or three
+       ``hclk`` edges have carried the 0. Until then COMMIT could read either
+       value and a COMMIT write could be taken or refused.
    * - ``test_mode`` = 1
      - the pins act directly as the internal resets, without the flops, for
        scan shift
@@ -744,14 +752,14 @@ in the timing views) plus the fabric's own delay to its ``hready`` and
 ``hresp`` sinks before the first edge at which it is taken as 0. A fall that
 arrives later is seen at the next edge. A wait state or an ERROR response in
 progress when ``hresetn`` falls therefore ends at once, and a transfer of a bad
-size that ends at an edge at which ``hresetn`` is 0 ends with OKAY and no
-effect, since the manager is in reset. When ``hresetn`` rises, the two ports
-return to the slave's own response. That response is 1 and OKAY unless the
-manager broke the reset rule above (section Transfers at reset edges), so
-they change only at an edge, as usual. In functional mode this is the only
-path from a reset pin to a port. The pin must be free of glitches, since a
-pulse shorter than two edges can end an ERROR response early without
-resetting the domain.
+size, or in release 2.1 a refused COMMIT write, that ends at an edge at which
+``hresetn`` is 0 ends with OKAY and no effect, since the manager is in reset.
+When ``hresetn`` rises, the two ports return to the slave's own response. That
+response is 1 and OKAY unless the manager broke the reset rule above (section
+Transfers at reset edges), so they change only at an edge, as usual. In
+functional mode this is the only path from a reset pin to a port. The pin must
+be free of glitches, since a pulse shorter than two edges can end an ERROR
+response early without resetting the domain.
 
 Outside its internal reset, the slave's capture flops take a new address
 phase only when ``hready`` is 1 and the slave's own response, which comes from
@@ -804,17 +812,79 @@ acoustic source restarts with the first-tile descriptor of a frame. If a set
 has been committed since the last fabric reset, the core copies the transfer
 registers again at the first frame start after the reset, so the first frame
 after a core reset is converted with the set that software reads back. No tile
-starts before that copy.
+starts before that copy. In release 2.1 the copy also waits for the core's
+live flag (below), so a frame that starts in the first 16 cycles after the
+internal release waits for it.
 
 A core reset clears the counts, the event toggles, the collected changes and
 the previous snapshot together, so a core reset alone raises no STATUS event.
 Events from before the reset that were already reported stay in STATUS.
 
-When a set has been committed since the last fabric reset, COMMIT[0] reads 1
-from shortly after the core reset releases until the core has copied the set
-again, and a COMMIT write in that time is ignored. While ``rst_n`` is 0,
-COMMIT[0] can read either value, and a COMMIT write is taken only when it
-reads 0.
+COMMIT around a core reset differs between releases. In releases 1.1, 1.2
+and 2.0, when a set has been committed since the last fabric reset, COMMIT[0]
+reads 1 from shortly after the core reset releases until the core has copied
+the set again, and a COMMIT write in that time is ignored. While ``rst_n`` is
+0, COMMIT[0] can read either value, and a COMMIT write is taken only when it
+reads 0. A COMMIT whose address phase comes in the first two rising ``hclk``
+edges after ``rst_n`` rises, or the first three at the grade's 800 ps, can be
+taken before the core has made its set pending again. COMMIT[0] then reads 0
+while a copy is pending, and a second COMMIT can change the transfer
+registers while the core may copy them (design review, finding 36). Releases
+1.2 and 2.0 therefore keep the integration rule, which allows no COMMIT write
+while ``rst_n`` is 0, nor with its address phase before the eighth rising
+``hclk`` edge after ``rst_n`` rises (integration notes, section Resets).
+
+Release 2.1 needs no such rule. The core side of the slave keeps a live flag
+(``core_live``), which the internal core reset clears and which is set 16
+``clk`` cycles after the internal reset releases. While the flag is 0 the core
+takes no copy and keeps its acknowledge apart from the request while a set is
+valid, so that the set stays pending. A copy that the tile sequencer asks for
+in that time is held and taken when the flag rises. With the flag at 1 the copy
+timing is that of the earlier releases. The flag reaches the fabric side
+through a two-flop synchronizer on ``hclk``. While the synchronized flag is 0,
+COMMIT[0] reads 1, and a COMMIT write, whatever its data, gets an ERROR
+response and has no effect, so neither the transfer registers nor the request
+change. The slave decides in each cycle of the data phase once its own internal
+reset has released. A COMMIT write is refused in the first such cycle in which
+the synchronized flag is 0, and the refusal holds through the second cycle of
+the ERROR response even if the flag rises in between. Reads of COMMIT and all
+other accesses keep their responses. Once the synchronized flag is 1, COMMIT[0]
+reads 1 if a set has been committed since the last fabric reset, until the core
+has copied it again at its first frame start after the reset, and 0 otherwise,
+and a COMMIT write is taken or ignored by the usual rule.
+
+The slave answers with an ERROR and not with wait states because ``rst_n`` can
+be held at 0 for any time, and wait states without a bound would hold the
+AHB-Lite layer and every other slave on it. The ERROR ends in two cycles and
+tells the manager that the write was not taken. COMMIT[0] reads 1 over the
+same interval, so software that polls COMMIT[0] for 0 before it writes COMMIT
+meets the ERROR only when a core reset falls between the read and the write.
+A COMMIT write presented as the protocol requires sees at most six wait
+states, up to two while the internal fabric reset releases and the four
+settling cycles after it (section Fabric reset alone). A refusal at their end adds the first cycle of its ERROR
+response, so ``hreadyout`` is 0 for at most seven cycles of one COMMIT write.
+
+A COMMIT that the fabric side takes in the first edges after ``rst_n`` falls,
+before the synchronized flag has fallen, is not lost. The transfer registers
+hold its set, COMMIT[0] reads 1, and the core copies that set at its first
+frame start after the reset. Such a commit changes the request at most about
+6 ns after the live flag falls, and the change reaches the core within three
+``clk`` cycles more. The 16 cycles (12.8 ns at 800 ps) keep the acknowledge
+rule and hold copies off until that change has arrived and the transfer
+registers have been still for several cycles, with about 3.6 ns to spare, and
+the acknowledge then reaches the fabric side no later than the flag does. The
+argument holds while the ``hclk`` period is at most three ``clk`` periods. When
+that set is the first since the last fabric reset and the core reset is short,
+the first frame can start before the set has reached the core, and the set is
+then used from the next frame, as for any commit that reaches the core near a
+frame start (section Concurrent requests).
+
+Nothing changes the transfer registers while the core may copy them. The core
+copies only while its flag is 1, and the fabric side takes a commit only while
+the synchronized flag is 1 and no commit is pending. A commit taken near the
+fall therefore meets no copy in progress, and none is taken while the core
+leaves reset. The edges of each case are given in section Transfers at reset
+edges.
 
 Fabric reset alone
 ------------------
@@ -845,7 +915,10 @@ While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
      - none requested until the next COMMIT write. COMMIT[0] reads 1 for the
        first four ``hclk`` cycles after the internal reset releases, and a
        COMMIT write in them waits with ``hreadyout`` 0 until they have passed
-       and is then taken.
+       and is then taken. In release 2.1 COMMIT[0] also reads 1 while the
+       core's synchronized live flag is 0, and a COMMIT write that finds the
+       flag at 0, in its first cycle or in one of these waits, is refused
+       with ERROR (section Core reset alone).
 
 A fabric reset returns the request toggle to 0, to which the core can answer
 with a snapshot. The fabric side never takes a snapshot that the core makes
@@ -895,7 +968,8 @@ Transfers at reset edges
        after ``hresetn`` falls
      - completes at that edge, since ``hreadyout`` is 1. A read or write
        takes its normal effect and returns its read data. A transfer of a
-       bad size ends with OKAY and no effect, since ``hresp`` is OKAY.
+       bad size, or in release 2.1 a refused COMMIT write, ends with OKAY
+       and no effect, since ``hresp`` is OKAY.
    * - AHB-Lite address phase presented while ``hresetn`` is 1, after a
        fabric reset of two rising edges or more
      - captured, and completes with its normal effect. If the internal
@@ -925,6 +999,64 @@ Transfers at reset edges
 
 The testbench changes ``rst_n`` and ``hresetn`` away from the rising edges of
 their clocks, at several phases of the clock.
+
+In release 2.1 a COMMIT around a core reset behaves as the next table gives
+for the grade (``clk`` 0.800 ns, ``hclk`` 2.0 ns). Edges are the rising
+``hclk`` edges after the pin changes, edge 1 being the first, and a COMMIT
+whose address phase is sampled at edge k has its data phase in the cycle
+after edge k. The ranges come from the phase of the pin against both clocks
+and from the resolution of the first flop of the core's reset synchronizer
+and of the live flag's synchronizer. The rows for the rise hold once
+``rst_n`` has been 0 at five rising ``hclk`` edges. After a shorter pulse the
+synchronized flag can still be 1 in the first edges after the rise, and a
+COMMIT there is taken as at the fall, with the same effect. A COMMIT taken at
+the fall makes COMMIT[0] read 1 from the next transfer on, and its set is
+copied at the first frame start after the reset (section Core reset alone).
+
+.. list-table:: COMMIT around a core reset, release 2.1
+   :header-rows: 1
+   :widths: 10 13 31 26 20
+
+   * - pin
+     - address phase at edge
+     - slave
+     - COMMIT write
+     - COMMIT read
+   * - ``rst_n`` falls
+     - 1
+     - internal core reset asserts just after ``clk`` edge 2 or 3, live flag
+       falls just after ``clk`` edge 3 or 4
+     - taken or ignored with OKAY by the usual rule
+     - value before the fall
+   * - ``rst_n`` falls
+     - 2 to 4
+     - synchronized flag falls just after edge 2 at the earliest and edge 5
+       at the latest
+     - as at edge 1 while the synchronized flag is 1, otherwise ERROR
+     - as at edge 1 while the synchronized flag is 1, otherwise 1
+   * - ``rst_n`` falls
+     - 5 until ``rst_n`` rises
+     - synchronized flag 0
+     - ERROR
+     - 1
+   * - ``rst_n`` rises
+     - 1 to 7
+     - internal release just after ``clk`` edge 2 or 3, live flag rises just
+       after ``clk`` edge 18 or 19 (13.6 to 15.2 ns after the rise)
+     - ERROR
+     - 1
+   * - ``rst_n`` rises
+     - 8 to 10
+     - synchronized flag rises just after edge 8 at the earliest and edge 11
+       at the latest
+     - ERROR while the synchronized flag is 0, otherwise as from edge 11
+     - 1 while the synchronized flag is 0, otherwise as from edge 11
+   * - ``rst_n`` rises
+     - 11 and later
+     - core out of reset, its set pending again
+     - ignored with OKAY until the core's copy if a set has been committed
+       since the last fabric reset, otherwise taken
+     - 1 until that copy, otherwise 0
 
 
 Concurrent requests
@@ -992,5 +1124,7 @@ resource, or states that their order is free.
      - the read returns the written value
    * - stream transfer and a core reset
      - see section Resets, Transfers at reset edges
+   * - COMMIT write and a core reset
+     - see section Resets, Core reset alone
    * - AHB-Lite transfer and a fabric reset
      - see section Resets, Transfers at reset edges

@@ -820,21 +820,25 @@ holds ``hready`` at 1 during the reset, as the protocol requires, so a phase
 left in them at power-up is replaced by the time the internal reset asserts.
 The capture waits for the slave's own ready as well as ``hready``, so that a
 fall of ``hresetn`` in a wait state cannot split it. A COMMIT write in the
-four settling cycles after a fabric reset waits for them to pass. The
-behaviour at each reset edge is specified in the interface specification,
-section Resets.
+four settling cycles after a fabric reset waits for them to pass. In release
+2.1 the core side keeps a live flag, which its internal reset clears and which
+is set 16 ``clk`` cycles after that reset releases. The fabric side reads the
+flag through a synchronizer and refuses a COMMIT write with an ERROR response
+while it is 0, and the core takes no copy until it is 1. The behaviour at each
+reset edge is specified in the interface specification, section Resets.
 
 Clock-domain crossings
 ----------------------
 
 Only the handshake signals cross through ``dsc_sync`` (two flops a bit, each
-bit independent). The five synchronizers are not reset, so the first cycle
-after either reset already sees the other side's toggles:
+bit independent). The five synchronizers, six in release 2.1, are not reset,
+so the first cycle after either reset already sees the other side's toggles:
 
 * the configuration request toggle and the set-valid level, into ``clk``,
 * the configuration acknowledge toggle, into ``hclk``,
 * the status request toggle, into ``clk``,
-* the status acknowledge toggle, into ``hclk``.
+* the status acknowledge toggle, into ``hclk``,
+* in release 2.1, the core's live flag, into ``hclk``.
 
 The multi-bit data that go with them (the transfer registers and the status
 holding register) are held stable from before their toggle changes until the

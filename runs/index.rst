@@ -8,6 +8,10 @@ Each row is one run that decided something. Timing is at the slow corner
 Trial runs marked "working tree" were made on RTL that was committed a few
 minutes later with small edits, so they repeat only approximately.
 
+Which commit is which release, and which run signed it off, is given in the
+record Releases and their runs (``release_history.rst``), which also holds
+CI's time on the present lanes.
+
 .. list-table::
    :header-rows: 1
 
@@ -319,3 +323,14 @@ minutes later with small edits, so they repeat only approximately.
      - 47,217 synthesized, 54,250 routed
      - 7,703 routed
      - ``grade_1250.rst``
+   * - ci-four-lanes
+     - 32ffdcd, clean clone
+     - make ci in four lanes, pass in 939 s beside the ECO views of a release run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_history.rst``

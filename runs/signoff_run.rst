@@ -71,7 +71,8 @@ that the state is unknown until the pin has been 0 for two edges. The sink now
 judges nothing before the power-on reset has acted (commit db5f192). The 12
 runs then passed on the RTL built with unknown initial values, from all ones
 and from two random starts (36 runs, with the RTL's assertions off, since
-they fire on the random state before reset; see the README's known limits).
+they fire on the random state before reset; see the integration notes,
+section Known limits).
 
 Main figures of the record run, which the release run repeats:
 
