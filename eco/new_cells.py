@@ -49,8 +49,9 @@ def main():
     if not cells:
         sys.exit(f"FAIL new cells: {args.report} lists no new cell")
 
+    # the report names new registers with their brackets escaped, and the names compare without escapes
     components = def_components(args.def_file)
-    missing = [name for name in cells if name not in components]
+    missing = [name for name in cells if name.replace("\\", "") not in components]
     for name in missing:
         print(f"missing {name}")
     if missing:

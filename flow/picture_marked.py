@@ -77,13 +77,14 @@ def main():
         sys.exit(f"{args.def_file} has no cell {args.top}")
 
     # boxes of the listed instances
-    wanted = set(names)
+    # names compare without the escapes of their brackets, which the DEF reader may drop
+    wanted = {name.replace("\\", ""): name for name in names}
     outline = layout.layer(OUTLINE_LAYER)
     boxes = {}
     for instance in top.each_inst():
-        name = instance.property("name")
+        name = str(instance.property("name")).replace("\\", "")
         if name in wanted:
-            boxes[name] = instance.dbbox(outline)
+            boxes[wanted[name]] = instance.dbbox(outline)
     missing = [name for name in names if name not in boxes or boxes[name].empty()]
     for name in missing:
         print(f"error: {name} is not in {args.def_file}")
