@@ -57,6 +57,44 @@ mangart_dsc_1250,setup_slack_ns,0.024432
 mangart_dsc_1250,synth_cells,47217
 mangart_dsc_1250,timed_endpoints,32164
 mangart_dsc_1250,wire_length_um,326785
+mangart_dsc_1250_eco,bench_commit_core_idle_failing,0
+mangart_dsc_1250_eco,bench_commit_core_idle_most_commit_waits,1
+mangart_dsc_1250_eco,bench_commit_core_idle_trials,49
+mangart_dsc_1250_eco,bench_commit_core_pulse_failing,0
+mangart_dsc_1250_eco,bench_commit_core_pulse_most_commit_waits,2
+mangart_dsc_1250_eco,bench_commit_core_pulse_trials,57
+mangart_dsc_1250_eco,bench_commit_core_reset_failing,0
+mangart_dsc_1250_eco,bench_commit_core_reset_most_commit_waits,1
+mangart_dsc_1250_eco,bench_commit_core_reset_trials,47
+mangart_dsc_1250_eco,bench_commit_reset_copied,34
+mangart_dsc_1250_eco,bench_commit_reset_kept,7
+mangart_dsc_1250_eco,bench_config_restore_zero_distinct_words,2304
+mangart_dsc_1250_eco,bench_core_reset_assert_edge,2
+mangart_dsc_1250_eco,bench_core_reset_release_edge,3
+mangart_dsc_1250_eco,bench_core_reset_withdrawn,4
+mangart_dsc_1250_eco,bench_core_reset_words,15
+mangart_dsc_1250_eco,bench_core_resets,10
+mangart_dsc_1250_eco,bench_dma_serial_words_without_pi,3108
+mangart_dsc_1250_eco,bench_fabric_reset_assert_edge,2
+mangart_dsc_1250_eco,bench_fabric_reset_release_edge,3
+mangart_dsc_1250_eco,bench_fabric_resets,43
+mangart_dsc_1250_eco,bench_frame_cycles,34925
+mangart_dsc_1250_eco,bench_passthrough_tiles,11
+mangart_dsc_1250_eco,bench_passthrough_uncounted,6
+mangart_dsc_1250_eco,bench_release_tiles,18
+mangart_dsc_1250_eco,cell_area_um2,7713.29
+mangart_dsc_1250_eco,core_area_um2,29981.6
+mangart_dsc_1250_eco,die_area_um2,30744.8
+mangart_dsc_1250_eco,excepted_endpoints,6008
+mangart_dsc_1250_eco,exceptions,24
+mangart_dsc_1250_eco,hold_slack_ns,0.011269
+mangart_dsc_1250_eco,max_delays_ns,12.8
+mangart_dsc_1250_eco,period_ns,0.8
+mangart_dsc_1250_eco,power_mw,68.4819
+mangart_dsc_1250_eco,setup_slack_ns,0.024397
+mangart_dsc_1250_eco,synth_cells,48395
+mangart_dsc_1250_eco,timed_endpoints,32194
+mangart_dsc_1250_eco,wire_length_um,327637
 mangart_dsc_eco,bench_commit_reset_copied,35
 mangart_dsc_eco,bench_commit_reset_kept,6
 mangart_dsc_eco,bench_config_restore_zero_distinct_words,2304
