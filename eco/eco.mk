@@ -1,4 +1,4 @@
-ECO_DIR := $(BUILD)/eco
+ECO_DIR ?= $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_STAMP := $(ECO_SRC)/.patched
 

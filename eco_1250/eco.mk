@@ -16,6 +16,11 @@ G1250_ECO_VARS = ECO_PATCH_DIR=$(G1250_ECO) ECO_COPY_DIRS="rtl $(G1250)/rtl mode
   ECO_LAYOUT_NETLIST=$(G1250_BUILD)/flow/6_final.v ECO_REGISTER_DONORS="$(G1250_ECO_DONORS)"
 G1250_ECO_MAKE = $(MAKE) $(G1250_VARS) $(G1250_ECO_VARS) $(G1250_MAKE_ARGS)
 
+# the grade's own make calls write release 1.2's patched copy for the slave's unit bench, which goes to a
+# folder of its own, so that it never stands in the place of this ECO's copy
+G1250_VARS += ECO_DIR=$(G1250_BUILD)/eco_1_2
+G1250_ECO_VARS += ECO_DIR=$(G1250_ECO_BUILD)
+
 .PHONY: g1250-eco
 
 g1250-eco: eco-src $(G1250_MODE_SDCS) $(G1250_PINS)
