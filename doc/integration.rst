@@ -126,8 +126,11 @@ the core's state is unknown until the core reset has asserted and crossed to
 ``hclk``. The earlier rule, ``rst_n`` at 0 until ``hclk`` has run three rising
 edges with ``hresetn`` at 0, also stands.
 
-Release 2.1 has not been signed off. Its COMMIT sweep across a core reset and
-its sign-off figures are R21-PENDING.
+The COMMIT sweep across the rise of ``rst_n`` (``make
+g1250-eco-commit-core-reset``), the reset-order test (``make
+g1250-eco-reset-order``) and the bench's last run check this behaviour. The
+sign-off of release 2.1 is recorded in the run record ECO of the 1.25 GHz
+grade: COMMIT after a core reset.
 
 DMA and acoustic source
 =======================

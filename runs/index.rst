@@ -334,3 +334,58 @@ CI's time on the present lanes.
      - n/a
      - n/a
      - ``release_history.rst``
+   * - eco21-first
+     - working tree before f4edbce
+     - ECO stage of 68 cells, sign-off equiv fails on 2 outputs and 272 registers
+     - +18.9 (flow)
+     - 0
+     - +30.2 (flow)
+     - n/a
+     - 0 router violations
+     - 54,308 routed
+     - 7,710 routed
+     - ``eco_1250.rst``
+   * - eco21-proved
+     - working tree before f4edbce
+     - ECO stage of 969 cells with the proof of endpoints that read a new register, sign-off equiv passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations
+     - n/a
+     - n/a
+     - ``eco_1250.rst``
+   * - eco21-write-enable
+     - working tree before f4edbce
+     - RTL patch keeps the working registers' write enable, ECO stage of 526 cells, equiv passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations
+     - n/a
+     - n/a
+     - ``eco_1250.rst``
+   * - eco21-record
+     - a27cffe
+     - ECO stage of 130 cells and 4 new drivers; --record run (bench, size, placement, routing, slack, constrained, exceptions, power) passes
+     - +24.4 (SS)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 router violations
+     - 48,395 synthesized (patched), 54,354 routed
+     - 7,713 routed
+     - ``eco_1250.rst``
+   * - ci-five-lanes
+     - a27cffe, clean clone
+     - make ci in five lanes, pass in 1,394 s beside a release run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_history.rst``

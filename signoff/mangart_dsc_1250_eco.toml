@@ -142,16 +142,17 @@ max = 280
 # the ECO's fixes undone one at a time in the patched copy. The refusal and the acknowledge held apart fail the
 # bench's last run, which carries the new cases after the locked ones; the held copy, the acknowledge that follows only while a set is valid and the acknowledge
 # cleared after the live flag need the synchronizers' late resolution, which only the reset-order test
-# models. The grade's own configuration keeps its thirteen faults.
+# models. The grade's own configuration keeps its thirteen faults. The command names the last bench run with
+# its period cut to 0.80, since the run's name is long, and the two bench faults name it so.
 [[fault]]
 name = "commit_taken_in_reset"
 patch = "tests/cases/commit_taken_in_reset/dsc_ahb_regs.patch"
-fails = "bench:run/test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse,period_ns=0.800"
+fails = "bench:run/test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse,period_ns=0.80"
 
 [[fault]]
 name = "ack_apart_once"
 patch = "tests/cases/ack_apart_once/dsc_ahb_regs.patch"
-fails = "bench:run/test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse,period_ns=0.800"
+fails = "bench:run/test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse,period_ns=0.80"
 
 [[fault]]
 name = "copy_not_held"
