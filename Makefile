@@ -85,8 +85,10 @@ include tests/abstract.mk
 # the 1.25 GHz grade, built by the same make files in a folder of its own
 include grade_1250/grade.mk
 
-# release 2.1, the grade's functional ECO, by the ECO's make rules in the grade's folder
-include eco_1250/eco.mk
+# release 2.2, the grade's functional ECO, and release 1.3, release 1.2's part with the same slave, by the
+# ECO's make rules in folders of their own
+include eco_2_2/eco.mk
+include eco_1_3/eco.mk
 
 # COMMIT around core and fabric resets on an ECO's slave, with synchronizers that can resolve late
 include tests/eco_reset_order.mk
@@ -94,22 +96,28 @@ include tests/eco_reset_order.mk
 # the grade's bench at a clk period that walks through every alignment with hclk
 include tests/bench_spread.mk
 
+# the reference frame's period at each window depth
+include tests/workload_depths.mk
+
+# STATUS and COMMIT around both resets on the register slave alone
+include tests/handshake_resets.mk
+
 # continuous integration in five lanes side by side; the first failure stops them all. The grade's bench,
-# coverage and mutants take 11 threads, and synthesis, placement and the placed layout's checks take 4. Release
-# 2.1's ECO configuration and release 1.2's two configurations keep their lock, design and bench, one lane each
-# with 2 threads, since each of those runs waits mostly on one compile of its bench. The ECOs' copies of the
-# sources are written first, because three lanes read them.
+# coverage and mutants take 11 threads, and synthesis, placement and the placed layout's checks take 4. The ECO
+# configurations of releases 2.2 and 1.3 and the configuration of release 1.1's layout keep their lock, design
+# and bench, one lane each with 2 threads, since each of those runs waits mostly on one compile of its bench. The
+# ECOs' copies of the sources are written first, because several lanes read them.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_THREADS := 11
 CI_LAYOUT_THREADS := 4
 CI_RELEASE_THREADS := 2
-CI_LANES := ci-function "ci-place ci-equiv ci-early ci-floorplan ci-pointers" ci-release-2.1-eco ci-release-1.1 \
-  ci-release-1.2-eco
+CI_LANES := ci-function "ci-place ci-equiv ci-early ci-floorplan ci-pointers" ci-release-2.2-eco ci-release-1.1 \
+  ci-release-1.3-eco
 
-.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-pointers ci-release-2.1-eco ci-release-1.1 \
-  ci-release-1.2-eco
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-pointers ci-release-2.2-eco ci-release-1.1 \
+  ci-release-1.3-eco
 
-ci: eco-src g1250-eco-src
+ci: eco-src eco-2.2-src eco-1.3-src
 	scripts/ci_lanes.sh $(CI_DIR)/logs $(CI_LANES)
 
 # the grade's bench, coverage and mutants on its RTL; its bench is release 1.2's, which eco-src writes
@@ -117,17 +125,17 @@ ci-function: eco-src
 	signoff run signoff/$(TOP)_1250.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_1250_function \
 	  -j $(CI_FUNCTION_THREADS)
 
-# release 2.1: the grade's ECO configuration on its patched copy, with the further bench patch
-ci-release-2.1-eco: g1250-eco-src
-	signoff run signoff/$(G1250_ECO_CONFIG).toml --only lock,design,bench --out $(CI_DIR)/signoff_1250_eco_function \
+# release 2.2: the grade's ECO configuration on its patched copy
+ci-release-2.2-eco: eco-2.2-src
+	signoff run signoff/$(R22_ECO_CONFIG).toml --only lock,design,bench --out $(CI_DIR)/signoff_2_2_function \
 	  -j $(CI_RELEASE_THREADS)
 
-# release 1.2: the frozen RTL with its bench, and the ECO configuration on the patched copy
+# release 1.1's layout: the frozen RTL with its bench, and release 1.3's ECO configuration on its patched copy
 ci-release-1.1:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/signoff_function -j $(CI_RELEASE_THREADS)
 
-ci-release-1.2-eco: eco-src
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_function \
+ci-release-1.3-eco: eco-1.3-src
+	signoff run signoff/$(R13_ECO_CONFIG).toml --only lock,design,bench --out $(CI_DIR)/signoff_1_3_function \
 	  -j $(CI_RELEASE_THREADS)
 
 # the grade's synthesis and the flow through global placement, then its gates; placement at 4 threads gives
@@ -157,7 +165,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad chec
   check-refill check-refill-bad scan-shift scan-shift-bad reset-x reset-x-bad unit-benches unit-benches-bad \
   commit-core-reset commit-core-reset-bad pointer-range pointer-range-bad
 
-.PHONY: signoff signoff-release-1.2 own-checks
+.PHONY: signoff signoff-release-1.3 own-checks
 
 # SIGNOFF_ARGS=--release for the release bars. The command runs on the routed layout while the own checks
 # and the views are made beside it, since they read only the layout; the hand-off constraints are then held to
@@ -166,7 +174,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad chec
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 
-# the 1.25 GHz grade and its ECO, release 2.1. The ECO layout, its picture and its views are made beside the
+# the 1.25 GHz grade and its ECO, release 2.2. The ECO layout, its picture and its views are made beside the
 # grade's sign-off run, and the ECO configuration follows on the ECO layout with its own checks beside it, one
 # whole sign-off at a time.
 signoff: g1250-layout
@@ -175,39 +183,40 @@ signoff: g1250-layout
 	signoff run signoff/$(TOP)_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_1250.log 2>&1 & command=$$!; \
 	$(MAKE) -k $(G1250_OWN_CHECKS) > $(BUILD)/logs/g1250_own_checks.log 2>&1 || status=1; \
 	$(MAKE) $(G1250_VIEW_CHECKS) > $(BUILD)/logs/g1250_views.log 2>&1 || status=1; \
-	$(MAKE) g1250-eco g1250-eco-images $(G1250_ECO_VIEW_CHECKS) > $(BUILD)/logs/g1250_eco_views.log 2>&1 || status=1; \
+	$(MAKE) eco-2.2 eco-2.2-images $(R22_ECO_VIEW_CHECKS) > $(BUILD)/logs/eco_2_2_views.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
 	$(MAKE) g1250-views-sdc-signoff > $(BUILD)/logs/g1250_views_sdc_signoff.log 2>&1 || status=1; \
-	signoff run signoff/$(G1250_ECO_CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_1250_eco.log 2>&1 & \
+	signoff run signoff/$(R22_ECO_CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_2_2.log 2>&1 & \
 	  command=$$!; \
-	$(MAKE) -k $(G1250_ECO_OWN_CHECKS) > $(BUILD)/logs/g1250_eco_own_checks.log 2>&1 || status=1; \
+	$(MAKE) -k $(R22_ECO_OWN_CHECKS) > $(BUILD)/logs/eco_2_2_own_checks.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
-	$(MAKE) g1250-eco-views-signoff > $(BUILD)/logs/g1250_eco_views_signoff.log 2>&1 || status=1; \
-	cat $(BUILD)/logs/signoff_1250.log $(BUILD)/logs/signoff_1250_eco.log; \
+	$(MAKE) eco-2.2-views-signoff > $(BUILD)/logs/eco_2_2_views_signoff.log 2>&1 || status=1; \
+	cat $(BUILD)/logs/signoff_1250.log $(BUILD)/logs/signoff_2_2.log; \
 	grep -E '^(PASS|FAIL)' $(BUILD)/logs/g1250_own_checks.log $(BUILD)/logs/g1250_views.log \
-	  $(BUILD)/logs/g1250_views_sdc_signoff.log $(BUILD)/logs/g1250_eco_views.log $(BUILD)/logs/g1250_eco_own_checks.log \
-	  $(BUILD)/logs/g1250_eco_views_signoff.log; \
+	  $(BUILD)/logs/g1250_views_sdc_signoff.log $(BUILD)/logs/eco_2_2_views.log $(BUILD)/logs/eco_2_2_own_checks.log \
+	  $(BUILD)/logs/eco_2_2_views_signoff.log; \
 	exit $$status
 
-# release 1.2: the layout of release 1.1 and its ECO. The ECO layout and its views are made beside the first
+# release 1.3: the layout of release 1.1 and its ECO. The ECO layout and its views are made beside the first
 # sign-off run, and the ECO configuration follows on the ECO layout with its own checks beside it, one whole
 # sign-off at a time.
-signoff-release-1.2: $(FINAL).gds $(ROUTED_PICTURE)
+signoff-release-1.3: $(FINAL).gds $(ROUTED_PICTURE)
 	mkdir -p $(BUILD)/logs
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	$(MAKE) views > $(BUILD)/logs/views.log 2>&1 || status=1; \
-	$(MAKE) eco-views check-abstract-released > $(BUILD)/logs/eco_views.log 2>&1 || status=1; \
+	$(MAKE) eco-1.3 eco-1.3-images $(R13_ECO_VIEW_CHECKS) > $(BUILD)/logs/eco_1_3_views.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
 	$(MAKE) views-sdc-signoff > $(BUILD)/logs/views_sdc_signoff.log 2>&1 || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_eco.log 2>&1 & command=$$!; \
-	$(MAKE) -k eco-own-checks > $(BUILD)/logs/eco_own_checks.log 2>&1 || status=1; \
+	signoff run signoff/$(R13_ECO_CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_1_3.log 2>&1 & \
+	  command=$$!; \
+	$(MAKE) -k $(R13_ECO_OWN_CHECKS) > $(BUILD)/logs/eco_1_3_own_checks.log 2>&1 || status=1; \
 	wait $$command || status=$$?; \
-	$(MAKE) eco-views-signoff > $(BUILD)/logs/eco_views_signoff.log 2>&1 || status=1; \
-	cat $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_eco.log; \
-	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log $(BUILD)/logs/views_sdc_signoff.log $(BUILD)/logs/eco_views.log \
-	  $(BUILD)/logs/eco_own_checks.log $(BUILD)/logs/eco_views_signoff.log; \
+	$(MAKE) eco-1.3-views-signoff > $(BUILD)/logs/eco_1_3_views_signoff.log 2>&1 || status=1; \
+	cat $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_1_3.log; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/logs/own_checks.log $(BUILD)/logs/views_sdc_signoff.log $(BUILD)/logs/eco_1_3_views.log \
+	  $(BUILD)/logs/eco_1_3_own_checks.log $(BUILD)/logs/eco_1_3_views_signoff.log; \
 	exit $$status
 
 own-checks:

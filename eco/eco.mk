@@ -2,10 +2,11 @@ ECO_DIR ?= $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_STAMP := $(ECO_SRC)/.patched
 
-# what an ECO on another part sets in its own make file: its patches, the folders of the frozen sources that
-# the copy starts from, a bench already patched for that part, its design file and its sign-off configuration
+# what an ECO on another part sets in its own make file: its patches, in the order they apply, the folders of
+# the frozen sources that the copy starts from, a bench already patched for that part, its design file and its
+# sign-off configuration
 ECO_PATCH_DIR ?= eco
-ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_PATCHES ?= $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_COPY_DIRS ?= rtl tb model constraints
 ECO_COPY_BENCH ?=
 ECO_BENCH_BASE ?= tb/mangart_dsc_tb.sv
