@@ -8,6 +8,9 @@ RESET_ORDER_LIMIT := 600
 RESET_ORDER_DIR = $(ECO_DIR)/reset_order
 RESET_ORDER_SLAVE = $(filter %/dsc_ahb_regs.sv,$(ECO_RTL_FILES))
 
+# the most cycles that hreadyout may stay 0 in one COMMIT write: nine wait states and the first cycle of an ERROR
+RESET_ORDER_WAITS ?= 10
+
 # the run on slave $(1) in folder $(2), whose last line in run.log is the summary
 define reset_order_run
 	rm -rf $(2)
@@ -15,7 +18,8 @@ define reset_order_run
 	test -f "$(1)"
 	printf '%s\n' $(word 1,$(RESET_ORDER_BENCH)) $(1) $(word 2,$(RESET_ORDER_BENCH)) > $(2)/files.f
 	@started=$$(date +%s); \
-	timeout $(RESET_ORDER_LIMIT) $(call SIM_JOB,$(2)/files.f,eco_reset_order_tb,1) > $(2)/run.log 2>&1; \
+	timeout $(RESET_ORDER_LIMIT) $(call SIM_JOB,$(2)/files.f,eco_reset_order_tb,1) +most_waits=$(RESET_ORDER_WAITS) \
+	  > $(2)/run.log 2>&1; \
 	grep -E '^(PASS|FAIL|eco_reset_order:)' $(2)/run.log; \
 	echo "eco-reset-order: $$(( $$(date +%s) - started )) s, log $(2)/run.log"
 endef
@@ -35,8 +39,8 @@ eco-reset-order-bad: eco-reset-order-undone eco-reset-order-frozen
 eco-reset-order-undone: eco-src
 	mkdir -p $(dir $(RESET_ORDER_UNDONE))
 	test -f "$(RESET_ORDER_SLAVE)"
-	sed -e "/^      if (!core_live) begin\$$/,/^      end\$$/c\\      config_ack <= 1'b0;" $(RESET_ORDER_SLAVE) \
-	  > $(RESET_ORDER_UNDONE)
+	perl -0pe "s/^      if \(!core_live\) begin\n        config_ack <= 1'b0;\n      end\n/      config_ack <= 1'b0;\n/m" \
+	  $(RESET_ORDER_SLAVE) > $(RESET_ORDER_UNDONE)
 	test $$(diff $(RESET_ORDER_SLAVE) $(RESET_ORDER_UNDONE) | grep -c '^[<>]') -eq 4
 	$(call reset_order_run,$(RESET_ORDER_UNDONE),$(RESET_ORDER_BAD_DIR)/undone)
 	tail -n 1 $(RESET_ORDER_BAD_DIR)/undone/run.log | grep -qx 'eco_reset_order: FAIL, [0-9]* of [0-9]* checks failed'

@@ -297,6 +297,7 @@ module eco_reset_order_tb;
   int     zero_read_fabric;
   bit     error_pending;
   int     wait_states;
+  int     most_waits;
 
   task automatic drive();
     hsel           <= #0.1 address_valid;
@@ -424,8 +425,8 @@ module eco_reset_order_tb;
         flag(RESPONSE, "ERROR response without its first cycle");
       end
       wait_states = ready === 1'b1 ? 0 : wait_states + 1;
-      if (wait_states == 8) begin
-        flag(RESPONSE, "hreadyout 0 for more than seven cycles");
+      if (wait_states == most_waits + 1) begin
+        flag(RESPONSE, $sformatf("hreadyout 0 for more than %0d cycles", most_waits));
       end
       error_pending = response === 1'b1 && ready === 1'b0;
     end else begin
@@ -1153,6 +1154,8 @@ module eco_reset_order_tb;
     periods[0]  = 0.800;
     periods[1]  = 0.799;
     clk_period  = 0.800;
+    most_waits  = 7;
+    void'($value$plusargs("most_waits=%d", most_waits));
     clk_origin  = 0.0;
     clk_count   = 0;
     hclk_origin = 0.37;

@@ -18,7 +18,8 @@ package sync_control;
   localparam int CORE_RESET   = 6;
   localparam int FABRIC_RESET = 7;
   localparam int OTHER        = 8;
-  localparam int COUNT        = 9;
+  localparam int FABRIC_LIVE  = 9;
+  localparam int COUNT        = 10;
 
   int          mode [COUNT];
   realtime     aperture [COUNT];
@@ -73,6 +74,9 @@ package sync_control;
     end
     if (leaf == "u_fabric_reset") begin
       return FABRIC_RESET;
+    end
+    if (leaf == "u_fabric_live_sync") begin
+      return FABRIC_LIVE;
     end
     return OTHER;
   endfunction
