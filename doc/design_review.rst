@@ -31,7 +31,10 @@ from a review of release 2.1's slave by a reviewer who had no part in it, who
 worked cycle by cycle around the rise and fall of ``rst_n`` at 800 ps and at
 every alignment of the 0.799 ns bench, with core resets of one and two edges,
 fabric resets inside them and COMMITs in traffic, and simulated the slave
-with the first flop of each synchronizer resolving early or late. Every finding
+with the first flop of each synchronizer resolving early or late. Findings 42
+and 43 came from runs of releases 1.2 and 2.1 with short resets of either
+side, each followed by register traffic, and were traced in the slave's
+handshakes. Every finding
 came with a case that fails on the plan or the design, or with the run that
 shows it. The runs are testbench runs (``+test=NAME``), the assertions are in
 the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
@@ -426,14 +429,14 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
        pending, and a second COMMIT can change the transfer registers while
        the core may copy them, which the interface specification forbids
        (section Resets, Core reset alone).
-     - Fixed in release 2.1 by the functional ECO (``eco_1250/``). The core
-       takes no copy and keeps its acknowledge rule for 16 ``clk`` cycles
-       after its reset, and the slave refuses a COMMIT write with ERROR until
-       it has seen the core come back (interface specification, section
-       Resets, Core reset alone). Open in releases 1.2 and 2.0, whose RTL is
-       frozen, with the integration rule: no COMMIT write while ``rst_n`` is 0
-       or before the eighth rising ``hclk`` edge after it rises (integration
-       notes, section Resets).
+     - Fixed in releases 1.3 and 2.2 by their functional ECOs (``eco_1_3/``,
+       ``eco_2_2/``), as first in release 2.1. The core takes no copy for 16
+       ``clk`` cycles after its reset, and the slave refuses a COMMIT write
+       with ERROR until it has seen the core come back (interface
+       specification, section Resets, Core reset alone). Releases 1.2 and
+       2.0 keep the fault and need the integration rule: no COMMIT write while
+       ``rst_n`` is 0 or before the eighth rising ``hclk`` edge after it rises
+       (integration notes, section Known limits).
      - ``+test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse``, which
        fails on the grade's frozen RTL, ``make g1250-eco-commit-core-reset``,
        the COMMIT sweep on the release 2.1 slave with no listed miss, and
@@ -533,3 +536,52 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
      - ``make g1250-eco-reset-order`` with first-flop resolution chosen for
        each synchronizer, and ``make g1250-eco-reset-order-bad``; fault
        ``ack_cleared_with_live``
+   * - 42
+     - serious
+     - In releases 1.2, 2.0 and 2.1 the status request and acknowledge form a
+       ring that must hold one toggle, and a reset of either side clears its
+       own toggle whatever the ring holds. With the acknowledge at 1, a core
+       reset of two to five ``clk`` edges turns it into a 1-0-1 pulse of about
+       two cycles, which the synchronizer passes when it spans an ``hclk``
+       edge, so the ring holds three toggles. The fabric side then takes a
+       snapshot every two or three ``hclk`` cycles while the core reloads the
+       holding register, and the events and count changes of the overwritten
+       snapshots are lost: with twelve rejected descriptors 80 ``hclk`` cycles
+       apart after a core reset, DESC_ERRORS reads 2 while DESC_ERROR stays 0
+       and ``irq`` never rises, until a later reset happens to clear the ring.
+       It follows about one core reset in six and one fabric reset in 35.
+     - Fixed in releases 1.3 and 2.2. Each side keeps a live flag that its
+       reset clears, the handshake runs only while both are set, and while
+       either is 0 the fabric side keeps one request open against the core's
+       acknowledge and the core answers none. Each reset clears its toggle
+       only after its flag, and the holding register has no reset (interface
+       specification, sections Status handshake and Live flags).
+     - ``make eco-1.3-handshake-resets`` and ``make eco-2.2-handshake-resets``
+       (STATUS after core and fabric resets of two to five edges, and random
+       resets, at 0.889 and 0.800 ns), which fail on the slaves of releases
+       1.2 and 2.1 (``make eco-1.3-handshake-resets-bad``); the bench's last
+       run; faults ``snap_answered_unlinked`` and ``snap_compared_across_reset``
+   * - 43
+     - serious
+     - In releases 1.2, 2.0 and 2.1, with a set committed and copied, a
+       fabric reset followed within a few ns by a core reset can leave the
+       configuration request and acknowledge apart with no set valid. Each
+       side takes the other's synchronized toggle for a fixed window after its
+       own reset (the fabric for its four settling cycles, the core in its
+       first cycle, or up to 16 in release 2.1), and when the windows overlap
+       each copies a stale value of the other. COMMIT[0] then reads 1 for
+       good, every COMMIT write ends OKAY with no effect, and every frame is
+       converted with the zero shadows until a later core reset. Seen with
+       ``rst_n`` rising 3 to 12 ns after ``hresetn`` rose.
+     - Fixed in releases 1.3 and 2.2 by the live flags. Only the fabric side
+       realigns its request, to the acknowledge and apart from it while a set
+       is valid, and only while either flag is 0. The core no longer sets its
+       acknowledge after a reset, and takes no copy while the fabric side is
+       not live. The fabric side is live seven ``hclk`` cycles after its reset
+       releases, when an acknowledge changed before the core saw the reset
+       has crossed.
+     - ``make eco-1.3-handshake-resets`` and ``make eco-2.2-handshake-resets``
+       (``rst_n`` rising across the fabric side's settling cycles, and random
+       resets), which fail on the slaves of releases 1.2 and 2.1; ``make
+       eco-2.2-reset-order``; the bench's last run; faults
+       ``config_follows_without_set`` and ``fabric_live_early``

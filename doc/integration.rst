@@ -46,30 +46,22 @@ input, and the timing views carry it. A top that asserts ``hresetn`` from an
 ``hready`` and ``hresp`` sinks as a single-cycle path, so that the forced
 response is there at the first edge after the fall.
 
-In releases 1.2 and 2.0, software must not write COMMIT while ``rst_n`` is 0,
-nor with an address phase before the eighth rising edge of ``hclk`` after
-``rst_n`` rises. A COMMIT in the first two (release 1.2, 889 ps) or three
-(release 2.0, 800 ps) edges after the rise can be taken before the core has
-made its set pending again, after which COMMIT reads 0 while the copy is still
-pending, and a second COMMIT can change the transfer registers while the core
-may copy them (design review, finding 36). Every COMMIT that keeps this rule
-behaves as the interface specification gives (``make commit-core-reset`` and
-``make g1250-commit-core-reset``). The SoC's reset controller can hold the
-AHB-Lite manager off the block for those eight edges, or software can wait
-16 ns after it releases ``rst_n``. Release 2.1 drops the rule (section COMMIT
-at a core reset in release 2.1).
+Releases 1.3 and 2.2 carry the register slave that the interface
+specification gives. Releases 1.2, 2.0 and 2.1 carry earlier slaves, whose
+limits are listed in section Known limits, and are replaced by them.
 
-COMMIT at a core reset in release 2.1
--------------------------------------
+COMMIT and the live flags
+-------------------------
 
-Release 2.1 is the 1.25 GHz grade with a functional ECO of its register slave,
-which refuses a COMMIT while the core is in reset or has not yet settled after
-it. The ECO is the fix for finding 36, so the rule above is dropped for
-release 2.1 and kept for releases 1.2 and 2.0. The handshake is otherwise
-unchanged. Software writes the working set, polls COMMIT[0] until it reads 0,
-and then writes COMMIT, as in every release.
+Each side of the register slave keeps a live flag, which its own reset clears.
+The core's is set 16 ``clk`` cycles after the internal core reset releases,
+and the fabric side's at the seventh ``hclk`` edge after the internal fabric
+reset releases. The configuration and status handshakes run only while both
+are set, so no order or overlap of the two resets can upset them. Software
+writes the working set, polls COMMIT[0] until it reads 0, and then writes
+COMMIT, as in every release.
 
-.. list-table:: COMMIT in release 2.1
+.. list-table:: COMMIT around resets
    :header-rows: 1
    :widths: 40 30 30
 
@@ -81,15 +73,16 @@ and then writes COMMIT, as in every release.
        crossing to ``hclk``
      - 1
      - ERROR response, no effect
-   * - first four ``hclk`` cycles after a fabric reset, core settled
+   * - fabric side not yet live, the first seven ``hclk`` cycles after a
+       fabric reset, core settled
      - 1
-     - held with wait states until they pass, then taken or ignored by the
-       rules below
-   * - core settled, a set committed since the last fabric reset and not yet
-       copied again by the core
+     - held with wait states until the flag is set, then taken or ignored by
+       the rules below
+   * - both sides live, a set committed since the last fabric reset and not
+       yet copied again by the core
      - 1
      - ignored (OKAY, no effect)
-   * - core settled, nothing pending
+   * - both sides live, nothing pending
      - 0
      - taken
 
@@ -104,21 +97,22 @@ for 0 before it writes COMMIT meets the ERROR only when a core reset falls
 between the read and the write, since COMMIT[0] reads 1 over the same
 interval. A COMMIT write that ends with ERROR was not taken and is written
 again once COMMIT[0] reads 0. Reads of COMMIT and every other register access
-are unchanged and end OKAY. A COMMIT write sees at most six wait states (up to
-two while the internal fabric reset releases and the four settling cycles
-after it), and a refusal at their end adds the first cycle of its ERROR
-response, so ``hreadyout`` is 0 for at most seven cycles of one COMMIT write.
+end OKAY. A COMMIT write sees at most nine wait states (up to two while the
+internal fabric reset releases and seven while the fabric side becomes live),
+and a refusal at their end adds the first cycle of its ERROR response, so
+``hreadyout`` is 0 for at most ten cycles of one COMMIT write.
 
-A COMMIT that the slave took just before it saw the reset is not lost. The
+A COMMIT that the slave took just before it saw a core reset is not lost. The
 transfer registers hold the new set, COMMIT[0] reads 1, and the core copies
 that set at its first frame start after the reset. A frame start that the tile
 sequencer requests while the core settles waits for the copy until the core
-has settled, and the copy timing is otherwise as before. The 16 settling
-cycles cover the request of such a COMMIT only while the ``hclk`` period is at
-most three ``clk`` periods (2.4 ns at 800 ps), and the fabric's 2.0 ns is
-within that. The interface specification (section Resets) gives the ``hclk``
-edges at which a COMMIT around the fall and the rise of ``rst_n`` is taken or
-refused.
+has settled. After any resets, COMMIT[0] reads 0 once both flags are set
+unless a committed set still waits for its copy, and STATUS reports every
+event from then on within 16 ``hclk`` cycles. The live flags' cycle counts
+hold for an ``hclk`` period of one to three ``clk`` periods, which the
+fabric's 2.0 ns meets at both parts' ``clk``. The interface specification
+(section Resets) gives the ``hclk`` edges at which a COMMIT around the fall
+and the rise of ``rst_n`` is taken or refused.
 
 At power-up, ``hresetn`` must stay 0 until ``clk`` has run five rising edges
 and then ``hclk`` three with ``rst_n`` at 0, because the fabric side's view of
@@ -126,11 +120,11 @@ the core's state is unknown until the core reset has asserted and crossed to
 ``hclk``. The earlier rule, ``rst_n`` at 0 until ``hclk`` has run three rising
 edges with ``hresetn`` at 0, also stands.
 
-The COMMIT sweep across the rise of ``rst_n`` (``make
-g1250-eco-commit-core-reset``), the reset-order test (``make
-g1250-eco-reset-order``) and the bench's last run check this behaviour. The
-sign-off of release 2.1 is recorded in the run record ECO of the 1.25 GHz
-grade: COMMIT after a core reset.
+The COMMIT sweep across the rise of ``rst_n`` (``make eco-1.3-commit-core-reset``
+and ``make eco-2.2-commit-core-reset``), the reset-order test (``make
+eco-1.3-reset-order`` and ``make eco-2.2-reset-order``), the handshake test
+(``make eco-1.3-handshake-resets`` and ``make eco-2.2-handshake-resets``) and
+the bench's last run check this behaviour.
 
 DMA and acoustic source
 =======================
@@ -779,8 +773,8 @@ and fill:
      - 2.00% (14 mV)
 
 With logic in the row, the drop along the rail rose from 0.8% at x 130 µm to
-3.02% at x 170 µm. The ECO of release 2.1 must not change the grid, so the row
-stays empty in release 2.1.
+3.02% at x 170 µm. The ECOs on the grade must not change the grid, so the row
+stays empty in releases 2.1 and 2.2 (``make eco-2.2-notch-row``).
 
 A later base that needs the row for logic must feed that rail from inside the
 outline. The two ways below are a proposal, and neither has been built or
@@ -913,9 +907,9 @@ and the acoustic source must supply 12.5% more bytes a second for the frame
 to stay within its bound; a slower supply lengthens tiles and loses no word.
 The SRAMs' power figures scale with the clock (4.45 mW for each 256x128 and
 2.78 mW for each 256x64 macro), and the block's own power and static drop
-are given in the README's table of targets. The rule for COMMIT after a core
-reset (section Resets) holds for release 2.0, where the window is one ``hclk``
-edge longer, and release 2.1 drops it.
+are given in the README's table of targets. Release 2.0 needs the rule for
+COMMIT after a core reset (section Known limits), where its window is one
+``hclk`` edge longer than release 1.2's, and releases 2.1 and 2.2 drop it.
 
 The grade's hand-off views are the set of release 1.2 and are made the same
 way, from the grade's layout, into ``build/g1250/views/`` (``make
@@ -934,20 +928,31 @@ because the kit gives no resolution constant for its flops.
 Building and checking
 =====================
 
-Release 1.2's RTL is ``rtl/`` with the ECO's patch ``eco/rtl.patch``, which
-make applies to a copy in ``build/eco/src``. The grade's file list,
-``grade_1250/design.json``, takes the modules that the ECO left alone from
-``rtl/`` and the two that it changed as RTL files in ``grade_1250/rtl/``, which
-``make g1250-rtl-check`` holds equal to the patched copy. The grade's
+Release 1.1's RTL is ``rtl/``, and its routed layout is the start of release
+1.3's ECO. The grade's file list, ``grade_1250/design.json``, takes the modules
+of ``rtl/`` and, as RTL files in ``grade_1250/rtl/``, release 1.2's two changed
+modules, which ``make g1250-rtl-check`` holds equal to release 1.2's patched
+copy in ``build/eco/src`` (``rtl/`` with ``eco/rtl.patch``). The grade's
 functional constraints are ``constraints/mangart_dsc_1250_func.sdc``, which
 share the common and shift-mode files. Both parts run the same flow scripts and
 make files. ``make g1250-TARGET`` runs ``make TARGET`` for the grade in
 ``build/g1250``, with its file list, its constraints, release 1.2's pins from
 the committed abstract ``handoff/release_1_2/mangart_dsc.lef``
 (``PIN_PLACEMENT``), and one floorplan addition, ``grade_1250/floorplan.tcl``.
-Both parts use the locked bench, the grade at ``+period_ns=0.800``. Release
-2.1's RTL change is ``eco_1250/rtl.patch``, which make applies to a copy of the
-grade's sources in ``build/g1250/eco/src``.
+Both parts use the locked bench, the grade at ``+period_ns=0.800``.
+
+Release 1.3's RTL change is ``eco_1_3/rtl.patch`` on ``rtl/``, and release
+2.2's is ``eco_2_2/rtl.patch`` on the grade's sources. Both give the same
+register slave. Make applies each, with the constraint and bench patches
+that ``eco_1_3/eco.mk`` and ``eco_2_2/eco.mk`` list, to a copy in
+``build/eco_1_3/src`` and ``build/g1250/eco_2_2/src``, synthesizes the patched
+copy, and edits the routed database of release 1.1 or of the grade into the
+ECO layout (``make eco-1.3``, ``make eco-2.2``; ``make eco-1.3-TARGET`` and
+``make eco-2.2-TARGET`` run the ECO rules of ``eco/eco.mk`` for each). The
+patches and make file of release 2.1 (``eco_1250/rtl.patch``,
+``eco_1250/eco.mk``) and the configurations of releases 1.2 and 2.1 stay in
+the tree for the record and run at commit 2c76379, and release 2.1's bench
+patch is part of both new benches.
 
 The test command is ``make ci``, which ``.ci/run`` calls after installing what
 it needs. For the 1.25 GHz grade it runs the sign-off function checks (lock,
@@ -955,40 +960,45 @@ design, bench, coverage, mutants), synthesis and the flow through placement
 with its gates (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), the equivalence proof of the placed
 netlist against the RTL, the early sign-off run on the placed layout and the
-floorplan target check. For release 1.2 it runs the lock, design and bench of
-both configurations. It also runs the pointer proof (``make pointer-range``).
-The steps run in four lanes side by side: the grade's function checks with 11
-threads, then synthesis, placement, the checks of the placed layout and the
-pointer proof with 4, and the bench of each of release 1.2's two
-configurations with 2 each, since each waits mostly on one compile of the
-bench. The ECO's patched copy of the sources is written before the lanes
-start. The first failing step stops the others and is named.
+floorplan target check. It runs the lock, design and bench of release 1.1's
+layout and of the ECO configurations of releases 1.3 and 2.2, and the pointer
+proof (``make pointer-range``). The steps run in five lanes side by side: the
+grade's function checks with 11 threads, then synthesis, placement, the checks
+of the placed layout and the pointer proof with 4, and the bench of each of
+the three other configurations with 2 each, since each waits mostly on one
+compile of the bench. The ECOs' patched copies of the sources are written
+before the lanes start. The first failing step stops the others and is named.
 
 ``make signoff`` builds the grade from a clean checkout to GDS and its hand-off
-views, and runs the whole sign-off of ``signoff/mangart_dsc_1250.toml`` with
-the project's own checks and the views' checks beside it.
+views, runs the whole sign-off of ``signoff/mangart_dsc_1250.toml`` with the
+project's own checks and the views' checks beside it, builds release 2.2's ECO
+layout and views, and then runs the whole sign-off of
+``signoff/mangart_dsc_2_2.toml`` with the ECO's own checks beside it.
 ``make signoff SIGNOFF_ARGS=--release`` adds the release bars. The grade's own
 checks are the floorplan, SLVT, port clock, refill, scan-shift and four-state
-checks of release 1.2 on its layout, the unit benches, the COMMIT sweep across
-a core reset, release 1.2's power-up check on its slave (``make
-g1250-powerup``), the equality of its RTL files with release 1.2's (``make
-g1250-rtl-check``), the bench at 0.799 ns (``make g1250-bench-spread``), the
-abstract against release 1.2's (``make check-abstract``), the proof that the
-window controller's and persistence unit's FIFO pointers stay inside their
-arrays (``make pointer-range``, shared by every part), and the views'
-read-back, port timing, notch top, plain constraints and two-corner session,
-each with the bad input it must reject. ``make signoff-release-1.2`` rebuilds
-release 1.2's two layouts and signs off both configurations, one after the
-other, with their own checks and views (``make own-checks``, ``make
-eco-own-checks``, ``make eco-views``).
+checks on its layout, the unit benches, the COMMIT sweep across a core reset,
+release 1.2's power-up check on its slave (``make g1250-powerup``), the
+equality of its RTL files with release 1.2's (``make g1250-rtl-check``), the
+bench at 0.799 ns (``make g1250-bench-spread``), the abstract against release
+1.2's (``make check-abstract``), the proof that the window controller's and
+persistence unit's FIFO pointers stay inside their arrays (``make
+pointer-range``, shared by every part), and the views' read-back, port timing,
+notch top, plain constraints and two-corner session, each with the bad input
+it must reject. Release 2.2's own checks are the floorplan, SLVT, port clock,
+refill, scan-shift, four-state and power-up checks on the ECO layout and its
+slave, the row under the notch, the COMMIT sweep, the reset-order test and the
+handshake test on the patched slave, and the bench at 0.799 ns. ``make
+signoff-release-1.3`` does the same for release 1.1's layout and release 1.3's
+ECO, whose abstract is held to release 1.2's (``make check-abstract-1.3``).
 
 Other targets are ``make lint``, ``make synth counts``, ``make g1250-place``,
 ``make g1250-place-endpoints``, ``make g1250-sync-slack``, ``make
-g1250-images``, ``make eco-images``, ``make unit-benches``, and
-``tests/run_bench.sh`` for release 1.1's bench alone. The hand-off views of
-each part (section Hand-off) are written to ``build/g1250/views/`` for the
-grade, ``build/eco/views/`` for release 1.2 and ``build/views/`` for the layout
-of release 1.1.
+g1250-images``, ``make eco-1.3-images``, ``make eco-2.2-images``, ``make
+unit-benches``, ``make workload-depths``, and ``tests/run_bench.sh`` for
+release 1.1's bench alone. The hand-off views of each part (section Hand-off)
+are written to ``build/g1250/eco_2_2/views/`` for release 2.2,
+``build/eco_1_3/views/`` for release 1.3, ``build/g1250/views/`` for the grade's
+layout and ``build/views/`` for the layout of release 1.1.
 
 .. list-table:: Repository
    :header-rows: 1
@@ -1014,11 +1024,15 @@ of release 1.1.
        constraints, one file for each mode and corner, the two-corner session,
        and release 1.2's abstract as the grade's reference
    * - ``eco/``
-     - the ECO of release 1.2: RTL, constraints and bench patches, the netlist
-       comparison, the stage on the routed layout, its make file and design
-       description, the pictures of its new cells
+     - the ECO stage shared by every ECO: the netlist comparison, the stage on
+       the routed layout, its make rules and the pictures of new cells; the
+       RTL, constraints and bench patches of release 1.2
    * - ``eco_1250/``
-     - the ECO of release 2.1 on the grade
+     - release 2.1's patches on the grade, whose bench patch both new benches
+       take
+   * - ``eco_1_3/``, ``eco_2_2/``
+     - releases 1.3 and 2.2: RTL patch, make file and design description, and
+       in ``eco_2_2/`` the bench patch of both
    * - ``grade_1250/``
      - the 1.25 GHz grade: its design description, its two RTL files, its make
        file and its floorplan addition
@@ -1027,8 +1041,8 @@ of release 1.1.
    * - ``scripts/``
      - generators and the project's own checks
    * - ``signoff/``
-     - sign-off configurations of release 1.1, of the ECO and of the 1.25 GHz
-       grade, locked limits, pending items
+     - sign-off configurations of release 1.1's layout, of the 1.25 GHz grade
+       and of each ECO, locked limits, pending items
    * - ``doc/``
      - specification, interface, review table, integration notes, layout
        pictures
@@ -1042,23 +1056,21 @@ of release 1.1.
 Known limits
 ============
 
-COMMIT after a core reset, releases 1.2 and 2.0 (review finding 36)
-   A COMMIT whose address phase comes within two (release 1.2) or three
-   (release 2.0) ``hclk`` edges after ``rst_n`` rises is taken before the core
-   has made its set pending again, against the interface specification
-   (section Resets, Core reset alone), with the effects given in section
-   Resets. This is serious and open for those releases, because the RTL of
-   releases 1.1 and 1.2 is frozen and the grade keeps release 1.2's function.
-   ``make commit-core-reset`` and ``make g1250-commit-core-reset`` show it as a
-   listed miss, and show that every COMMIT from the eighth ``hclk`` edge after
-   the rise on behaves as specified, which is the integration rule. It is to
-   be fixed in release 2.1, which has not been signed off (section COMMIT at a
-   core reset in release 2.1).
+Earlier releases
+   Releases 1.2, 2.0 and 2.1 lose STATUS events after about one short core
+   reset in six and one short fabric reset in 35, until a later reset, and
+   can keep COMMIT[0] at 1 with no set valid after a fabric reset and a core
+   reset close together, so that every COMMIT is ignored and frames use the
+   zero shadows (review findings 42 and 43). Releases 1.2 and 2.0 also take a
+   COMMIT whose address phase comes within two (release 1.2) or three
+   (release 2.0) ``hclk`` edges after ``rst_n`` rises, before the core has made
+   its set pending again (finding 36), and need the integration rule of no
+   COMMIT write while ``rst_n`` is 0 nor before the eighth ``hclk`` edge after
+   it rises. Releases 1.3 and 2.2 mend all three.
 
-COMMIT in release 2.1
-   The settling cycles of release 2.1 cover a COMMIT taken just before the
-   slave saw a core reset only while the ``hclk`` period is at most three
-   ``clk`` periods (section COMMIT at a core reset in release 2.1).
+Clock range
+   The live flags' cycle counts cover the crossings only while the ``hclk``
+   period is one to three ``clk`` periods (section COMMIT and the live flags).
 
 Footprint cut short
    A footprint cut short by its source swallows the next descriptor as
@@ -1067,14 +1079,14 @@ Footprint cut short
    section Tile count).
 
 COMMIT after a fabric reset
-   COMMIT reads 1 for four ``hclk`` cycles after every fabric reset, and a
-   COMMIT write in them is held with wait states (release 1.2 and later).
+   COMMIT reads 1 for seven ``hclk`` cycles after every fabric reset, and a
+   COMMIT write in them is held with wait states.
 
 Layout of release 1.1
    The layout of release 1.1 (``signoff/mangart_dsc.toml``) keeps that
    release's fabric reset. After a reset of two edges, an access at the first
    edge after the rise ends with OKAY and no effect, and ``hreadyout`` can be
-   0 in reset. Release 1.2 is the ECO layout (``signoff/mangart_dsc_eco.toml``).
+   0 in reset. Release 1.3 is the ECO layout (``signoff/mangart_dsc_1_3.toml``).
 
 Fabric reset
    The ECO's reset rules rest on the fabric keeping the protocol's (section

@@ -15,8 +15,8 @@ Ports
 =====
 
 The top module is ``mangart_dsc`` with one parameter, ``WINDOW_DEPTH`` (8, 12
-or 16, default 16). The parameter changes the window size and the ID register,
-and nothing else seen at the ports.
+or 16, default 16). The parameter changes the window size, the ID register
+and the number of stall cycles, and no function.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +197,10 @@ Handshake
 
 All three streams are valid/ready streams on ``clk``. A word is transferred at
 a rising edge at which valid and ready are both 1. A source that asserts valid
-holds valid and the data unchanged until the transfer. Ready may be 0 in any
-cycle, and a source must not depend on a pattern of ready.
+holds valid and the data unchanged until the transfer. A source may withdraw
+an untransferred word once the internal core reset has asserted, and restarts
+as section Resets gives. Ready may be 0 in any cycle, and a source must not
+depend on a pattern of ready.
 
 The block drives ``ac_ready``, ``pi_ready``, ``po_valid`` and ``po_data`` from
 registers, so none of them depends combinationally on a stream input.
@@ -398,8 +400,8 @@ leaves reset, before any tile runs. Tile k starts only when all 256 of its old
 words are in its bank. When the last new pixel of tile k has been written, its
 words are offered on ``po_`` in order, and the old words of tile k + 2 are
 written behind them into the same bank, word w only after word w of tile k has
-been read out. A small input FIFO can take a few ``pi_`` words ahead of that
-point, and ``pi_ready`` is 0 while it is full. The DMA must therefore accept
+been read out. An input FIFO of four words can take ``pi_`` words ahead of
+that point, and ``pi_ready`` is 0 while it is full. The DMA must therefore accept
 ``po_`` words without waiting for ``pi_`` transfers. The unload of a tile
 starts whether or not another tile follows, so the last tile of a stream
 appears on ``po_`` without further input.
@@ -449,7 +451,11 @@ AHB-Lite requires for a word size.
    * - address phase taken while the slave's internal reset is asserted
      - wait states until that reset releases, then the response above
        (section Transfers at reset edges)
-   * - COMMIT write while the core's synchronized live flag is 0, release 2.1
+   * - COMMIT write while the fabric side is not yet live after a fabric
+       reset
+     - wait states until it is live, then the response of a COMMIT write
+       (section Resets, Fabric reset alone)
+   * - COMMIT write while the core's synchronized live flag is 0
      - ERROR in two cycles, no effect (section Resets, Core reset alone)
    * - any edge at which ``hresetn`` is 0
      - ``hreadyout`` 1 and ``hresp`` OKAY (section Resets)
@@ -683,6 +689,17 @@ the registers within 16 ``hclk`` cycles, and the testbench allows that long.
 A STATUS[4:2] event that follows another of its kind within 64 core cycles
 appears within 16 ``hclk`` cycles of the end of that hold.
 
+The handshake runs only while both sides are live (section Resets, Live
+flags), so that exactly one request is ever on its way and a reset of either
+side cannot add a second. While either side is not live the fabric side takes
+no snapshot and keeps one request open against the core's acknowledge, and the
+core answers no request and keeps collecting events. The holding register has
+no reset and changes only when the core answers a request, so the fabric side
+never samples it while it changes. Events collected while the other side is in
+reset, or in the core's first 16 cycles after a core reset, are reported with
+the first snapshot after both sides are live, and every later event within the
+bounds above, whatever resets came before.
+
 
 Resets
 ======
@@ -720,13 +737,13 @@ pin enters only the first of the two flops.
        with ``hresetn`` at 0, because a phase left in the AHB-Lite capture
        flops can complete at the first of them if the synchronizer powers up
        released, and a COMMIT write among them would otherwise reach a
-       running core. In release 2.1 ``hresetn`` must also stay 0 until
-       ``clk`` has run five rising edges and then ``hclk`` three with
-       ``rst_n`` at 0. The synchronizer that carries the core's live flag
-       (section Core reset alone) has no reset, and its output is known only
-       once the internal core reset has cleared the flag and two or three
-       ``hclk`` edges have carried the 0. Until then COMMIT could read either
-       value and a COMMIT write could be taken or refused.
+       running core. ``hresetn`` must also stay 0 until ``clk`` has run five
+       rising edges and then ``hclk`` three with ``rst_n`` at 0. The
+       synchronizers that carry the live flags (section Live flags) have no
+       reset, and each output is known only once its side's internal reset
+       has cleared the flag and two or three edges of the other clock have
+       carried the 0. Until then COMMIT could read either value and a COMMIT
+       write could be taken or refused.
    * - ``test_mode`` = 1
      - the pins act directly as the internal resets, without the flops, for
        scan shift
@@ -752,7 +769,7 @@ in the timing views) plus the fabric's own delay to its ``hready`` and
 ``hresp`` sinks before the first edge at which it is taken as 0. A fall that
 arrives later is seen at the next edge. A wait state or an ERROR response in
 progress when ``hresetn`` falls therefore ends at once, and a transfer of a bad
-size, or in release 2.1 a refused COMMIT write, that ends at an edge at which
+size, or a refused COMMIT write, that ends at an edge at which
 ``hresetn`` is 0 ends with OKAY and no effect, since the manager is in reset.
 When ``hresetn`` rises, the two ports return to the slave's own response. That
 response is 1 and OKAY unless the manager broke the reset rule above (section
@@ -772,6 +789,35 @@ The protocol also releases ``hresetn`` just after a rising edge of
 ``hclk``. The slave does not rely on that. A rise close to an edge is taken
 early or late by the first synchronizer flop, and the tables below hold for
 either.
+
+Live flags
+----------
+
+Each side of the register slave keeps a live flag, which its internal reset
+clears. The core's flag (``core_live``) is set 16 ``clk`` cycles after the
+internal core reset releases, and the fabric side's (``fabric_live``) at the
+seventh rising ``hclk`` edge after the internal fabric reset releases. Each
+flag reaches the other side through a two-flop synchronizer. The
+configuration and status handshakes run only while both flags are set.
+
+While either side is not live, the fabric side takes no commit and no
+snapshot, and its request toggles follow the core's acknowledges. The
+configuration request is kept apart from the acknowledge while a set is
+valid, so that the core copies that set again, and the status request is kept
+apart, so that one snapshot is asked for. The core takes no copy and answers
+no snapshot request while its own flag or the synchronized fabric flag is 0.
+Each reset clears its side's toggles from its second edge on, after the flag
+has fallen, so the other side never sees a toggle change before the flag.
+When both flags are set, request and acknowledge differ only by what is still
+to be done, whatever resets came before and in whatever order they released.
+
+The 16 core cycles let a commit that the fabric side took just before it saw a
+core reset reach the core before it copies, as section Core reset alone gives.
+The seven fabric cycles let an acknowledge that the core changed before it saw
+the fabric flag fall reach the fabric side before its requests stop following,
+which takes at most three ``clk`` and three ``hclk`` periods from the edge at
+which the flag falls. Both arguments hold for the clock range of the
+specification, an ``hclk`` period of one to three ``clk`` periods.
 
 Core reset alone
 ----------------
@@ -812,46 +858,25 @@ acoustic source restarts with the first-tile descriptor of a frame. If a set
 has been committed since the last fabric reset, the core copies the transfer
 registers again at the first frame start after the reset, so the first frame
 after a core reset is converted with the set that software reads back. No tile
-starts before that copy. In release 2.1 the copy also waits for the core's
-live flag (below), so a frame that starts in the first 16 cycles after the
-internal release waits for it.
+starts before that copy. The copy also waits for the core's live flag, so a
+frame that starts in the first 16 cycles after the internal release waits for
+it.
 
 A core reset clears the counts, the event toggles, the collected changes and
 the previous snapshot together, so a core reset alone raises no STATUS event.
 Events from before the reset that were already reported stay in STATUS.
 
-COMMIT around a core reset differs between releases. In releases 1.1, 1.2
-and 2.0, when a set has been committed since the last fabric reset, COMMIT[0]
-reads 1 from shortly after the core reset releases until the core has copied
-the set again, and a COMMIT write in that time is ignored. While ``rst_n`` is
-0, COMMIT[0] can read either value, and a COMMIT write is taken only when it
-reads 0. A COMMIT whose address phase comes in the first two rising ``hclk``
-edges after ``rst_n`` rises, or the first three at the grade's 800 ps, can be
-taken before the core has made its set pending again. COMMIT[0] then reads 0
-while a copy is pending, and a second COMMIT can change the transfer
-registers while the core may copy them (design review, finding 36). Releases
-1.2 and 2.0 therefore keep the integration rule, which allows no COMMIT write
-while ``rst_n`` is 0, nor with its address phase before the eighth rising
-``hclk`` edge after ``rst_n`` rises (integration notes, section Resets).
-
-Release 2.1 needs no such rule. The core side of the slave keeps a live flag
-(``core_live``), which the internal core reset clears and which is set 16
-``clk`` cycles after the internal reset releases. While the flag is 0 the core
-takes no copy and keeps its acknowledge apart from the request while a set is
-valid, so that the set stays pending. A copy that the tile sequencer asks for
-in that time is held and taken when the flag rises. With the flag at 1 the copy
-timing is that of the earlier releases. The flag reaches the fabric side
-through a two-flop synchronizer on ``hclk``. While the synchronized flag is 0,
-COMMIT[0] reads 1, and a COMMIT write, whatever its data, gets an ERROR
-response and has no effect, so neither the transfer registers nor the request
-change. The slave decides in each cycle of the data phase once its own internal
-reset has released. A COMMIT write is refused in the first such cycle in which
-the synchronized flag is 0, and the refusal holds through the second cycle of
-the ERROR response even if the flag rises in between. Reads of COMMIT and all
-other accesses keep their responses. Once the synchronized flag is 1, COMMIT[0]
-reads 1 if a set has been committed since the last fabric reset, until the core
-has copied it again at its first frame start after the reset, and 0 otherwise,
-and a COMMIT write is taken or ignored by the usual rule.
+While the core's synchronized live flag is 0, COMMIT[0] reads 1, and a
+COMMIT write, whatever its data, gets an ERROR response and has no effect, so
+neither the transfer registers nor the request change. The slave decides in
+each cycle of the data phase once its own internal reset has released. A
+COMMIT write is refused in the first such cycle in which the synchronized flag
+is 0, and the refusal holds through the second cycle of the ERROR response
+even if the flag rises in between. Reads of COMMIT and all other accesses keep
+their responses. Once both flags are set, COMMIT[0] reads 1 if a set has been
+committed since the last fabric reset, until the core has copied it again at
+its first frame start after the reset, and 0 otherwise, and a COMMIT write is
+taken or ignored by the usual rule.
 
 The slave answers with an ERROR and not with wait states because ``rst_n`` can
 be held at 0 for any time, and wait states without a bound would hold the
@@ -859,32 +884,31 @@ AHB-Lite layer and every other slave on it. The ERROR ends in two cycles and
 tells the manager that the write was not taken. COMMIT[0] reads 1 over the
 same interval, so software that polls COMMIT[0] for 0 before it writes COMMIT
 meets the ERROR only when a core reset falls between the read and the write.
-A COMMIT write presented as the protocol requires sees at most six wait
-states, up to two while the internal fabric reset releases and the four
-settling cycles after it (section Fabric reset alone). A refusal at their end adds the first cycle of its ERROR
-response, so ``hreadyout`` is 0 for at most seven cycles of one COMMIT write.
+A COMMIT write presented as the protocol requires sees at most nine wait
+states, up to two while the internal fabric reset releases and seven while
+the fabric side becomes live (section Fabric reset alone). A refusal at their
+end adds the first cycle of its ERROR response, so ``hreadyout`` is 0 for at
+most ten cycles of one COMMIT write.
 
 A COMMIT that the fabric side takes in the first edges after ``rst_n`` falls,
 before the synchronized flag has fallen, is not lost. The transfer registers
 hold its set, COMMIT[0] reads 1, and the core copies that set at its first
 frame start after the reset. Such a commit changes the request at most about
 6 ns after the live flag falls, and the change reaches the core within three
-``clk`` cycles more. The 16 cycles (12.8 ns at 800 ps) keep the acknowledge
-rule and hold copies off until that change has arrived and the transfer
-registers have been still for several cycles, with about 3.6 ns to spare, and
-the acknowledge then reaches the fabric side no later than the flag does. The
-argument holds while the ``hclk`` period is at most three ``clk`` periods. When
-that set is the first since the last fabric reset and the core reset is short,
-the first frame can start before the set has reached the core, and the set is
+``clk`` cycles more. The 16 cycles (12.8 ns at 800 ps, 14.2 ns at 889 ps) hold
+copies off until that change has arrived and the transfer registers have been
+still for several cycles, with about 3.6 ns to spare at 800 ps. When that set
+is the first since the last fabric reset and the core reset is short, the
+first frame can start before the set has reached the core, and the set is
 then used from the next frame, as for any commit that reaches the core near a
 frame start (section Concurrent requests).
 
 Nothing changes the transfer registers while the core may copy them. The core
-copies only while its flag is 1, and the fabric side takes a commit only while
-the synchronized flag is 1 and no commit is pending. A commit taken near the
-fall therefore meets no copy in progress, and none is taken while the core
-leaves reset. The edges of each case are given in section Transfers at reset
-edges.
+copies only while both flags are set in its view, and the fabric side takes a
+commit only while both flags are set in its view and no commit is pending.
+A commit taken near the fall therefore meets no copy in progress, and none is
+taken while the core leaves reset. The edges of each case are given in
+section Transfers at reset edges.
 
 Fabric reset alone
 ------------------
@@ -912,33 +936,32 @@ While ``hresetn`` is 0 the fabric side is in reset and the core keeps running.
      - keeps its shadows, CONFIG_LOADED and counts, and converts without a
        break, and the streams continue
    * - commits
-     - none requested until the next COMMIT write. COMMIT[0] reads 1 for the
-       first four ``hclk`` cycles after the internal reset releases, and a
-       COMMIT write in them waits with ``hreadyout`` 0 until they have passed
-       and is then taken. In release 2.1 COMMIT[0] also reads 1 while the
-       core's synchronized live flag is 0, and a COMMIT write that finds the
-       flag at 0, in its first cycle or in one of these waits, is refused
-       with ERROR (section Core reset alone).
+     - none requested until the next COMMIT write. COMMIT[0] reads 1 until
+       the fabric side's live flag is set at the seventh ``hclk`` edge after
+       the internal reset releases, and a COMMIT write in that time waits
+       with ``hreadyout`` 0 until the flag is set and is then taken.
+       COMMIT[0] also reads 1 while the core's synchronized live flag is 0,
+       and a COMMIT write that finds that flag at 0, in its first cycle or in
+       one of these waits, is refused with ERROR (section Core reset alone).
 
-A fabric reset returns the request toggle to 0, to which the core can answer
-with a snapshot. The fabric side never takes a snapshot that the core makes
-while the fabric is in reset, so the events in it are lost with the STATUS that
-the reset clears, as are events already on their way. Events that the core
-collects after its last such snapshot, including those during the reset, are
-reported with the first snapshot after the fabric reset.
+The core stops answering snapshot requests within three ``clk`` cycles of the
+edge at which the internal fabric reset asserts, and takes no copy from then
+on. A snapshot that it made in those cycles is not taken by the fabric side,
+so its events are lost with the STATUS that the reset clears, as are events
+already on their way. Events that the core collects after that snapshot,
+including those during the reset, are reported with the first snapshot after
+the fabric side is live again.
 
-A fabric reset withdraws a pending commit. The request toggle returns to 0 at
-the first ``hclk`` edge after the internal fabric reset asserts, and the core
-sees the withdrawal within three ``clk`` cycles after that edge. A copy that the core makes before then takes the
-committed set whole, since the transfer registers have no reset and only a
-COMMIT write changes them. The core's acknowledge of such a copy can reach the
-fabric side after its reset has released. For its first four ``hclk`` cycles
-the fabric side therefore follows the acknowledge and takes no commit, so the
-acknowledge of a withdrawn request cannot be taken for that of a new one. A
-COMMIT write that arrives in those cycles is held with wait states, so that no
-transfer after a fabric reset ends OKAY without its effect.
-Software commits again after a fabric reset if it needs a set that was
-pending at the reset.
+A fabric reset withdraws a pending commit. The set-valid flag falls at the
+edge at which the internal fabric reset asserts, and a copy that the core
+makes before it sees the reset takes the committed set whole, since the
+transfer registers have no reset and only a COMMIT write changes them. The
+acknowledge of such a copy reaches the fabric side before its live flag is
+set, while its request still follows the acknowledge, so it cannot be taken
+for the acknowledge of a new commit. A COMMIT write that arrives before the
+flag is set is held with wait states, so that no transfer after a fabric
+reset ends OKAY without its effect. Software commits again after a fabric
+reset if it needs a set that was pending at the reset.
 
 Transfers at reset edges
 ------------------------
@@ -968,7 +991,7 @@ Transfers at reset edges
        after ``hresetn`` falls
      - completes at that edge, since ``hreadyout`` is 1. A read or write
        takes its normal effect and returns its read data. A transfer of a
-       bad size, or in release 2.1 a refused COMMIT write, ends with OKAY
+       bad size, or a refused COMMIT write, ends with OKAY
        and no effect, since ``hresp`` is OKAY.
    * - AHB-Lite address phase presented while ``hresetn`` is 1, after a
        fabric reset of two rising edges or more
@@ -980,7 +1003,9 @@ Transfers at reset edges
        late, and the phase completes at the next edge. Counted from the
        rise, a phase sampled at the first edge after it completes at the
        third or fourth edge. A COMMIT write then waits further, until the
-       four settling cycles have passed (section Fabric reset alone).
+       fabric side's live flag is set at the tenth edge after the rise, or the
+       eleventh when the first flop resolves the rise late (section Fabric
+       reset alone).
    * - AHB-Lite address phase presented while ``hresetn`` is 0
      - outside the protocol, which requires IDLE. Its data phase completes
        at the next edge, with its normal effect if the internal reset has
@@ -1000,8 +1025,7 @@ Transfers at reset edges
 The testbench changes ``rst_n`` and ``hresetn`` away from the rising edges of
 their clocks, at several phases of the clock.
 
-In release 2.1 a COMMIT around a core reset behaves as the next table gives
-for the grade (``clk`` 0.800 ns, ``hclk`` 2.0 ns). Edges are the rising
+A COMMIT around a core reset behaves as the next table gives for the grade (``clk`` 0.800 ns, ``hclk`` 2.0 ns). Edges are the rising
 ``hclk`` edges after the pin changes, edge 1 being the first, and a COMMIT
 whose address phase is sampled at edge k has its data phase in the cycle
 after edge k. The ranges come from the phase of the pin against both clocks
@@ -1013,7 +1037,7 @@ COMMIT there is taken as at the fall, with the same effect. A COMMIT taken at
 the fall makes COMMIT[0] read 1 from the next transfer on, and its set is
 copied at the first frame start after the reset (section Core reset alone).
 
-.. list-table:: COMMIT around a core reset, release 2.1
+.. list-table:: COMMIT around a core reset at 800 ps
    :header-rows: 1
    :widths: 10 13 31 26 20
 
@@ -1116,8 +1140,10 @@ resource, or states that their order is free.
    * - working-set write followed by COMMIT
      - the commit captures all working-set writes completed before it
    * - commit reaching the core near the start of a frame
-     - the order is free. The set is used from that frame or from the next,
-       and all pixels of a frame use one set.
+     - the sequencer decides when the frame's first-tile descriptor has been
+       taken and the previous tile has generated its last pair. A commit that
+       reaches the core after that is used from the next frame, and all
+       pixels of a frame use one set.
    * - event setting a STATUS bit and a W1C write of that bit in one cycle
      - the set wins and the bit stays 1
    * - AHB-Lite write and a read of the same register in the next transfer

@@ -157,7 +157,10 @@ unchanged, behind the unload of the previous tile.
 
 At the first tile of a frame, when a configuration copy is pending, the
 sequencer first waits until no pixel remains between the generator and the
-persistence write. It then copies the transfer registers into the core
+persistence write. It decides whether a copy is pending when the frame's
+first-tile descriptor has been taken and the previous tile has generated its
+last pair, and a commit that reaches the core after that is used from the
+next frame. It then copies the transfer registers into the core
 shadows and computes the first row's reciprocal from the new set. All pixels
 of a frame are thereby computed with one set. A frame ends with its last tile,
 and it is counted when that tile's last persistence write has landed.
@@ -769,6 +772,27 @@ steady-state frame period, both taken from the spacing of the tiles' first
    * - cycles a tile
      - 512 to 615
 
+The window depth changes only the stall cycles. The workload run at each depth
+(``make workload-depths``, release 1.1's RTL at 0.889 ns) gives the reference
+frame's period below, so every depth meets the required 1.6 pixels a cycle.
+
+.. list-table:: Reference frame at each ``WINDOW_DEPTH``
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - depth
+     - frame period
+     - pixels a cycle
+   * - 8
+     - 36,000 cycles
+     - 1.82
+   * - 12
+     - 35,093 cycles
+     - 1.87
+   * - 16
+     - 34,925 cycles
+     - 1.88
+
 
 Clocks, resets and modes
 ========================
@@ -790,7 +814,11 @@ Clocks, resets and modes
      - 10 ns
      - AHB-Lite slave, working, transfer and status registers, interrupt
 
-The clocks are asynchronous to each other. Setup is timed at SS, 0.63 V and
+The clocks are asynchronous to each other. The register slave's cycle
+figures (the STATUS bound of 16 ``hclk`` cycles, the settling cycles after a
+fabric reset and the COMMIT edge tables) are specified for an ``hclk`` period
+of one to three ``clk`` periods, and other clock ratios are not supported.
+Setup is timed at SS, 0.63 V and
 100 C with 5% OCV, and hold at SS and FF. The setup uncertainty is 25 ps and the
 hold uncertainty 8 ps.
 
@@ -819,32 +847,37 @@ until its internal reset releases. Its capture flops have no reset. The fabric
 holds ``hready`` at 1 during the reset, as the protocol requires, so a phase
 left in them at power-up is replaced by the time the internal reset asserts.
 The capture waits for the slave's own ready as well as ``hready``, so that a
-fall of ``hresetn`` in a wait state cannot split it. A COMMIT write in the
-four settling cycles after a fabric reset waits for them to pass. In release
-2.1 the core side keeps a live flag, which its internal reset clears and which
-is set 16 ``clk`` cycles after that reset releases. The fabric side reads the
-flag through a synchronizer and refuses a COMMIT write with an ERROR response
-while it is 0, and the core takes no copy until it is 1. The behaviour at each
-reset edge is specified in the interface specification, section Resets.
+fall of ``hresetn`` in a wait state cannot split it. Each side of the slave
+keeps a live flag, which its internal reset clears. The core's is set 16
+``clk`` cycles after that reset releases, and the fabric side's at the seventh
+``hclk`` edge after its own. The configuration and status handshakes run only
+while both flags are set, and while either is 0 the fabric side realigns its
+request toggles to the core's acknowledges. A COMMIT write waits with wait
+states until the fabric side's flag is set, and is refused with an ERROR
+response while the core's synchronized flag is 0. The behaviour at each reset
+edge is specified in the interface specification, section Resets.
 
 Clock-domain crossings
 ----------------------
 
 Only the handshake signals cross through ``dsc_sync`` (two flops a bit, each
-bit independent). The five synchronizers, six in release 2.1, are not reset,
-so the first cycle after either reset already sees the other side's toggles:
+bit independent). The seven synchronizers are not reset, so the first cycle
+after either reset already sees the other side's toggles and flags:
 
 * the configuration request toggle and the set-valid level, into ``clk``,
 * the configuration acknowledge toggle, into ``hclk``,
 * the status request toggle, into ``clk``,
 * the status acknowledge toggle, into ``hclk``,
-* in release 2.1, the core's live flag, into ``hclk``.
+* the core's live flag, into ``hclk``,
+* the fabric side's live flag, into ``clk``.
 
-The multi-bit data that go with them (the transfer registers and the status
-holding register) are held stable from before their toggle changes until the
-other side has taken them, so they are sampled without a synchronizer. The
-transfer registers have no reset, so a fabric reset cannot change them under a
-copy that the core has already begun. Each
+The two handshakes run only while both live flags are set, and each reset
+clears its side's toggles only after its flag has fallen, so a reset of either
+side never leaves a second request on its way. The multi-bit data that go with
+the toggles (the transfer registers and the status holding register) are held
+stable from before their toggle changes until the other side has taken them,
+so they are sampled without a synchronizer. Neither has a reset, so a reset of
+one side cannot change them while the other side takes them. Each
 path between the two clocks is bounded to the shorter period without clock
 latency and has no hold check, because the clocks have no phase relation and
 the handshake, not the path delay, orders the data. The handshakes are
