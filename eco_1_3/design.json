@@ -64,7 +64,7 @@
       "+test=throttle",
       "+test=boundary",
       "+test=passthrough+dma_serial+release",
-      "+test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse"
+      "+test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse+status_reset+commit_fabric_settle+commit_core_rise"
     ]
   },
   "spec": "doc/spec.rst",

@@ -64,7 +64,7 @@
       "+test=throttle +period_ns=0.800",
       "+test=boundary +period_ns=0.800",
       "+test=passthrough+dma_serial+release +period_ns=0.800",
-      "+test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse +period_ns=0.800"
+      "+test=commit_reset+config_restore+commit_core_reset+commit_core_idle+commit_core_pulse+status_reset+commit_fabric_settle+commit_core_rise +period_ns=0.800"
     ]
   },
   "spec": "doc/spec.rst",

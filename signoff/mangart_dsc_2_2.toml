@@ -153,3 +153,35 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 680
+
+# the mend undone one part at a time in the patched copy. The handshake test simulates the slave alone with
+# synchronizers whose first flop can take a change one edge late, at clk 0.889 and 0.800 ns
+[[fault]]
+name = "snap_answered_unlinked"
+build = "make eco-2.2-src && patch -p1 --fuzz=0 < tests/cases/snap_answered_unlinked/dsc_ahb_regs.patch"
+command = "make eco-2.2-handshake-resets"
+says = "FAIL clk 0.889 ns, STATUS, rounds after fabric resets of two to five hclk edges, events reported: "
+
+[[fault]]
+name = "snap_compared_across_reset"
+build = "make eco-2.2-src && patch -p1 --fuzz=0 < tests/cases/snap_compared_across_reset/dsc_ahb_regs.patch"
+command = "make eco-2.2-handshake-resets"
+says = "FAIL clk 0.889 ns, STATUS, events in the core's first cycles after a core reset, reported: "
+
+[[fault]]
+name = "fabric_live_early"
+build = "make eco-2.2-src && patch -p1 --fuzz=0 < tests/cases/fabric_live_early/dsc_ahb_regs.patch"
+command = "make eco-2.2-handshake-resets"
+says = "FAIL clk 0.889 ns, COMMIT, random resets, COMMIT[0] once both sides are live: "
+
+[[fault]]
+name = "config_follows_without_set"
+build = "make eco-2.2-src && patch -p1 --fuzz=0 < tests/cases/config_follows_without_set/dsc_ahb_regs.patch"
+command = "make eco-2.2-handshake-resets"
+says = "FAIL clk 0.889 ns, COMMIT, directed resets, COMMIT[0] once both sides are live: "
+
+[[fault]]
+name = "commit_refusal_removed"
+build = "make eco-2.2-src && patch -p1 --fuzz=0 < tests/cases/commit_refusal_removed/dsc_ahb_regs.patch"
+command = "make eco-2.2-handshake-resets"
+says = "FAIL clk 0.889 ns, COMMIT, write after a read of 0 taken: "
