@@ -389,3 +389,36 @@ CI's time on the present lanes.
      - n/a
      - n/a
      - ``release_history.rst``
+   * - eco22-pending-gate
+     - working tree before f01ae9a
+     - ECO stage of 337 cells on the grade with the fabric flag in the core's pending level, which rebuilt the tile sequencer's copy-state cone
+     - +2.7 (flow)
+     - 0
+     - +30.4 (flow)
+     - n/a
+     - 0 router violations
+     - 54,480 routed
+     - 7,723 routed
+     - ``eco_handshakes.rst``
+   * - eco13
+     - f01ae9a
+     - ECO stage of 290 cells (13 registers) on release 1.1's layout; partial sign-off (equiv, structure, crossings, frozen, electrical, routing, slack, and with --record size, placement, constrained, exceptions) passes
+     - +26.3 (SS)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 router violations
+     - 46,376 synthesized (patched), 52,940 routed
+     - 7,563 routed
+     - ``eco_handshakes.rst``
+   * - eco22
+     - f01ae9a
+     - ECO stage of 296 cells (13 registers) on the grade's layout; the same partial sign-off passes, and DRC, LVS, grid, macros, rtl, clocks, sdc, corners and parasitics
+     - +24.4 (SS)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 router violations
+     - 47,685 synthesized (patched), 54,439 routed
+     - 7,719 routed
+     - ``eco_handshakes.rst``

@@ -37,7 +37,21 @@ release off.
      - sign-off in a new clone of a27cffe brought to ceb4a07 (section
        Release 2.1)
      - SIGNOFF PASS on the grade, SIGNOFF FAIL on the ECO configuration
-       (faults, on a bench run's name); not signed off
+       (faults, on a bench run's name); not signed off, replaced by release
+       2.2
+   * - 1.3
+     - not yet tagged
+     - ``clk`` at 889 ps, the ECO of the slave's handshakes
+       (``eco_1_3/``, ``signoff/mangart_dsc_1_3.toml``) on the layout of
+       release 1.1
+     - release run still to be made (section Releases 1.3 and 2.2)
+     - not signed off
+   * - 2.2
+     - not yet tagged
+     - the grade with the ECO of the slave's handshakes (``eco_2_2/``,
+       ``signoff/mangart_dsc_2_2.toml``)
+     - release run still to be made (section Releases 1.3 and 2.2)
+     - not signed off
 
 Release 2.0
 ===========
@@ -251,8 +265,21 @@ reset-order test, the COMMIT sweep and the bench at 0.799 ns, exit 0 after
 
 The commits between a27cffe and ceb4a07 change the pictures' name matching and
 the folder of the grade's copy of release 1.2's sources. The RTL, the bench,
-the constraints, the flow and the ECO stage are those of a27cffe. One
-uninterrupted release run of the final commit is still to be made.
+the constraints, the flow and the ECO stage are those of a27cffe. Release 2.1
+keeps two faults of the slave's handshakes (review findings 42 and 43) and is
+replaced by release 2.2, so its release run was not made again.
+
+Releases 1.3 and 2.2
+====================
+
+Releases 1.3 and 2.2 give both parts the slave whose handshakes survive any
+order of resets (run record ECOs of releases 1.3 and 2.2: slave handshakes).
+Each is a functional ECO on a layout that make rebuilds byte for byte, release
+1.1's for release 1.3 (DEF md5 afaf0720) and the grade's for release 2.2
+(64d92ea8), both rebuilt on this work's first commit. Their release runs,
+``make signoff-release-1.3 SIGNOFF_ARGS=--release`` and ``make signoff
+SIGNOFF_ARGS=--release`` in a new clone, are still to be made, one after the
+other, and take the place of release 2.1's.
 
 CI
 ==

@@ -95,6 +95,30 @@ mangart_dsc_1250_eco,setup_slack_ns,0.024397
 mangart_dsc_1250_eco,synth_cells,48395
 mangart_dsc_1250_eco,timed_endpoints,32194
 mangart_dsc_1250_eco,wire_length_um,327637
+mangart_dsc_1_3,cell_area_um2,7563.17
+mangart_dsc_1_3,core_area_um2,29981.6
+mangart_dsc_1_3,die_area_um2,30744.8
+mangart_dsc_1_3,excepted_endpoints,6018
+mangart_dsc_1_3,exceptions,24
+mangart_dsc_1_3,hold_slack_ns,0.012417
+mangart_dsc_1_3,max_delays_ns,12.889
+mangart_dsc_1_3,period_ns,0.889
+mangart_dsc_1_3,setup_slack_ns,0.026337
+mangart_dsc_1_3,synth_cells,46376
+mangart_dsc_1_3,timed_endpoints,32208
+mangart_dsc_1_3,wire_length_um,321582
+mangart_dsc_2_2,cell_area_um2,7719.44
+mangart_dsc_2_2,core_area_um2,29981.6
+mangart_dsc_2_2,die_area_um2,30744.8
+mangart_dsc_2_2,excepted_endpoints,6016
+mangart_dsc_2_2,exceptions,24
+mangart_dsc_2_2,hold_slack_ns,0.011278
+mangart_dsc_2_2,max_delays_ns,12.8
+mangart_dsc_2_2,period_ns,0.8
+mangart_dsc_2_2,setup_slack_ns,0.024396
+mangart_dsc_2_2,synth_cells,47685
+mangart_dsc_2_2,timed_endpoints,32207
+mangart_dsc_2_2,wire_length_um,329239
 mangart_dsc_eco,bench_commit_reset_copied,35
 mangart_dsc_eco,bench_commit_reset_kept,6
 mangart_dsc_eco,bench_config_restore_zero_distinct_words,2304
