@@ -227,3 +227,29 @@ layouts within 0.3 ps. At TT and FF the worst setup slack is lower by 14 to 52
 ps. The worst TT path of release 2.2 runs from the core reset synchronizer to
 the output ``pi_ready`` through unchanged cells; whether release 2.1's worst TT
 path was the same was not checked, and the cause was not traced.
+
+Whole run and own checks
+========================
+
+A whole run of the sign-off command with ``--record`` on release 2.2's ECO
+configuration, on the working tree of commit d1fcbdf (the bench patch
+included), gave "SIGNOFF PASS mangart_dsc_2_2: 30 passed; not applicable:
+antenna, rebuilt, levels, record": bench 16 of 16, coverage 99.2% of lines
+and 98.8% of branches, mutants 30 of 30 and 20 of 20, gate-level runs 24 of
+24, faults 5 of 5, goals 12 of 12, DRC, LVS, power 68.5 mW and IR drop 1.28%
+(8.96 mV), and its 46 figures are the rows of ``runs/signoff.csv``. It was
+not a release run. Release 1.3's configuration passed its lock, design and
+bench (the CI lane, at 0.889 ns) and the partial runs above, and DRC, LVS,
+grid, macros, rtl, clocks, sdc, corners and parasitics.
+
+The own checks of both ECOs passed (floorplan, SLVT 14.5% and 7.3%, port clock
+skew, refill bound, four-state reset, power-up, notch row, reset-order test,
+COMMIT sweep, handshake test, bench at 0.799 ns, each with its bad input),
+except the scan-shift check: chain 7, the ``hclk`` chain, fails on both ECO
+layouts (18 and 29 flops off their listed position), and with it the check's
+bad input, which expects chain 3 alone to fail. The stage put the new ``hclk``
+registers after the configuration request register in its chain, and that
+register is itself rebuilt by the change, so the donor named in the change
+report is a removed cell. This is the likely cause; it was not traced, and the
+ECOs are to be run again with it mended before the release runs. The hand-off
+views of the ECO layouts were not made.

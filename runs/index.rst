@@ -422,3 +422,14 @@ CI's time on the present lanes.
      - 47,685 synthesized (patched), 54,439 routed
      - 7,719 routed
      - ``eco_handshakes.rst``
+   * - eco22-full
+     - d1fcbdf (working tree)
+     - whole --record run of the ECO configuration of release 2.2: SIGNOFF PASS, 30 passed; own scan-shift check fails on chain 7
+     - +24.4 (SS)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 47,685 synthesized (patched), 54,439 routed
+     - 7,719 routed
+     - ``eco_handshakes.rst``

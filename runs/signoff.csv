@@ -107,6 +107,39 @@ mangart_dsc_1_3,setup_slack_ns,0.026337
 mangart_dsc_1_3,synth_cells,46376
 mangart_dsc_1_3,timed_endpoints,32208
 mangart_dsc_1_3,wire_length_um,321582
+mangart_dsc_2_2,bench_commit_core_idle_failing,0
+mangart_dsc_2_2,bench_commit_core_idle_most_commit_waits,1
+mangart_dsc_2_2,bench_commit_core_idle_trials,49
+mangart_dsc_2_2,bench_commit_core_pulse_failing,0
+mangart_dsc_2_2,bench_commit_core_pulse_most_commit_waits,2
+mangart_dsc_2_2,bench_commit_core_pulse_trials,57
+mangart_dsc_2_2,bench_commit_core_reset_failing,0
+mangart_dsc_2_2,bench_commit_core_reset_most_commit_waits,1
+mangart_dsc_2_2,bench_commit_core_reset_trials,47
+mangart_dsc_2_2,bench_commit_core_rise_failing,0
+mangart_dsc_2_2,bench_commit_core_rise_rounds,16
+mangart_dsc_2_2,bench_commit_fabric_settle_failing,0
+mangart_dsc_2_2,bench_commit_fabric_settle_trials,32
+mangart_dsc_2_2,bench_commit_reset_copied,34
+mangart_dsc_2_2,bench_commit_reset_kept,7
+mangart_dsc_2_2,bench_config_restore_zero_distinct_words,2304
+mangart_dsc_2_2,bench_core_reset_assert_edge,2
+mangart_dsc_2_2,bench_core_reset_release_edge,3
+mangart_dsc_2_2,bench_core_reset_withdrawn,4
+mangart_dsc_2_2,bench_core_reset_words,15
+mangart_dsc_2_2,bench_core_resets,10
+mangart_dsc_2_2,bench_dma_serial_words_without_pi,3108
+mangart_dsc_2_2,bench_fabric_reset_assert_edge,2
+mangart_dsc_2_2,bench_fabric_reset_release_edge,3
+mangart_dsc_2_2,bench_fabric_resets,43
+mangart_dsc_2_2,bench_frame_cycles,34925
+mangart_dsc_2_2,bench_passthrough_tiles,11
+mangart_dsc_2_2,bench_passthrough_uncounted,6
+mangart_dsc_2_2,bench_release_tiles,18
+mangart_dsc_2_2,bench_status_reset_events,1080
+mangart_dsc_2_2,bench_status_reset_failing,0
+mangart_dsc_2_2,bench_status_reset_most_hclk_cycles,11
+mangart_dsc_2_2,bench_status_reset_rounds,240
 mangart_dsc_2_2,cell_area_um2,7719.44
 mangart_dsc_2_2,core_area_um2,29981.6
 mangart_dsc_2_2,die_area_um2,30744.8
@@ -115,6 +148,7 @@ mangart_dsc_2_2,exceptions,24
 mangart_dsc_2_2,hold_slack_ns,0.011278
 mangart_dsc_2_2,max_delays_ns,12.8
 mangart_dsc_2_2,period_ns,0.8
+mangart_dsc_2_2,power_mw,68.4934
 mangart_dsc_2_2,setup_slack_ns,0.024396
 mangart_dsc_2_2,synth_cells,47685
 mangart_dsc_2_2,timed_endpoints,32207

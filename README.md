@@ -19,11 +19,13 @@ The picture is the grade's routed layout, which release 2.2 keeps but for the
 release 1.3's ECO on release 1.1's layout is
 [marked here](doc/images/eco_1_3_detail.png).
 
-Releases 1.3 and 2.2 are not signed off yet. Their ECO layouts are built, and
-partial runs of the sign-off command pass on both (equivalence, structure,
-crossings, frozen, routing, slack, electrical; for release 2.2 also DRC, LVS,
-grid, corners and parasitics), as do their own reset tests; the whole
-sign-off of each configuration and the release runs are still to be made.
+Releases 1.3 and 2.2 are not signed off yet. A whole `--record` run of the
+sign-off command on release 2.2's ECO configuration gave "SIGNOFF PASS
+mangart_dsc_2_2: 30 passed" (faults 5 of 5, coverage 99.2% and 98.8%, mutants
+30 of 30 and 20 of 20, DRC, LVS, IR drop 1.28%), and partial runs pass on
+release 1.3's. The own scan-shift check fails on chain 7 (`hclk`) of both ECO
+layouts, so neither is releasable yet, and the release runs are still to be
+made.
 The signed-off parts are release 1.2 (commit 537583b) and release 2.0, the
 grade (commit 83782f2). They lose STATUS events after short resets, can keep
 COMMIT[0] at 1 after a fabric and a core reset close together, and take a
@@ -57,7 +59,9 @@ estimates.
 | DRC, LVS, routing | no violation | pass in partial runs; DRC sampled; SRAMs as black boxes | routing passes; DRC and LVS not yet run | open |
 | clock-domain and reset crossings | every crossing verified | pass, both live flags as synchronizer crossings | pass | met in partial runs |
 | netlist against the patched RTL | every register partnered | equiv passes | equiv passes | met in partial runs |
-| bench, coverage, mutants, gate-level runs, power, IR drop, faults, views | as before | not yet run on the new bench | not yet run | open |
+| bench, coverage, mutants, gate-level runs, power, IR drop, faults | as before | pass in the whole `--record` run: twelve bench runs, coverage 99.2% of lines and 98.8% of branches, mutants 30 of 30 and 20 of 20, gate-level runs, 68.5 mW, IR drop 1.28% (8.96 mV), faults 5 of 5 | bench passes at 889 ps (CI lane); the rest not yet run | open for 1.3 |
+| scan | 8 chains shift through the routed netlist (`make scan-shift`) | chain 7 (`hclk`, 337 flops listed) fails: 18 flops off their listed position | chain 7 fails: 29 flops off | open |
+| hand-off views | the set of 1.2, read back | not yet made | not yet made | open |
 
 [signoff/pending](signoff/pending) is empty. The locked limits give
 `cells = 52000`, so the size bar is 78,000 cells ([runs/lock_sync](runs/lock_sync.rst)).
@@ -77,6 +81,12 @@ sign-off figures in [runs/signoff.csv](runs/signoff.csv).
   run of each part in a new clone (`make signoff SIGNOFF_ARGS=--release` and
   `make signoff-release-1.3 SIGNOFF_ARGS=--release`) are still to be made.
   They take the place of release 2.1's release run, which was never made.
+* **Scan chain 7 after the ECOs.** On both ECO layouts `make eco-1.3-own-checks`
+  and `make eco-2.2-own-checks` fail the scan-shift check on chain 7, the
+  `hclk` chain, and so its bad-input check. The new `hclk` registers follow
+  the configuration request register, which the change itself rebuilds (its
+  reset became an enable), so the stage's donor is a removed register; this
+  is the likely cause and has not been traced. Every other own check passed.
 * **Earlier releases.** Releases 1.2 and 2.0 keep findings 36, 42 and 43, and
   release 2.1 findings 42 and 43 ([integration notes](doc/integration.rst),
   section Known limits). The patches and make file of release 2.1
