@@ -135,7 +135,9 @@ The test command is
 which `.ci/run` calls after installing what it needs. It runs the grade's
 function checks and flow through placement with its checks, the benches of
 release 1.1's layout and of the ECO configurations of releases 1.3 and 2.2,
-and the pointer proof, in five lanes.
+and the pointer proof, in five lanes. On these commits CI was not run in a
+clean clone; the lane of release 1.3's configuration passed in the working
+tree, under load, and the grade's lanes are unchanged.
 
 `make signoff` builds the grade and its ECO, release 2.2, from a clean
 checkout and runs the whole sign-off of both configurations, one after the
