@@ -576,13 +576,13 @@ set added_after [dict create]
 dict for {donor names} $chain_after {
   dict set added_after [plain $donor] $names
 }
+# a removed register leaves its place to the new registers that followed it, since the chain keeps them
 while {[gets $order_in line] >= 0} {
   lassign [split $line " "] chain flop
-  if {[plain $flop] in $gone_flops} {
-    continue
+  if {[plain $flop] ni $gone_flops} {
+    puts $order_out $line
+    dict lappend chains $chain $flop
   }
-  puts $order_out $line
-  dict lappend chains $chain $flop
   if {[dict exists $added_after [plain $flop]]} {
     foreach name [dict get $added_after [plain $flop]] {
       set escaped [string map {\[ \\\[ \] \\\]} $name]
