@@ -245,11 +245,24 @@ grid, macros, rtl, clocks, sdc, corners and parasitics.
 The own checks of both ECOs passed (floorplan, SLVT 14.5% and 7.3%, port clock
 skew, refill bound, four-state reset, power-up, notch row, reset-order test,
 COMMIT sweep, handshake test, bench at 0.799 ns, each with its bad input),
-except the scan-shift check: chain 7, the ``hclk`` chain, fails on both ECO
-layouts (18 and 29 flops off their listed position), and with it the check's
-bad input, which expects chain 3 alone to fail. The stage put the new ``hclk``
-registers after the configuration request register in its chain, and that
-register is itself rebuilt by the change, so the donor named in the change
-report is a removed cell. This is the likely cause; it was not traced, and the
-ECOs are to be run again with it mended before the release runs. The hand-off
-views of the ECO layouts were not made.
+except at first the scan-shift check: chain 7, the ``hclk`` chain, failed on
+both ECO layouts (18 and 29 flops off their listed position), and with it the
+check's bad input, which expects chain 3 alone to fail.
+
+Scan listing
+============
+
+The ECO stage puts the new ``hclk`` registers after the configuration request
+register in its chain, and that register is itself rebuilt by the change (an
+enable flop in place of a plain one), so the stage also removes it. The
+netlist's chain was right: the removed register's successor took its scan
+input, which by then came from the last new register. The written scan
+listing, though, dropped the removed register together with the four new
+registers that followed it, so the chain was four flops longer than listed
+(337 listed, 341 in the netlist). The stage now keeps the new registers in
+the removed register's place in the listing (commit c589aa4). Both ECOs were
+run again: the layouts are the same byte for byte (DEF md5 d24e32a4 for
+release 1.3, 55976826 for release 2.2), chain 7 lists 341 flops, and
+``make eco-1.3-own-checks`` and ``make eco-2.2-own-checks`` pass in full,
+scan-shift (8 chains, 2,114 shifts) and its bad input included. Since the
+layouts did not change, the sign-off runs above stand.
