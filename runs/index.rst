@@ -433,3 +433,25 @@ CI's time on the present lanes.
      - 47,685 synthesized (patched), 54,439 routed
      - 7,719 routed
      - ``eco_handshakes.rst``
+   * - eco-scan
+     - c589aa4
+     - both ECO stages run again with the scan listing mended: layouts byte for byte the same, own checks of both ECOs pass in full, scan-shift included
+     - as before
+     - 0
+     - as before
+     - 0
+     - as before
+     - as before
+     - as before
+     - ``eco_handshakes.rst``
+   * - rel22
+     - 4e379ed
+     - release run of release 2.2 in a new clone: SIGNOFF PASS on the grade's configuration (29 passed) and on the ECO configuration (30 passed), every own check and view check passes
+     - +24.4 (SS)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 47,685 synthesized (patched), 54,439 routed
+     - 7,719 routed
+     - ``release_history.rst``

@@ -47,11 +47,11 @@ release off.
      - release run still to be made (section Releases 1.3 and 2.2)
      - not signed off
    * - 2.2
-     - not yet tagged
+     - 4e379ed
      - the grade with the ECO of the slave's handshakes (``eco_2_2/``,
        ``signoff/mangart_dsc_2_2.toml``)
-     - release run still to be made (section Releases 1.3 and 2.2)
-     - not signed off
+     - release run of 4e379ed (section Release 2.2)
+     - SIGNOFF PASS on both configurations
 
 Release 2.0
 ===========
@@ -278,15 +278,50 @@ Each is a functional ECO on a layout that make rebuilds byte for byte, release
 1.1's for release 1.3 (DEF md5 afaf0720) and the grade's for release 2.2
 (64d92ea8), both rebuilt on this work's first commit. Their release runs,
 ``make signoff-release-1.3 SIGNOFF_ARGS=--release`` and ``make signoff
-SIGNOFF_ARGS=--release`` in a new clone, are still to be made, one after the
-other, and take the place of release 2.1's.
+SIGNOFF_ARGS=--release`` in a new clone, are made one after the other, and
+take the place of release 2.1's. Release 2.2's was made on commit 4e379ed
+(section Release 2.2); release 1.3's is still to be made.
+
+Release 2.2
+===========
+
+Release 2.2 is commit 4e379ed. In a new clone of it with an empty build
+folder, ``make g1250-layout THREADS=8`` first built the grade's layout, which
+came out byte for byte the same as before (DEF md5 64d92ea8), beside the
+layout build of release 1.1 in a second clone. ``make signoff
+SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=12`` then ran in the first
+clone, with no other sign-off run on the machine, and exited with 0 after
+16,354 s. It gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mangart_dsc_1250: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS mangart_dsc_2_2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The lock check is not applicable in a clone, which has no locked limits
+beside it; the configurations carry the same limits. The grade's run judged
+faults 13 of 13 and record 31 of 31; the ECO configuration's run judged
+faults 5 of 5, frozen 7 of 7, goals 12 of 12 and record 48 of 48. The ECO
+layout has DEF md5 55976826, the same as that of the whole ``--record`` run.
+Every own check of both layouts (scan-shift with chain 7 of 341 flops in
+place on the ECO layout), every check of both sets of views (the abstracts
+equal to release 1.2's in 399 of 399 items each) and both comparisons of the
+views' constraints with sign-off (8 of 8 lines each) passed.
+
+Figures of release 2.2's ECO configuration from the same run: worst setup
+slack +24.4 ps at SS (func), worst hold slack +11.3 ps (FF); coverage 99.19%
+of lines and 98.81% of branches; mutants 30 of 30 and 20 of 20; power 68.49 mW
+at TT on the workload; IR drop 1.28% (8.96 mV) on VDD and 1.23% on VSS; DRC
+with 0 violations on 63 of 315 windows; LVS with 0 shorts and 0 of 57,841
+nets open. Power and IR drop rest on the SRAMs' typical-only views and are
+estimates.
 
 CI
 ==
 
-On commit 32ffdcd, ``.ci/run`` passed in 939 s in a clean clone with an empty
-HOME, while the ECO views of a release run used one or two threads of the
-machine. The lanes took:
+On commit 4e379ed, ``.ci/run`` passed in 1,337 s in a clean clone with an
+empty HOME, while the views of release 2.2's release run used one or two
+threads of the machine. The lanes took:
 
 .. list-table::
    :header-rows: 1
@@ -297,16 +332,19 @@ machine. The lanes took:
      - time (s)
    * - the grade's function checks
      - 11
-     - 938, of which 829 in the bench
-   * - synthesis, placement, the checks of the placed layout, the pointer
-       proof
+     - 927
+   * - synthesis, placement, the checks of the placed layout, the floorplan
+       and the pointer proof
      - 4
-     - 467
+     - 439 (81, 30, 290, 4, 34)
    * - bench of release 1.1's layout
      - 2
-     - 710
-   * - bench of the ECO (release 1.2)
+     - 708
+   * - bench of release 1.3's ECO configuration
      - 2
-     - 827
+     - 1,270
+   * - bench of release 2.2's ECO configuration
+     - 2
+     - 1,327
 
 CI was not timed on an idle machine.
