@@ -19,49 +19,51 @@ The picture is the grade's routed layout, which release 2.2 keeps but for the
 release 1.3's ECO on release 1.1's layout is
 [marked here](doc/images/eco_1_3_detail.png).
 
-Releases 1.3 and 2.2 are not signed off yet. A whole `--record` run of the
-sign-off command on release 2.2's ECO configuration gave "SIGNOFF PASS
-mangart_dsc_2_2: 30 passed" (faults 5 of 5, coverage 99.2% and 98.8%, mutants
-30 of 30 and 20 of 20, DRC, LVS, IR drop 1.28%), and partial runs pass on
-release 1.3's. The own scan-shift check fails on chain 7 (`hclk`) of both ECO
-layouts, so neither is releasable yet, and the release runs are still to be
-made.
-The signed-off parts are release 1.2 (commit 537583b) and release 2.0, the
-grade (commit 83782f2). They lose STATUS events after short resets, can keep
-COMMIT[0] at 1 after a fabric and a core reset close together, and take a
-COMMIT in the first `hclk` edges after `rst_n` rises, so they need the
-integration rule of the integration notes (section Known limits). Release 2.1
-(commit ceb4a07) has the first two faults, was never signed off, and is
-replaced by release 2.2 ([runs/release_history](runs/release_history.rst)).
+Release 2.2 is signed off at commit 4e379ed: its release run in a new clone
+gave "SIGNOFF PASS mangart_dsc_1250: 29 passed" on the grade's configuration
+and "SIGNOFF PASS mangart_dsc_2_2: 30 passed" on its ECO configuration, with
+every own check and every check of the views passing (section Release 2.2 of
+[runs/release_history](runs/release_history.rst)). Release 1.3 is not signed
+off yet: partial runs of the sign-off command and its own checks pass, and its
+whole sign-off and release run are still to be made.
+Release 1.2 (commit 537583b) stays the signed-off part at 889 ps until then.
+Like release 2.0 (commit 83782f2), which release 2.2 replaces, it loses
+STATUS events after short resets, can keep COMMIT[0] at 1 after a fabric and
+a core reset close together, and takes a COMMIT in the first `hclk` edges
+after `rst_n` rises, so it needs the integration rule of the integration
+notes (section Known limits). Release 2.1 (commit ceb4a07) has the first two
+faults and was never signed off.
 
 ## Targets and results
 
-The figures of releases 2.2 and 1.3 come from partial runs of the sign-off
-command and its `--record` runs (size, placement, routing, slack, constrained,
-exceptions) on the ECO layouts of commit f01ae9a, built on the working tree of
-the commit that holds this README, and from the own checks of that commit
+The figures of release 2.2 come from its release run on commit 4e379ed
+(ECO layout DEF md5 55976826), which repeat those of its whole `--record` run.
+Those of release 1.3 come from partial runs of the sign-off command and its
+`--record` runs (size, placement, routing, slack, constrained, exceptions) on
+the ECO layout of commit f01ae9a (DEF md5 d24e32a4, rebuilt unchanged on
+commit 4e379ed), and from its own checks and view checks on commit 4e379ed
 ([runs/eco_handshakes](runs/eco_handshakes.rst)). Rows marked "not yet run"
-wait for the whole sign-off. Release 1.2's and 2.0's figures are in
+wait for its whole sign-off. Release 1.2's and 2.0's figures are in
 [runs/release_history](runs/release_history.rst). Figures that rest on the
 SRAMs' typical-only views (timing through the macros, power, IR drop) are
 estimates.
 
 | target | required | release 2.2 | release 1.3 | state |
 | --- | --- | --- | --- | --- |
-| setup, func, at SS (0.63 V, 100 C), TT and FF; 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | +24.4 ps SS, +139.5 ps TT, +193.4 ps FF; shift +5,750.9 ps SS | +26.3, +162.8, +225.4 ps; shift +5,724.6 ps | met in partial runs |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +29.5 ps SS, +21.4 ps TT, +11.3 ps FF | +36.2, +24.9, +12.4 ps | met in partial runs |
+| setup, func, at SS (0.63 V, 100 C), TT and FF; 5% OCV, 25 ps uncertainty | slack >= 0 in every mode | +24.4 ps SS, +139.5 ps TT, +193.4 ps FF; shift +5,750.9 ps SS | +26.3, +162.8, +225.4 ps; shift +5,724.6 ps | closed for 2.2; met in partial runs for 1.3 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +29.5 ps SS, +21.4 ps TT, +11.3 ps FF | +36.2, +24.9, +12.4 ps | closed for 2.2; met in partial runs for 1.3 |
 | frame period, 256 x 256 reference frame | at most 40,960 cycles (32.8 µs at 800 ps, 36.4 µs at 889 ps) | 34,925 cycles at `WINDOW_DEPTH` 16 (the slave does not take part); 36,000 at depth 8 and 35,093 at 12 (`make workload-depths`) | the same | closed |
 | cells | about 52,000 (estimate) | 47,685 synthesized (patched netlist), 54,439 in the routed layout (the grade's 54,250, 298 added, 109 removed) | 46,376 synthesized, 52,940 routed | closed (`WINDOW_DEPTH` 16, the largest) |
-| STATUS after resets (review finding 42) | every event within 16 `hclk` cycles, interface specification, section Status handshake | the handshake test passes 16 checks at 0.889 and 0.800 ns and fails on the slaves of releases 1.2 and 2.1 | the same | closed in the RTL, layout not signed off |
-| COMMIT after resets (findings 36, 43) | interface specification, section Resets | no COMMIT taken while the core is in reset, and COMMIT[0] reads 0 once both sides are live: the handshake test, the reset-order test (22 checks), the COMMIT sweep (3,040 points) | the same at 889 ps | closed in the RTL, layout not signed off |
-| ECO bounds | `[frozen]`: ports, pins, pin order, outline, placement, clock tree | 298 cells added, 109 removed, 0 moved, 0 resized, 636 nets rerouted | 296, 114, 0, 0, 642 | met in partial runs |
+| STATUS after resets (review finding 42) | every event within 16 `hclk` cycles, interface specification, section Status handshake | the handshake test passes 16 checks at 0.889 and 0.800 ns and fails on the slaves of releases 1.2 and 2.1 | the same | closed for 2.2; 1.3 not signed off |
+| COMMIT after resets (findings 36, 43) | interface specification, section Resets | no COMMIT taken while the core is in reset, and COMMIT[0] reads 0 once both sides are live: the handshake test, the reset-order test (22 checks), the COMMIT sweep (3,040 points) | the same at 889 ps | closed for 2.2; 1.3 not signed off |
+| ECO bounds | `[frozen]`: ports, pins, pin order, outline, placement, clock tree | 298 cells added, 109 removed, 0 moved, 0 resized, 636 nets rerouted | 296, 114, 0, 0, 642 | closed for 2.2; met in partial runs for 1.3 |
 | row under the notch | no logic east of the notch's corner (the grade's IR-drop rule) | no new cell there (`make eco-2.2-notch-row`) | not applied | closed |
-| DRC, LVS, routing | no violation | pass in partial runs; DRC sampled; SRAMs as black boxes | routing passes; DRC and LVS not yet run | open |
-| clock-domain and reset crossings | every crossing verified | pass, both live flags as synchronizer crossings | pass | met in partial runs |
-| netlist against the patched RTL | every register partnered | equiv passes | equiv passes | met in partial runs |
-| bench, coverage, mutants, gate-level runs, power, IR drop, faults | as before | pass in the whole `--record` run: twelve bench runs, coverage 99.2% of lines and 98.8% of branches, mutants 30 of 30 and 20 of 20, gate-level runs, 68.5 mW, IR drop 1.28% (8.96 mV), faults 5 of 5 | bench passes at 889 ps (CI lane); the rest not yet run | open for 1.3 |
-| scan | 8 chains shift through the routed netlist (`make scan-shift`) | chain 7 (`hclk`, 337 flops listed) fails: 18 flops off their listed position | chain 7 fails: 29 flops off | open |
-| hand-off views | the set of 1.2, read back | not yet made | not yet made | open |
+| DRC, LVS, routing | no violation | pass in the release run; DRC sampled; SRAMs as black boxes | routing passes; DRC and LVS not yet run | closed for 2.2; open for 1.3 |
+| clock-domain and reset crossings | every crossing verified | pass, both live flags as synchronizer crossings | pass | closed for 2.2; met in partial runs for 1.3 |
+| netlist against the patched RTL | every register partnered | equiv passes | equiv passes | closed for 2.2; met in partial runs for 1.3 |
+| bench, coverage, mutants, gate-level runs, power, IR drop, faults | as before | pass in the release run: twelve bench runs, coverage 99.2% of lines and 98.8% of branches, mutants 30 of 30 and 20 of 20, gate-level runs, 68.5 mW, IR drop 1.28% (8.96 mV), faults 5 of 5 | bench passes at 889 ps (CI lane); the rest not yet run | open for 1.3 |
+| scan | 8 chains shift through the routed netlist (`make scan-shift`) | every flop in its listed position on all 8 chains, chain 7 (`hclk`) with 341 flops (`make eco-2.2-own-checks`, release run) | the same (`make eco-1.3-own-checks` on commit c589aa4) | closed |
+| hand-off views | the set of 1.2, read back | made and read back, abstract equal to release 1.2's (399 items), constraints against sign-off 8 of 8 (release run) | made and read back, abstract equal to release 1.2's (399 items), on commit 4e379ed; against sign-off not yet run | closed for 2.2; open for 1.3 |
 
 [signoff/pending](signoff/pending) is empty. The locked limits give
 `cells = 52000`, so the size bar is 78,000 cells ([runs/lock_sync](runs/lock_sync.rst)).
@@ -75,18 +77,12 @@ the hand-off of both parts, are [doc/integration.rst](doc/integration.rst).
 Runs that decided something are recorded in [runs/](runs/index.rst), with the
 sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
-* **Releases 1.3 and 2.2 are not signed off.** The whole sign-off of
-  `signoff/mangart_dsc_1_3.toml` and `signoff/mangart_dsc_2_2.toml`, their
-  remaining `--record` rows (bench and power), and one uninterrupted release
-  run of each part in a new clone (`make signoff SIGNOFF_ARGS=--release` and
-  `make signoff-release-1.3 SIGNOFF_ARGS=--release`) are still to be made.
-  They take the place of release 2.1's release run, which was never made.
-* **Scan chain 7 after the ECOs.** On both ECO layouts `make eco-1.3-own-checks`
-  and `make eco-2.2-own-checks` fail the scan-shift check on chain 7, the
-  `hclk` chain, and so its bad-input check. The new `hclk` registers follow
-  the configuration request register, which the change itself rebuilds (its
-  reset became an enable), so the stage's donor is a removed register; this
-  is the likely cause and has not been traced. Every other own check passed.
+* **Release 1.3 is not signed off.** The whole sign-off of
+  `signoff/mangart_dsc_1_3.toml`, its remaining `--record` rows (bench,
+  power and the rest), and its release run in a new clone
+  (`make signoff-release-1.3 SIGNOFF_ARGS=--release`) are still to be made.
+  Release 2.2's release run stands in place of release 2.1's, which was never
+  made.
 * **Earlier releases.** Releases 1.2 and 2.0 keep findings 36, 42 and 43, and
   release 2.1 findings 42 and 43 ([integration notes](doc/integration.rst),
   section Known limits). The patches and make file of release 2.1
@@ -135,9 +131,10 @@ The test command is
 which `.ci/run` calls after installing what it needs. It runs the grade's
 function checks and flow through placement with its checks, the benches of
 release 1.1's layout and of the ECO configurations of releases 1.3 and 2.2,
-and the pointer proof, in five lanes. On these commits CI was not run in a
-clean clone; the lane of release 1.3's configuration passed in the working
-tree, under load, and the grade's lanes are unchanged.
+and the pointer proof, in five lanes. On commit 4e379ed, `.ci/run` passed in
+a clean clone with an empty HOME in 1,337 s, the slowest lane being release
+2.2's bench (1,327 s), while the views of a release run used one or two
+threads of the machine.
 
 `make signoff` builds the grade and its ECO, release 2.2, from a clean
 checkout and runs the whole sign-off of both configurations, one after the
