@@ -266,3 +266,16 @@ release 1.3, 55976826 for release 2.2), chain 7 lists 341 flops, and
 ``make eco-1.3-own-checks`` and ``make eco-2.2-own-checks`` pass in full,
 scan-shift (8 chains, 2,114 shifts) and its bad input included. Since the
 layouts did not change, the sign-off runs above stand.
+
+DRC and LVS of release 1.3
+==========================
+
+On commit 731d977, with the ECO layout of release 1.3 rebuilt byte for byte
+(DEF md5 d24e32a4), ``signoff run signoff/mangart_dsc_1_3.toml --only lvs,drc
+--record -j 12`` passed LVS (7 of 7: 0 shorts, 0 of 56,453 nets open, 0 of
+381 ports without their label) and DRC (3 of 3: 0 violations with 258 rules on
+63 of the die's 315 windows, 40,164 markers in 13 rules that stock blocks
+break too, not judged) in 477 s. Its verdict line reads SIGNOFF FAIL, on the
+record check alone: neither check gives a figure to record, so ``--record``
+had nothing to write, and runs/signoff.csv did not change. The fakeram macros
+are black boxes in both checks, and the kit has no LVS deck.

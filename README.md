@@ -58,7 +58,7 @@ estimates.
 | COMMIT after resets (findings 36, 43) | interface specification, section Resets | no COMMIT taken while the core is in reset, and COMMIT[0] reads 0 once both sides are live: the handshake test, the reset-order test (22 checks), the COMMIT sweep (3,040 points) | the same at 889 ps | closed for 2.2; 1.3 not signed off |
 | ECO bounds | `[frozen]`: ports, pins, pin order, outline, placement, clock tree | 298 cells added, 109 removed, 0 moved, 0 resized, 636 nets rerouted | 296, 114, 0, 0, 642 | closed for 2.2; met in partial runs for 1.3 |
 | row under the notch | no logic east of the notch's corner (the grade's IR-drop rule) | no new cell there (`make eco-2.2-notch-row`) | not applied | closed |
-| DRC, LVS, routing | no violation | pass in the release run; DRC sampled; SRAMs as black boxes | routing passes; DRC and LVS not yet run | closed for 2.2; open for 1.3 |
+| DRC, LVS, routing | no violation | pass in the release run; DRC sampled; SRAMs as black boxes | pass: routing in a partial run, DRC (0 violations on 63 of 315 windows) and LVS (0 shorts, 0 of 56,453 nets open) in a partial run on commit 731d977 | closed for 2.2; met in partial runs for 1.3 |
 | clock-domain and reset crossings | every crossing verified | pass, both live flags as synchronizer crossings | pass | closed for 2.2; met in partial runs for 1.3 |
 | netlist against the patched RTL | every register partnered | equiv passes | equiv passes | closed for 2.2; met in partial runs for 1.3 |
 | bench, coverage, mutants, gate-level runs, power, IR drop, faults | as before | pass in the release run: twelve bench runs, coverage 99.2% of lines and 98.8% of branches, mutants 30 of 30 and 20 of 20, gate-level runs, 68.5 mW, IR drop 1.28% (8.96 mV), faults 5 of 5 | bench passes at 889 ps (CI lane); the rest not yet run | open for 1.3 |
