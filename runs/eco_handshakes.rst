@@ -279,3 +279,10 @@ break too, not judged) in 477 s. Its verdict line reads SIGNOFF FAIL, on the
 record check alone: neither check gives a figure to record, so ``--record``
 had nothing to write, and runs/signoff.csv did not change. The fakeram macros
 are black boxes in both checks, and the kit has no LVS deck.
+
+On commit a6c79f1, ``signoff run signoff/mangart_dsc_1_3.toml --only
+grid,corners,parasitics,electrical,macros -j 12`` passed all five checks
+(grid 7 of 7, macros 11 of 11, electrical 13 of 13, parasitics 3 of 3,
+corners 11 of 11) in 381 s. The bench, coverage, mutants, gate-level runs,
+power, IR drop and faults of release 1.3's configuration have not run since
+its whole run was cut off.
