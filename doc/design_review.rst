@@ -339,8 +339,9 @@ the RTL, and the floorplan check is ``scripts/check_floorplan.py``.
      - ECO: a COMMIT write in the settling cycles is held with wait states
        until they have passed, and is then taken.
      - ``reset`` (twelve COMMIT writes at the first five edges after
-       resets of two and five edges, each held to the seventh or eighth edge
-       and then taken and converted)
+       resets of two and five edges, each held to the tenth or eleventh edge
+       in releases 1.3 and 2.2, and to the seventh or eighth in releases 1.2
+       and 2.1, and then taken and converted)
    * - 27
      - minor
      - If the synchronizer powers up released, a phase left in the capture

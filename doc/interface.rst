@@ -1003,9 +1003,9 @@ Transfers at reset edges
        late, and the phase completes at the next edge. Counted from the
        rise, a phase sampled at the first edge after it completes at the
        third or fourth edge. A COMMIT write then waits further, until the
-       fabric side's live flag is set at the tenth edge after the rise, or the
-       eleventh when the first flop resolves the rise late (section Fabric
-       reset alone).
+       fabric side's live flag is set at the ninth edge after the rise, or the
+       tenth when the first flop resolves the rise late, and completes at the
+       next edge (section Fabric reset alone).
    * - AHB-Lite address phase presented while ``hresetn`` is 0
      - outside the protocol, which requires IDLE. Its data phase completes
        at the next edge, with its normal effect if the internal reset has

@@ -815,8 +815,9 @@ Clocks, resets and modes
      - AHB-Lite slave, working, transfer and status registers, interrupt
 
 The clocks are asynchronous to each other. The register slave's cycle
-figures (the STATUS bound of 16 ``hclk`` cycles, the settling cycles after a
-fabric reset and the COMMIT edge tables) are specified for an ``hclk`` period
+figures (the STATUS bound of 16 ``hclk`` cycles, the seven cycles after a
+fabric reset until the fabric side's live flag is set, and the COMMIT edge
+tables) are specified for an ``hclk`` period
 of one to three ``clk`` periods, and other clock ratios are not supported.
 Setup is timed at SS, 0.63 V and
 100 C with 5% OCV, and hold at SS and FF. The setup uncertainty is 25 ps and the
