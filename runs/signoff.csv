@@ -95,6 +95,39 @@ mangart_dsc_1250_eco,setup_slack_ns,0.024397
 mangart_dsc_1250_eco,synth_cells,48395
 mangart_dsc_1250_eco,timed_endpoints,32194
 mangart_dsc_1250_eco,wire_length_um,327637
+mangart_dsc_1_3,bench_commit_core_idle_failing,0
+mangart_dsc_1_3,bench_commit_core_idle_most_commit_waits,1
+mangart_dsc_1_3,bench_commit_core_idle_trials,51
+mangart_dsc_1_3,bench_commit_core_pulse_failing,0
+mangart_dsc_1_3,bench_commit_core_pulse_most_commit_waits,2
+mangart_dsc_1_3,bench_commit_core_pulse_trials,57
+mangart_dsc_1_3,bench_commit_core_reset_failing,0
+mangart_dsc_1_3,bench_commit_core_reset_most_commit_waits,1
+mangart_dsc_1_3,bench_commit_core_reset_trials,49
+mangart_dsc_1_3,bench_commit_core_rise_failing,0
+mangart_dsc_1_3,bench_commit_core_rise_rounds,16
+mangart_dsc_1_3,bench_commit_fabric_settle_failing,0
+mangart_dsc_1_3,bench_commit_fabric_settle_trials,32
+mangart_dsc_1_3,bench_commit_reset_copied,35
+mangart_dsc_1_3,bench_commit_reset_kept,6
+mangart_dsc_1_3,bench_config_restore_zero_distinct_words,2304
+mangart_dsc_1_3,bench_core_reset_assert_edge,2
+mangart_dsc_1_3,bench_core_reset_release_edge,3
+mangart_dsc_1_3,bench_core_reset_withdrawn,4
+mangart_dsc_1_3,bench_core_reset_words,18
+mangart_dsc_1_3,bench_core_resets,10
+mangart_dsc_1_3,bench_dma_serial_words_without_pi,3108
+mangart_dsc_1_3,bench_fabric_reset_assert_edge,2
+mangart_dsc_1_3,bench_fabric_reset_release_edge,3
+mangart_dsc_1_3,bench_fabric_resets,43
+mangart_dsc_1_3,bench_frame_cycles,34925
+mangart_dsc_1_3,bench_passthrough_tiles,11
+mangart_dsc_1_3,bench_passthrough_uncounted,6
+mangart_dsc_1_3,bench_release_tiles,18
+mangart_dsc_1_3,bench_status_reset_events,1080
+mangart_dsc_1_3,bench_status_reset_failing,0
+mangart_dsc_1_3,bench_status_reset_most_hclk_cycles,11
+mangart_dsc_1_3,bench_status_reset_rounds,240
 mangart_dsc_1_3,cell_area_um2,7563.17
 mangart_dsc_1_3,core_area_um2,29981.6
 mangart_dsc_1_3,die_area_um2,30744.8
@@ -103,6 +136,7 @@ mangart_dsc_1_3,exceptions,24
 mangart_dsc_1_3,hold_slack_ns,0.012417
 mangart_dsc_1_3,max_delays_ns,12.889
 mangart_dsc_1_3,period_ns,0.889
+mangart_dsc_1_3,power_mw,61.1651
 mangart_dsc_1_3,setup_slack_ns,0.026337
 mangart_dsc_1_3,synth_cells,46376
 mangart_dsc_1_3,timed_endpoints,32208
