@@ -174,21 +174,24 @@ the block for a source that switches at the clock edge.
 Hand-off
 ========
 
-The views of release 1.2 come from the ECO layout of commit 537583b: the
+The views of release 1.3 come from the ECO layout of commit 2779396: the
 routed layout of release 1.1, which make rebuilds unchanged, with the
-functional ECO of the fabric reset applied by ``eco/eco.tcl`` (run record ECO:
-fabric reset at the AHB-Lite port, in runs/). The whole sign-off run with the
-release bars passed on both configurations in a new clone of that commit (run
-record Release 1.2). ``make eco-views`` writes the views from the ECO's final
-database into build/eco/views/ and reads each one back in the tools that the
-top uses (OpenROAD and KLayout), with the same targets as ``make views``,
+functional ECO of the slave's handshakes (``eco_1_3/``) applied by the ECO
+stage (run record ECOs of releases 1.3 and 2.2: slave handshakes, in runs/).
+The whole sign-off run with the release bars passed on both configurations in
+a new clone of that commit (run record Releases and their runs, section
+Release 1.3). ``make eco-1.3-views`` writes the views from the ECO's final
+database into build/eco_1_3/views/ and reads each one back in the tools that
+the top uses (OpenROAD and KLayout), with the same targets as ``make views``,
 which writes those of the 1.1 layout into build/views/. It fails if a view is
-missing, empty or does not load, if the abstract does not serve a top with
-macros in the notch (section Abstract), or if the constraints do not reproduce
-the block's signed-off timing (section Constraints). ``make port-timing``
-then times each model against the block's own timing of the routed layout.
-``make signoff`` runs all of it. The views are not kept in the repository. The
-sizes below are those of the ECO views of commit 537583b.
+missing, empty or does not load, or if the abstract does not serve a top with
+macros in the notch (section Abstract), and ``make eco-1.3-views-signoff``
+fails if the constraints do not reproduce the block's signed-off timing
+(section Constraints). ``make eco-1.3-views`` also times each model against
+the block's own timing of the routed layout, and ``make check-abstract-1.3``
+holds the abstract to release 1.2's. ``make signoff-release-1.3`` runs all of
+it. The views are not kept in the repository. The sizes below are
+those of that run's views.
 
 .. list-table::
    :header-rows: 1
@@ -200,41 +203,44 @@ sizes below are those of the ECO views of commit 537583b.
    * - ``mangart_dsc.gds``
      - layout merged with the standard cells; the fakeram macros have no
        layout and are empty cells of their own name (black boxes)
-     - 92,323,042
+     - 92,642,884
    * - ``mangart_dsc.lef``
      - abstract, described below
      - 60,265
    * - ``mangart_dsc.v``
      - routed netlist with the eight scan chains, without taps and fillers
-     - 9,374,708
+     - 9,403,184
    * - ``mangart_dsc_slow.spef``, ``mangart_dsc_fast.spef``
      - parasitics of the slow and the fast corner
-     - 91,216,842 each
+     - 91,715,748 each
    * - ``mangart_dsc_func_slow.lib``, ``mangart_dsc_func_fast.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF
        (0.77 V, 0 C)
-     - 918,249 and 930,054
+     - 917,883 and 928,688
    * - ``mangart_dsc_shift_slow.lib``, ``mangart_dsc_shift_fast.lib``
      - timing models of scan shift at SS and FF
-     - 753,199 and 780,876
+     - 752,050 and 778,892
    * - ``mangart_dsc_func_slow.sdc``, ``mangart_dsc_func_fast.sdc``,
        ``mangart_dsc_shift_slow.sdc``, ``mangart_dsc_shift_fast.sdc``
      - the constraints of each mode and corner, plain SDC, described below
-     - 6,653, 6,560, 5,789 and 5,736
+     - 6,658, 6,617, 5,794 and 5,781
    * - ``mangart_dsc_func.sdc``, ``mangart_dsc_shift.sdc``
      - the constraints of each mode for both corners, for OpenROAD, as in
        release 1.1
-     - 7,033 and 6,285
+     - 7,053 and 6,305
    * - ``port_timing.rpt``
      - port timing of the models against the block's own timing
-     - written by ``make port-timing``
+     - written by ``make eco-1.3-views``
 
 Against release 1.1 the views change where the ECO changed the layout. The
-netlist has 51 new cells, 11 hold buffers and 47 fewer cells in the AHB-Lite
-slave, and chain 7 is four flops shorter. The models carry the new arcs from
-``hresetn`` to ``hreadyout`` and ``hresp`` (about 90 to 100 ps at SS into a
-few fF), and the constraints carry the patched comment on the bound of
-``hresetn``.
+netlist has 296 new cells (290 built by the change and 6 hold buffers) and
+114 fewer cells in the AHB-Lite slave. The change adds 13 registers and
+removes 7, so chain 4 (``clk``) is eight flops longer and chain 7 (``hclk``)
+two flops shorter. The models carry the arcs from ``hresetn`` to
+``hreadyout`` and ``hresp`` (about 90 to 100 ps at SS into a few fF), and
+the constraints carry the patched comment on the bound of ``hresetn``.
+Release 2.2's views are the same set, made from its ECO layout into
+build/g1250/eco_2_2/views/ (``make eco-2.2-views``).
 
 The placed register-file report and the measured frame throughput are given
 below (sections Register-file region and Frame throughput).
@@ -466,13 +472,15 @@ driver (without the driver's delay) and 6 fF on each output, propagated clocks
 and the top's 5% cell derates on the model's delay arcs. Setup and hold are
 the time before and after the clock edge at the clock port, and clock to
 output is counted from that edge. Each figure is the worst over the
-interface's ports. No figure differs by more than 3.2 ps between the model
+interface's ports. No figure differs by more than 1.7 ps between the model
 and the block's own timing (limit 5 ps), in either mode at either corner, on
-the ECO layout of commit 537583b (the clock to ``ac_ready`` at SS; 2.3 ps on
-the layout of release 1.1). The table gives the ECO layout. Against release
-1.1, the AHB-Lite input hold fell from 33.8 to 26.3 ps at SS, through the
-capture flops' new enable, and the AHB-Lite clock to output rose from 598.9
-to 614.2 ps, through the COMMIT wait in ``hreadyout``.
+release 1.3's ECO layout in its release run on commit 2779396 (the clock to
+``ac_ready`` at SS). The table gives that layout. Against release 1.1, the
+AHB-Lite clock to output rose from 598.9 to 617.2 ps at SS, through the
+COMMIT wait in ``hreadyout``, and the AHB-Lite input hold from 33.8 to
+34.2 ps. The latest clock to output of ``ac_ready`` and of the persistence
+outputs is about 31 ps above that of release 1.2's ECO layout (540.5 and
+543.6 ps at SS there); the cause was not traced.
 
 .. list-table:: Port timing, model and own timing (ps)
    :header-rows: 1
@@ -486,46 +494,46 @@ to 614.2 ps, through the COMMIT wait in ``hreadyout``.
      - FF own
    * - acoustic in (``ac_valid``, ``ac_sot``, ``ac_data``)
      - setup
-     - 180.6
-     - 180.2
-     - 81.5
-     - 81.5
+     - 180.5
+     - 180.1
+     - 81.4
+     - 81.4
    * - 
      - hold
-     - 119.0
+     - 119.1
      - 119.5
-     - 81.9
+     - 82.0
      - 81.9
    * - acoustic out (``ac_ready``)
      - clock to output, latest
-     - 540.5
-     - 543.6
-     - 288.6
-     - 290.6
+     - 572.5
+     - 574.2
+     - 302.9
+     - 304.2
    * - 
      - clock to output, earliest
-     - 357.3
-     - 357.8
-     - 198.0
+     - 357.4
+     - 357.9
      - 198.1
+     - 198.2
    * - persistence in (``pi_valid``, ``pi_data``, ``po_ready``)
      - setup
-     - 168.4
-     - 168.0
+     - 168.3
+     - 167.9
      - 71.9
      - 71.9
    * - 
      - hold
-     - 99.7
-     - 100.1
+     - 99.8
+     - 100.2
      - 75.7
      - 75.7
    * - persistence out (``pi_ready``, ``po_valid``, ``po_data``)
      - clock to output, latest
-     - 543.6
-     - 545.7
-     - 303.2
-     - 304.9
+     - 574.7
+     - 576.1
+     - 318.4
+     - 319.7
    * - 
      - clock to output, earliest
      - 282.1
@@ -534,98 +542,99 @@ to 614.2 ps, through the COMMIT wait in ``hreadyout``.
      - 164.0
    * - AHB-Lite in
      - setup
-     - 219.8
-     - 219.4
-     - 102.5
-     - 102.4
+     - 274.5
+     - 274.1
+     - 143.3
+     - 143.2
    * - 
      - hold
-     - 26.3
-     - 26.6
-     - 20.4
-     - 20.5
+     - 34.2
+     - 34.5
+     - 24.7
+     - 24.8
    * - AHB-Lite out and ``irq``
      - clock to output, latest
-     - 614.2
-     - 613.8
-     - 321.2
-     - 320.9
+     - 617.2
+     - 616.8
+     - 324.3
+     - 323.9
    * - 
      - clock to output, earliest
-     - 231.6
-     - 232.1
-     - 129.1
-     - 129.2
+     - 244.1
+     - 244.6
+     - 130.6
+     - 130.8
    * - ``scan_in[6:0]`` (shift)
      - setup
-     - 16.1
-     - 15.8
-     - -4.8
-     - -5.0
+     - 22.0
+     - 21.7
+     - -5.6
+     - -5.7
    * - 
      - hold
      - 125.0
      - 125.3
-     - 76.2
-     - 76.3
+     - 76.4
+     - 76.5
    * - ``scan_in[7]`` (shift)
      - setup
-     - 36.1
-     - 35.7
-     - 15.7
+     - 36.0
+     - 35.5
      - 15.6
+     - 15.5
    * - 
      - hold
-     - 20.3
-     - 20.8
-     - 15.3
+     - 20.5
+     - 20.9
      - 15.4
+     - 15.5
    * - ``scan_out[6:0]`` (shift)
      - clock to output, latest
-     - 438.4
      - 438.2
-     - 253.2
-     - 253.2
+     - 438.1
+     - 252.8
+     - 252.7
    * - 
      - clock to output, earliest
-     - 294.2
-     - 294.6
-     - 167.6
-     - 167.6
+     - 294.4
+     - 294.8
+     - 167.7
+     - 167.8
    * - ``scan_out[7]`` (shift)
      - clock to output, latest
-     - 229.8
-     - 230.0
-     - 127.0
-     - 127.0
+     - 238.8
+     - 239.0
+     - 131.9
+     - 131.9
    * - 
      - clock to output, earliest
-     - 194.5
-     - 194.9
-     - 109.6
-     - 109.7
+     - 202.5
+     - 202.9
+     - 113.7
+     - 113.8
    * - clocks
      - minimum period (``clk``)
-     - 862.9
-     - 862.9
-     - 485.1
-     - 485.1
+     - 862.6
+     - 862.7
+     - 486.1
+     - 486.2
    * - 
      - clock tree delay, earliest register (``hclk``)
-     - 82.2
-     - 82.6
-     - 47.6
-     - 47.7
+     - 82.4
+     - 82.9
+     - 48.1
+     - 48.2
    * - 
      - clock tree delay, latest register (``clk``)
-     - 217.6
-     - 218.0
+     - 218.2
+     - 218.6
      - 127.9
-     - 127.9
+     - 128.0
 
 Clock insertion at the registers and the skew at the port registers, from the
 project's port-clock check on the ECO layout (signed-off drivers, no
-derates). The ECO removed four ``hclk`` flops and kept every cell of the tree:
+derates). The ECO added eight ``clk`` flops, removed two ``hclk`` flops net,
+and kept every cell of the tree:
 
 .. list-table:: Clock insertion (ps)
    :header-rows: 1
@@ -637,20 +646,20 @@ derates). The ECO removed four ``hclk`` flops and kept every cell of the tree:
      - port registers, arrival min / mean / max, skew
    * - ``clk``
      - SS
-     - 209.3 / 220.7 / 236.4 (7,316 flops)
-     - 210.3 / 222.3 / 227.2, 16.9 (593 registers)
+     - 209.4 / 220.8 / 236.5 (7,324 flops)
+     - 210.4 / 222.4 / 227.3, 16.9 (593 registers)
    * - ``clk``
      - FF
-     - 116.8 / 127.7 / 136.2
-     - 122.4 / 130.4 / 136.1, 13.7
+     - 116.8 / 127.8 / 136.3
+     - 122.4 / 130.4 / 136.1, 13.6
    * - ``hclk``
      - SS
-     - 106.3 / 109.8 / 112.6 (341 flops)
-     - 106.3 / 109.8 / 112.6, 6.3 (303 registers)
+     - 106.4 / 110.3 / 112.8 (343 flops)
+     - 106.4 / 110.2 / 112.8, 6.5 (302 registers)
    * - ``hclk``
      - FF
-     - 59.8 / 61.9 / 65.7
-     - 59.8 / 62.0 / 65.7, 5.9
+     - 60.2 / 62.2 / 65.9
+     - 60.2 / 62.2 / 65.9, 5.7
 
 The block's sign-off clocks check holds every port register within 44.5 ps
 (``clk``) and 100 ps (``hclk``) of the mean arrival.
