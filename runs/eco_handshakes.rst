@@ -294,5 +294,7 @@ test ran 240 rounds with 1,080 events, none failing, the slowest seen 11
 ``hclk`` cycles after its event; the COMMIT trials after core resets (49),
 idle cores (51) and pulses (57), the 32 settling trials and the 16 rounds of
 ``rst_n`` rising had no failure; power was 61.17 mW at TT on the workload, an
-estimate on the SRAMs' typical-only views. It ran while release 1.3's release
-run made its views, with no other sign-off run on the machine.
+estimate on the SRAMs' typical-only views. It ran while an earlier start of
+release 1.3's release run, later cut off by a machine stop, made its views,
+with no other sign-off run on the machine. The release run itself is in the
+record Releases and their runs, section Release 1.3.

@@ -455,3 +455,14 @@ CI's time on the present lanes.
      - 47,685 synthesized (patched), 54,439 routed
      - 7,719 routed
      - ``release_history.rst``
+   * - rel13
+     - 2779396
+     - release run of release 1.3 in a new clone: SIGNOFF PASS on release 1.1's layout (29 passed) and on the ECO configuration (30 passed), every own check and view check passes
+     - +26.3 (SS)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 46,376 synthesized (patched), 52,940 routed
+     - 7,563 routed
+     - ``release_history.rst``

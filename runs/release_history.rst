@@ -40,12 +40,12 @@ release off.
        (faults, on a bench run's name); not signed off, replaced by release
        2.2
    * - 1.3
-     - not yet tagged
+     - 2779396
      - ``clk`` at 889 ps, the ECO of the slave's handshakes
        (``eco_1_3/``, ``signoff/mangart_dsc_1_3.toml``) on the layout of
-       release 1.1
-     - release run still to be made (section Releases 1.3 and 2.2)
-     - not signed off
+       release 1.1 (``signoff/mangart_dsc.toml``)
+     - release run of 2779396 (section Release 1.3)
+     - SIGNOFF PASS on both configurations
    * - 2.2
      - 4e379ed
      - the grade with the ECO of the slave's handshakes (``eco_2_2/``,
@@ -280,7 +280,8 @@ Each is a functional ECO on a layout that make rebuilds byte for byte, release
 ``make signoff-release-1.3 SIGNOFF_ARGS=--release`` and ``make signoff
 SIGNOFF_ARGS=--release`` in a new clone, are made one after the other, and
 take the place of release 2.1's. Release 2.2's was made on commit 4e379ed
-(section Release 2.2); release 1.3's is still to be made.
+(section Release 2.2) and release 1.3's on commit 2779396 (section Release
+1.3).
 
 Release 2.2
 ===========
@@ -316,12 +317,51 @@ with 0 violations on 63 of 315 windows; LVS with 0 shorts and 0 of 57,841
 nets open. Power and IR drop rest on the SRAMs' typical-only views and are
 estimates.
 
+Release 1.3
+===========
+
+Release 1.3 is commit 2779396. In a new clone of it with an empty build
+folder, ``make signoff-release-1.3 SIGNOFF_ARGS=--release THREADS=8
+SIGNOFF_THREADS=12`` built release 1.1's layout, which came out byte for byte
+the same as before (DEF md5 afaf0720), and ran both configurations one after
+the other, with no other sign-off run on the machine. It exited with 0 after
+14,075 s and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mangart_dsc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS mangart_dsc_1_3: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The lock check is not applicable in a clone, as in release 2.2's run. The run
+on release 1.1's layout judged faults 9 of 9 and record 31 of 31; the ECO
+configuration's run judged faults 5 of 5, frozen 7 of 7, goals 11 of 11 and
+record 48 of 48. The ECO layout has DEF md5 d24e32a4, the same as that of the
+partial ``--record`` runs. Every own check of both layouts (scan-shift with
+chain 4 of 1,053 flops and chain 7 of 341 in place on the ECO layout, the
+handshake test, the reset-order test and the COMMIT sweep among them, each
+with its bad input), every check of both sets of views (the ECO's abstract
+equal to release 1.2's in 399 of 399 items) and both comparisons of the
+views' constraints with sign-off (8 of 8 lines each) passed. CI ran beside
+the run while it made its views (section CI).
+
+Figures of release 1.3's ECO configuration from the same run: worst setup
+slack +26.3 ps at SS (func), worst hold slack +12.4 ps (FF); 46,223 cells
+without buffers and ties against the bar of 78,000; coverage 99.33% of lines
+and 98.98% of branches; mutants 30 of 30 and 20 of 20; gate-level runs 24 of
+24; power 61.17 mW at TT on the workload; IR drop 2.00% (14 mV) on VDD and
+1.02% on VSS; DRC with 0 violations on 63 of 315 windows; LVS with 0 shorts
+and 0 of 56,453 nets open. Power and IR drop rest on the SRAMs' typical-only
+views and are estimates.
+
+An earlier start of the same run, on the same commit, was cut off when its
+machine was shut down, and left no result.
+
 CI
 ==
 
-On commit 4e379ed, ``.ci/run`` passed in 1,337 s in a clean clone with an
-empty HOME, while the views of release 2.2's release run used one or two
-threads of the machine. The lanes took:
+On commit 2779396, ``.ci/run`` passed in 1,602 s in a clean clone with an
+empty HOME, while the views of release 1.3's release run used one thread of
+the machine. The lanes took:
 
 .. list-table::
    :header-rows: 1
@@ -332,19 +372,19 @@ threads of the machine. The lanes took:
      - time (s)
    * - the grade's function checks
      - 11
-     - 927
+     - 1,173
    * - synthesis, placement, the checks of the placed layout, the floorplan
        and the pointer proof
      - 4
-     - 439 (81, 30, 290, 4, 34)
+     - 589 (103, 29, 406, 7, 44)
    * - bench of release 1.1's layout
      - 2
-     - 708
+     - 902
    * - bench of release 1.3's ECO configuration
      - 2
-     - 1,270
+     - 1,588
    * - bench of release 2.2's ECO configuration
      - 2
-     - 1,327
+     - 1,586
 
 CI was not timed on an idle machine.
